@@ -1,0 +1,385 @@
+import random
+import sys
+import tempfile
+import traceback
+from fractions import Fraction
+from pathlib import Path
+
+import numpy as np
+
+import gen_cases
+import srch_model as model
+from srch_model import (FRAME_CHIPS, HYPOTHESES, Q_ADVANCE, SAMPLES, SEQUENCE_LENGTH, SYMBOL_CHIPS,
+                        REV_A, REV_B, Path as ListPath)
+
+CHECKS = []
+
+
+def check(function):
+    CHECKS.append(function)
+    return function
+
+
+def random_snapshot(rng):
+    snapshot = model.Snapshot.zeros()
+    snapshot.real[:] = rng.randint(-8, 8, size=(2, SAMPLES))
+    snapshot.imag[:] = rng.randint(-8, 8, size=(2, SAMPLES))
+    return snapshot
+
+
+# CODE GENERATOR
+
+@check
+def q_taps_equal_advanced_sequences():
+    t = np.arange(SEQUENCE_LENGTH)
+    x = model.x_sequence()
+    y = model.y_sequence()
+    x_taps = np.zeros(SEQUENCE_LENGTH, dtype=np.uint8)
+    for tap in model.X_Q_TAPS:
+        x_taps ^= x[(t + tap) % SEQUENCE_LENGTH]
+    y_taps = np.zeros(SEQUENCE_LENGTH, dtype=np.uint8)
+    for tap in model.Y_Q_TAPS:
+        y_taps ^= y[(t + tap) % SEQUENCE_LENGTH]
+    assert np.array_equal(x_taps, x[(t + Q_ADVANCE) % SEQUENCE_LENGTH])
+    assert np.array_equal(y_taps, y[(t + Q_ADVANCE) % SEQUENCE_LENGTH])
+
+
+@check
+def sequences_start_and_period():
+    assert model.code_xf_state(0) == 1
+    assert model.code_y_state(0) == 2 ** 18 - 1
+    for sequence in (model.x_sequence(), model.y_sequence()):
+        assert int(sequence.sum()) == 2 ** 17
+    for n in (0, 1, 16 * 205, 8191):
+        x = model.code_xf_state(n)
+        for chip in range(200):
+            x = model.x_next(x)
+        assert x == model.code_x_state(n, 200)
+
+
+@check
+def register_stepping_matches_direct_formula():
+    rng = random.Random(5)
+    starts = [0, 1, 12345, 38400 - 2560, 38400 - 2559, 38400 - 256, 38400 - 100, 38399]
+    starts += [rng.randrange(FRAME_CHIPS) for index in range(6)]
+    for start in starts:
+        n = 16 * rng.randrange(512) + rng.randrange(16)
+        settings = model.Settings.for_code(n, start, symbols=10, thr_mult=0)
+        stepped = model.code_chips(settings.code_x, settings.code_y, settings.code_xf, start, 2560)
+        direct = model.direct_code(n, start, 2560)
+        assert np.array_equal(stepped[0], direct[0]) and np.array_equal(stepped[1], direct[1]), (n, start)
+
+
+@check
+def frame_wrap_over_two_frames():
+    n = 16 * 77 + 2
+    start = 38000
+    count = 2 * FRAME_CHIPS + 500
+    settings = model.Settings.for_code(n, start, symbols=1, thr_mult=0)
+    stepped = model.code_chips(settings.code_x, settings.code_y, settings.code_xf, start, count)
+    direct = model.direct_code(n, start, count)
+    assert np.array_equal(stepped[0], direct[0]) and np.array_equal(stepped[1], direct[1])
+
+    # without the reload the code departs from the frame at the wrap
+    free = model.code_chips(settings.code_x, settings.code_y, settings.code_xf, start, 1000, wrap=False)
+    assert np.array_equal(free[0][:400], direct[0][:400])
+    assert not np.array_equal(free[0][400:], direct[0][400:1000])
+
+
+# CAPTURE
+
+@check
+def sample_packing():
+    snapshot = model.Snapshot.zeros()
+    snapshot.real[0, 0], snapshot.imag[0, 0] = -8, 7
+    snapshot.real[1, 0], snapshot.imag[1, 0] = 3, -1
+    assert snapshot.words()[0] == 0x3F87
+    rng = np.random.RandomState(3)
+    snapshot = random_snapshot(rng)
+    again = model.Snapshot.from_words(snapshot.words())
+    assert np.array_equal(again.real, snapshot.real) and np.array_equal(again.imag, snapshot.imag)
+    stream = [0x1111] * 5 + snapshot.words() + [0x2222] * 3
+    flags = [False] * 5 + [True] + [False] * (SAMPLES + 2)
+    captured = model.capture(stream, flags)
+    assert np.array_equal(captured.real, snapshot.real)
+
+
+# CORRELATION
+
+@check
+def correlation_matches_plain_sum():
+    rng = np.random.RandomState(7)
+    snapshot = random_snapshot(rng)
+    settings = model.Settings.for_code(16 * 9, 30000, symbols=10, thr_mult=0)
+    bits_i, bits_q = model.code_chips(settings.code_x, settings.code_y, settings.code_xf, settings.chip, 2560)
+    corr_real, corr_imag = model.correlation(snapshot, bits_i, bits_q, 10)
+    for antenna, k, h in [(0, 0, 0), (1, 0, 1023), (0, 9, 1023), (1, 9, 0), (0, 4, 517), (1, 7, 2)]:
+        total = 0
+        for n in range(SYMBOL_CHIPS):
+            index = 512 * k + h + 2 * n
+            sample = complex(snapshot.real[antenna, index], snapshot.imag[antenna, index])
+            chip = complex(1 - 2 * int(bits_i[256 * k + n]), 1 - 2 * int(bits_q[256 * k + n]))
+            total += sample * chip.conjugate()
+        assert total == complex(corr_real[antenna, k, h], corr_imag[antenna, k, h])
+    assert corr_real.min() >= -4096 and corr_real.max() <= 4096
+
+
+@check
+def worst_case_energy_fits():
+    # every sample -8 - 8j, code all ones, ten symbols
+    snapshot = model.Snapshot.zeros()
+    snapshot.real[:] = -8
+    snapshot.imag[:] = -8
+    zeros = np.zeros(2560, dtype=np.int64)
+    corr_real, corr_imag = model.correlation(snapshot, zeros, zeros, 10)
+    profile = model.energy_profile(corr_real, corr_imag)
+    assert max(profile) == 10 * 2 * (4096 ** 2) and max(profile) < 2 ** 32
+    assert model.noise_mean(profile) == max(profile)
+    assert model.threshold(model.noise_mean(profile), 0xFF) == 2 ** 32 - 1
+
+
+def profile_by_passes(snapshot, bits_i, bits_q, symbols, lanes):
+    """Profile built pass by pass: lanes at h0 + j, masked lanes, zeros past the snapshot."""
+    passes = -(-HYPOTHESES // lanes)
+    span = 512 * (symbols - 1) + passes * lanes + 2 * SYMBOL_CHIPS
+    real = np.zeros((2, span), dtype=np.int64)
+    imag = np.zeros((2, span), dtype=np.int64)
+    real[:, :SAMPLES] = snapshot.real
+    imag[:, :SAMPLES] = snapshot.imag
+    code_i = model.chip_values(bits_i)
+    code_q = model.chip_values(bits_q)
+    profile = [None] * HYPOTHESES
+    highest_read = 0
+    for k in range(symbols):
+        chips = slice(256 * k, 256 * (k + 1))
+        for number in range(passes):
+            h0 = lanes * number
+            index = 2 * (256 * k + np.arange(256))[None, :] + h0 + np.arange(lanes)[:, None]
+            highest_read = max(highest_read, int(index.max()))
+            energy = np.zeros(lanes, dtype=np.int64)
+            for antenna in range(2):
+                s_real = real[antenna, index]
+                s_imag = imag[antenna, index]
+                acc_real = s_real @ code_i[chips] + s_imag @ code_q[chips]
+                acc_imag = s_imag @ code_i[chips] - s_real @ code_q[chips]
+                energy += acc_real ** 2 + acc_imag ** 2
+            for lane in range(lanes):
+                h = h0 + lane
+                if h >= HYPOTHESES:
+                    continue
+                profile[h] = int(energy[lane]) if k == 0 else profile[h] + int(energy[lane])
+    return profile, highest_read
+
+
+@check
+def profile_does_not_depend_on_lanes():
+    rng = np.random.RandomState(11)
+    snapshot = random_snapshot(rng)
+    settings = model.Settings.for_code(16 * 333, 38400 - 700, symbols=10, thr_mult=0x20)
+    reference = model.search(snapshot, settings)
+    bits_i, bits_q = model.code_chips(settings.code_x, settings.code_y, settings.code_xf, settings.chip, 2560)
+    for lanes in (24, 32, 40):
+        profile, highest_read = profile_by_passes(snapshot, bits_i, bits_q, 10, lanes)
+        assert profile == reference.profile, lanes
+        if lanes != 32:
+            assert highest_read > SAMPLES - 1, lanes
+
+
+# PEAKS
+
+def rounded_offset(a, b, c):
+    exact = Fraction(16 * abs(a - c), 2 * (2 * b - a - c))
+    q = int(exact + Fraction(1, 2))
+    return q if c > a else -q
+
+
+@check
+def interpolation_rounding():
+    rng = random.Random(13)
+    top = 2 ** 32 - 1
+    triples = [(0, 1, 0), (0, 1, 1), (1, 2, 2), (5, 9, 0), (top - 1, top, top), (0, top, 0)]
+    for index in range(20000):
+        b = rng.randrange(1, 2 ** 32)
+        a = rng.randrange(0, b)
+        c = rng.randrange(0, b + 1)
+        triples.append((a, b, c))
+    for a in range(0, 40):
+        for c in range(0, 41):
+            triples.append((a, 40, c))
+    offsets = set()
+    for a, b, c in triples:
+        offset = model.interpolation_offset(a, b, c)
+        assert offset == rounded_offset(a, b, c), (a, b, c)
+        offsets.add(offset)
+    assert offsets == set(range(-8, 9))
+
+
+@check
+def candidate_rule():
+    profile = [0] * HYPOTHESES
+    profile[0] = 9
+    profile[1022], profile[1023] = 5, 5
+    profile[300], profile[301] = 7, 7
+    profile[500:510] = [4] * 10
+    profile[700] = 3
+    found = model.find_candidates(profile, 3)
+    assert [c.h for c in found] == [300, 500, 1022]
+    assert [c.delay for c in found] == [16 * 300 + 8, 16 * 500 + 8, 16 * 1022 + 8]
+
+
+# PATH LIST
+
+def list_is_valid(paths, rule):
+    assert len(paths) <= 16
+    keys = [(-p.energy, p.delay) for p in paths]
+    assert keys == sorted(keys)
+    for first in range(len(paths)):
+        for second in range(first + 1, len(paths)):
+            assert abs(paths[first].delay - paths[second].delay) > rule.distance
+
+
+def take_all(stream, rule):
+    paths = []
+    events = []
+    for delay, energy in stream:
+        events.append(model.take_candidate(paths, delay, energy, rule))
+        list_is_valid(paths, rule)
+    return paths, events
+
+
+@check
+def path_list_on_random_streams():
+    rng = random.Random(17)
+    for rule in (REV_A, REV_B):
+        largest_in_order = 0
+        largest_any = 0
+        for trial in range(400):
+            count = rng.randrange(1, 120)
+            energies = [rng.randrange(1, 6) for index in range(count)] if trial % 2 else \
+                [rng.randrange(1, 2 ** 32) for index in range(count)]
+
+            # scan order: h rising by at least two, offsets -8 to 8
+            h = 0
+            stream = []
+            for energy in energies:
+                h += rng.randrange(2, 12)
+                if h > 1022:
+                    break
+                stream.append((16 * h + rng.randrange(-8, 9), energy))
+            paths, events = take_all(stream, rule)
+            largest_in_order = max([largest_in_order] + [e.merge_size for e in events])
+
+            # any order
+            stream = [(rng.randrange(0, 2 ** 14), energy) for energy in energies]
+            paths, events = take_all(stream, rule)
+            largest_any = max([largest_any] + [e.merge_size for e in events])
+        assert largest_in_order == 1 and largest_any == 2, (largest_in_order, largest_any)
+
+
+@check
+def path_list_rules():
+    def run(stream, rule=REV_A):
+        paths, events = take_all(stream, rule)
+        return [(p.delay, p.energy) for p in paths], [e.action for e in events]
+
+    # merge set of two, candidate stronger than its first path
+    assert run([(100, 50), (140, 40), (120, 60)]) == ([(120, 60)], ["insert", "insert", "merge_win"])
+
+    # merge set of two, candidate between them
+    assert run([(100, 50), (140, 40), (120, 45)]) == ([(100, 50)], ["insert", "insert", "merge_lose"])
+
+    # first path of the set is the stronger one, not the nearer one
+    assert run([(140, 40), (100, 50), (120, 45)])[0] == [(100, 50)]
+
+    # equal energy
+    assert run([(100, 50), (132, 50)], REV_A) == ([(132, 50)], ["insert", "merge_win_tie"])
+    assert run([(100, 50), (124, 50)], REV_B) == ([(100, 50)], ["insert", "merge_lose_tie"])
+
+    # distance boundaries
+    assert len(run([(100, 50), (133, 60)], REV_A)[0]) == 2
+    assert len(run([(100, 50), (132, 60)], REV_A)[0]) == 1
+    assert len(run([(100, 50), (125, 60)], REV_B)[0]) == 2
+    assert len(run([(100, 50), (124, 60)], REV_B)[0]) == 1
+
+    # full list
+    full = [(100 * (index + 1), 1000 - index) for index in range(16)]
+    paths, actions = run(full + [(5000, 985), (5100, 986), (5200, 1)])
+    assert actions[16:] == ["drop_equal_last", "replace_last", "drop_weaker_last"]
+    assert paths[-1] == (5100, 986) and (1600, 985) not in paths
+
+    # order among equal energies
+    assert run([(600, 7), (100, 9), (300, 7), (900, 7)])[0] == [(100, 9), (300, 7), (600, 7), (900, 7)]
+
+
+
+# REPORT
+
+@check
+def report_word_fields():
+    paths = [ListPath(16352, 2 ** 32 - 1), ListPath(8, 0x12345678)]
+    words = model.report_words(paths, slot=0xA5)
+    assert words[0] == (0xA5 << 56) | (0 << 52) | (0 << 48) | ((2 ** 32 - 1) << 16) | 16352
+    assert words[1] == (0xA5 << 56) | (1 << 52) | (1 << 48) | (0x12345678 << 16) | 8
+    assert model.report_words([], slot=3) == [(3 << 56) | (1 << 53) | (1 << 52)]
+    assert model.report_words([], slot=0) == [0x0030000000000000]
+
+
+# CASES
+
+@check
+def case_files_are_current():
+    with tempfile.TemporaryDirectory() as folder:
+        fresh = Path(folder)
+        for name, builder in gen_cases.CASE_BUILDERS.items():
+            gen_cases.write_case(fresh, name, *builder())
+        names = sorted(path.name for path in fresh.iterdir())
+        assert len(names) == 5 * len(gen_cases.CASE_BUILDERS)
+        for name in names:
+            stored = gen_cases.CASES / name
+            assert stored.is_file(), "missing " + name
+            assert stored.read_bytes() == (fresh / name).read_bytes(), "stale " + name
+
+
+def read_hex(path, lines, digits):
+    text = path.read_text().splitlines()
+    assert text[0].startswith("// generated by model/gen_cases.py")
+    values = text[1:]
+    assert len(values) == lines and all(len(value) == digits for value in values), path.name
+    return [int(value, 16) for value in values]
+
+
+@check
+def case_files_read_back():
+    for name in gen_cases.CASE_BUILDERS:
+        base = gen_cases.CASES / name
+        words = read_hex(base.with_name(name + ".smp.hex"), SAMPLES, 4)
+        config = read_hex(base.with_name(name + ".cfg.hex"), 6, 8)
+        report = read_hex(base.with_name(name + ".rpt.hex"), 17, 16)
+        profile = read_hex(base.with_name(name + ".prof.hex"), HYPOTHESES, 8)
+        levels = read_hex(base.with_name(name + ".thr.hex"), 2, 8)
+
+        result = model.search(model.Snapshot.from_words(words), model.Settings(*config))
+        count = report[0]
+        assert 1 <= count <= 16
+        assert report[1:1 + count] == model.report_words(result.paths, slot=0)
+        assert not any(report[1 + count:])
+        assert profile == result.profile
+        assert levels == [result.noise_mean, result.threshold]
+
+
+def main():
+    failed = []
+    for function in CHECKS:
+        try:
+            function()
+            print("PASS", function.__name__)
+        except Exception:
+            failed.append(function.__name__)
+            print("FAIL", function.__name__)
+            traceback.print_exc()
+    print("{} checks, {} failed".format(len(CHECKS), len(failed)))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
