@@ -280,14 +280,17 @@ empty at the start of each peak scan. Each candidate C is taken in turn:
   is at least P's, every path of M is removed and C is inserted in order.
   Otherwise P stays, the other paths of M are removed, and C is dropped.
 
-Listed paths are therefore always more than one chip apart, and M holds at
-most two paths.
+Listed paths are therefore always more than one chip apart, so M holds at
+most two paths. In a scan it holds at most one: candidates come in
+increasing h and never at adjacent h, so every listed path lies at least 16
+units below the candidate, and two listed paths cannot both lie within 16
+to 32 units of it.
 
 Path report
 -----------
 
 After the peak scan each listed path goes out as one word, in list order.
-An empty list sends one word with NO_PATH set.
+An empty list sends one word with NO_PATH and LAST set, INDEX 0.
 
 .. list-table::
    :header-rows: 1
