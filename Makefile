@@ -1,0 +1,132 @@
+LANES ?= 32
+THREADS ?= 4
+BUILD ?= build
+
+MAKEFLAGS += --no-print-directory
+SHELL := /bin/bash
+.SHELLFLAGS := -e -o pipefail -c
+
+include tools/tools.mk
+
+RTL ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/srch_func.sdc
+SHIFT_SDC := constraints/srch_shift.sdc
+SIGNOFF_CONFIG := signoff/srch.toml
+
+export SRCH_THREADS := $(THREADS)
+export SRCH_SDC := $(FUNC_SDC)
+
+# CONTENT STAMPS
+
+# $(1): stage folder, $(2): input files, $(3): settings, $(4): commands.
+# A stage reruns only when the sha256 of its inputs and settings differs from
+# the stamp of its last good run. File dates are never used, because the
+# checkout is laid anew while the build folder is kept.
+define stage
+	@mkdir -p $(BUILD)/$(1)
+	@stamp=$$( { sha256sum $(2) Makefile tools/tools.mk; echo '$(3)'; } | sha256sum | cut -c1-64 ); \
+	if [ "$$(cat $(BUILD)/$(1)/stamp 2>/dev/null)" = "$$stamp" ]; then \
+		echo "$(1): inputs unchanged since the last run"; \
+	else \
+		rm -f $(BUILD)/$(1)/stamp; \
+		echo "$(1): running"; \
+		$(4); \
+		echo $$stamp > $(BUILD)/$(1)/stamp; \
+	fi
+endef
+
+.PHONY: synth floorplan place picture check-floorplan eq eq-synth early ci-flow versions ci tools-present \
+	model-check bench floorplan-fault
+
+# SYNTHESIS
+
+synth:
+	$(call stage,synth,$(RTL) tools/synth.tcl $(FUNC_SDC),LANES=$(LANES) THREADS=$(THREADS),\
+		rm -rf $(BUILD)/synth/stages; \
+		export SRCH_OUT=$(BUILD)/synth SRCH_LANES=$(LANES); \
+		$(SYNTHESIZE))
+
+# LAYOUT
+
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/report_place.tcl
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_SCRIPTS) $(FUNC_SDC) $(BUILD)/synth/srch.v,THREADS=$(THREADS),\
+		export SRCH_NETLIST=$(BUILD)/synth/srch.v SRCH_IN= SRCH_OUT=$(BUILD)/floorplan; \
+		$(call RUN_LAYOUT,$(BUILD)/floorplan/floorplan.log,flow/floorplan.tcl))
+
+place: floorplan
+	$(call stage,place,$(PLACE_SCRIPTS) $(FUNC_SDC) $(BUILD)/floorplan/srch.odb,THREADS=$(THREADS),\
+		export SRCH_NETLIST=$(BUILD)/synth/srch.v SRCH_IN=$(BUILD)/floorplan/srch.odb SRCH_OUT=$(BUILD)/place; \
+		$(call RUN_LAYOUT,$(BUILD)/place/place.log,flow/place.tcl))
+
+picture: place
+	$(call stage,picture,flow/setup.tcl flow/picture.tcl $(BUILD)/place/srch.def,,\
+		export SRCH_IN=$(BUILD)/place/srch.def SRCH_OUT=$(BUILD)/place QT_QPA_PLATFORM=offscreen; \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1 \
+			|| { tail -n 25 $(BUILD)/picture/picture.log; exit 1; })
+
+# Checks hold no outputs of their own, so they run every time.
+check-floorplan: place
+	@mkdir -p $(BUILD)/check_floorplan
+	python3 flow/check_floorplan.py $(BUILD)/place/srch.def | tee $(BUILD)/check_floorplan/check.log
+
+# EQUIVALENCE
+
+eq: place synth
+	$(call stage,eq,$(RTL) $(BUILD)/place/srch.odb $(BUILD)/synth/srch.v tools/eq_job.yaml tools/strip_ports.py tools/write_netlist.tcl,LANES=$(LANES) THREADS=$(THREADS),\
+		$(PLACED_NETLIST); \
+		$(call EQUIVALENCE,$(BUILD)/eq,$(BUILD)/eq/srch_placed.v))
+
+eq-synth: synth
+	$(call stage,eq_synth,$(RTL) $(BUILD)/synth/srch.v tools/eq_job.yaml tools/strip_ports.py,LANES=$(LANES) THREADS=$(THREADS),\
+		$(call EQUIVALENCE,$(BUILD)/eq_synth,$(BUILD)/synth/srch.v))
+
+# EARLY SIGN-OFF
+
+early: place
+	@mkdir -p $(BUILD)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/srch.def --out $(BUILD)/signoff/early 2>&1 | tee $(BUILD)/early/early.log
+
+# FUNCTION
+
+model-check:
+	python3 model/test_model.py
+
+# The sign-off command's function checks on the RTL and the testbench.
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
+
+BENCH_CHECKS ?= lock,design,bench
+
+floorplan-fault: place
+	sh tests/floorplan_fault.sh $(BUILD)/place/srch.def
+
+# CI
+# Each step runs even when an earlier one failed, and the last line counts them.
+
+CI_STEPS := tools-present model-check bench ci-flow floorplan-fault
+
+tools-present:
+	@$(TOOLS_PRESENT)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) eq
+	$(MAKE) early
+
+versions:
+	@$(TOOL_VERSIONS)

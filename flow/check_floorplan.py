@@ -1,0 +1,393 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import json
+import os
+import re
+import sys
+
+# TARGETS
+CORE_UM = (2542.0, 1589.0)
+ASPECT = 1.6
+# Cells and SRAMs over the core. The plan sizes the core for 46% with 0.75 mm2 of cells. Two points
+# either side are 0.08 mm2 of cells, a tenth of that estimate. Beyond that the netlist has left the
+# estimate, and the outline must be fixed again from the measured area, as the plan does at RTL freeze.
+UTILIZATION_PCT = (44.0, 48.0)
+HALO_UM = 10.0
+ROW_GAP_UM = 20.0
+CORRIDOR_UM = (60.0, 120.0)
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
+
+# SRAM rows from south to north, with the orientation that faces the pins to the band
+MACRO_ROWS = [
+    ("south", "FS", ["u_sram_a1_s1_b0", "u_sram_a1_s1_b1", "u_sram_a1_s1_b2"]),
+    ("lower centre", "N", ["u_sram_a1_s0_b0", "u_sram_a1_s0_b1", "u_sram_a1_s0_b2"]),
+    ("upper centre", "FS", ["u_sram_a0_s0_b0", "u_sram_a0_s0_b1", "u_sram_a0_s0_b2"]),
+    ("north", "N", ["u_sram_a0_s1_b0", "u_sram_a0_s1_b1", "u_sram_a0_s1_b2", "u_sram_profile"]),
+]
+
+PIN_EDGES = {
+    "west": ["smp_data[*]", "smp_valid", "smp_slot"],
+    "east": ["rpt_data[*]", "rpt_valid", "rpt_ready"],
+    "south": ["clk_core", "rst_core_n", "pclk", "presetn", "paddr[*]", "psel", "penable", "pwrite",
+              "pwdata[*]", "prdata[*]", "pready", "pslverr", "irq_done", "scan_en", "test_mode",
+              "scan_in[*]", "scan_out[*]"],
+}
+APB_PINS = ["paddr[*]", "psel", "penable", "pwrite", "pwdata[*]", "prdata[*]", "pready", "pslverr"]
+SUPPLY_NETS = ["VDD", "VSS"]
+
+
+# LEF
+def read_lef_sizes(paths):
+    sizes = {}
+    sites = {}
+    for path in paths:
+        kind = name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] in ("MACRO", "SITE") and len(words) > 1:
+                    kind, name = words[0], words[1]
+                elif words[0] == "SIZE" and name:
+                    size = (float(words[1]), float(words[3]))
+                    (sizes if kind == "MACRO" else sites)[name] = size
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    kind = name = None
+    return sizes, sites
+
+
+# DEF
+def read_def(path):
+    design = {"components": {}, "pins": {}, "rows": [], "blockages": [], "special_layers": set(),
+              "wire_layers": set()}
+    section = None
+    statement = ""
+    with open(path) as text:
+        for line in text:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            words = line.split()
+            if section is None:
+                if words[0] == "UNITS":
+                    design["units"] = float(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [float(word) for word in re.findall(r"-?\d+", line)]
+                    design["die"] = numbers[:4]
+                elif words[0] == "ROW":
+                    design["rows"].append(words)
+                elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                statement = ""
+                continue
+            statement += " " + line
+            if not line.endswith(";"):
+                continue
+            body = statement.strip()
+            statement = ""
+            if section == "COMPONENTS":
+                read_component(design, body)
+            elif section == "PINS":
+                read_pin(design, body)
+            elif section == "BLOCKAGES":
+                if body.startswith("- PLACEMENT"):
+                    numbers = [float(word) for word in re.findall(r"-?\d+", body)]
+                    design["blockages"].append(numbers[:4])
+            elif section == "SPECIALNETS":
+                design["special_layers"].update(re.findall(r"(?:ROUTED|NEW|FIXED|SHIELD)\s+(\w+)", body))
+            elif section == "NETS":
+                design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", body))
+    for key in ("units", "die"):
+        if key not in design:
+            raise ValueError(f"{path} has no {key.upper()} line")
+    return design
+
+
+def read_component(design, body):
+    match = re.match(r"-\s+(\S+)\s+(\S+)(.*);", body)
+    if not match:
+        raise ValueError(f"component not understood: {body}")
+    name, master, rest = match.groups()
+    place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", rest)
+    halo = re.search(r"\+\s+HALO\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)", rest)
+    design["components"][name.replace("\\", "")] = {
+        "master": master,
+        "placed": bool(place),
+        "x": float(place.group(2)) if place else 0.0,
+        "y": float(place.group(3)) if place else 0.0,
+        "orient": place.group(4) if place else None,
+        "halo": [float(value) for value in halo.groups()] if halo else None,
+    }
+
+
+def read_pin(design, body):
+    match = re.match(r"-\s+(\S+)", body)
+    if not match:
+        raise ValueError(f"pin not understood: {body}")
+    name = match.group(1).replace("\\", "")
+    net = re.search(r"\+\s+NET\s+(\S+)", body)
+    layers = re.findall(r"\+\s+LAYER\s+(\w+)", body)
+    places = re.findall(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", body)
+    pin = design["pins"].setdefault(name, {"net": net.group(1) if net else name, "layers": [], "places": []})
+    pin["layers"] += layers
+    pin["places"] += [(float(x), float(y)) for x, y in places]
+
+
+# CHECKS
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def check(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        if not passed:
+            self.misses += 1
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern.replace("[*]", "[[]*[]]")) for pattern in patterns)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def check_core(report, design, sites):
+    units = design["units"]
+    boxes = []
+    for words in design["rows"]:
+        site = sites.get(words[2])
+        if site is None:
+            raise ValueError(f"row {words[1]} uses site {words[2]}, which no LEF has")
+        x, y = float(words[3]) / units, float(words[4]) / units
+        count, step = int(words[7]), float(words[11]) / units
+        boxes.append((x, y, x + count * step, y + site[1]))
+    if not boxes:
+        raise ValueError("the DEF has no rows")
+    core = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+    width, height = core[2] - core[0], core[3] - core[1]
+    site_width = min(site[0] for site in sites.values())
+    row_height = min(site[1] for site in sites.values())
+    report.check("core size", abs(width - CORE_UM[0]) <= site_width and abs(height - CORE_UM[1]) <= row_height,
+                 f"{width:.2f} x {height:.2f} um against {CORE_UM[0]:.0f} x {CORE_UM[1]:.0f} within a site and a row")
+    ratio = width / height
+    report.check("aspect", abs(ratio - ASPECT) <= 0.02 and width > height,
+                 f"{ratio:.3f}, long edge east-west, against {ASPECT}")
+    return core
+
+
+def macro_boxes(design, sizes):
+    units = design["units"]
+    macros = {}
+    for name, component in design["components"].items():
+        match = re.match(r"(u_sram_[a-z0-9_]+)[./]u_macro$", name)
+        if not match:
+            continue
+        width, height = sizes[component["master"]]
+        x, y = component["x"] / units, component["y"] / units
+        macros[match.group(1)] = dict(component, box=(x, y, x + width, y + height))
+    return macros
+
+
+def check_macros(report, design, macros, core):
+    expected = [name for _, _, names in MACRO_ROWS for name in names]
+    missing = [name for name in expected if name not in macros]
+    extra = [name for name in macros if name not in expected]
+    report.check("SRAM instances", not missing and not extra,
+                 f"{len(macros)} found" + (f", missing {missing}" if missing else "") + (f", unplanned {extra}" if extra else ""))
+    if missing:
+        return
+
+    # Orientation and row of each SRAM
+    bottoms = []
+    for row, orient, names in MACRO_ROWS:
+        heights = {round(macros[name]["box"][1], 3) for name in names}
+        wrong = [f"{name} {macros[name]['orient']}" for name in names if macros[name]["orient"] != orient]
+        report.check(f"{row} row orientation", not wrong, f"{orient} expected" + (f", found {wrong}" if wrong else ""))
+        report.check(f"{row} row line", len(heights) == 1 and all(macros[name]["placed"] for name in names),
+                     f"{', '.join(names)} with lower edges at {sorted(heights)} um")
+        bottoms.append((row, min(heights), max(macros[name]["box"][3] for name in names)))
+    order = [row for row, _, _ in sorted(bottoms, key=lambda entry: entry[1])]
+    report.check("row order", order == [row for row, _, _ in MACRO_ROWS], f"south to north {order}")
+
+    south, lower, upper, north = bottoms
+    slack = 3.78
+    report.check("south row at the core edge", south[1] - core[1] <= slack, f"{south[1] - core[1]:.2f} um above it")
+    report.check("north row at the core edge", core[3] - north[2] <= slack, f"{core[3] - north[2]:.2f} um below it")
+    report.check("centre rows back to back", 0 <= upper[1] - lower[2] <= slack,
+                 f"{upper[1] - lower[2]:.2f} um between them")
+    band_lower = lower[1] - south[2]
+    band_upper = north[1] - upper[2]
+    report.check("bands equal", abs(band_lower - band_upper) <= slack,
+                 f"band L {band_lower:.2f} um, band U {band_upper:.2f} um")
+
+    # West corridor and gaps within each row
+    for row, _, names in MACRO_ROWS:
+        boxes = [macros[name]["box"] for name in names]
+        corridor = boxes[0][0] - core[0]
+        report.check(f"{row} row corridor", CORRIDOR_UM[0] <= corridor <= CORRIDOR_UM[1],
+                     f"first SRAM {corridor:.2f} um from the west core edge, {CORRIDOR_UM} allowed")
+        gaps = [right[0] - left[2] for left, right in zip(boxes, boxes[1:])]
+        report.check(f"{row} row gaps", all(ROW_GAP_UM <= gap <= ROW_GAP_UM + 1 for gap in gaps),
+                     f"{', '.join(f'{gap:.2f}' for gap in gaps)} um west to east, {ROW_GAP_UM} um planned")
+
+    # Halos and overlaps
+    units = design["units"]
+    wrong = [name for name, macro in macros.items()
+             if not macro["halo"] or any(abs(value / units - HALO_UM) > 1e-6 for value in macro["halo"])]
+    report.check("halos", not wrong, f"{HALO_UM} um on every side" + (f", not on {wrong}" if wrong else ""))
+    names = sorted(macros)
+    clashes = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlaps(macros[a]["box"], macros[b]["box"])]
+    inside = all(core[0] <= m["box"][0] and core[1] <= m["box"][1] and m["box"][2] <= core[2] and m["box"][3] <= core[3]
+                 for m in macros.values())
+    report.check("SRAMs inside the core, apart", inside and not clashes, f"overlaps {clashes}" if clashes else "none overlap")
+
+
+def check_keepouts(report, design, sizes, macros):
+    units = design["units"]
+    keepouts = [(name, (box[0] - HALO_UM, box[1] - HALO_UM, box[2] + HALO_UM, box[3] + HALO_UM))
+                for name, box in ((name, macro["box"]) for name, macro in macros.items())]
+    keepouts += [(f"blockage {i}", tuple(value / units for value in box)) for i, box in enumerate(design["blockages"])]
+    gaps_blocked = sum(1 for name, _ in keepouts if name.startswith("blockage"))
+    macro_names = {name for name, component in design["components"].items() if re.search(r"[./]u_macro$", name)}
+    intruders = []
+    unplaced = 0
+    for name, component in design["components"].items():
+        if name in macro_names:
+            continue
+        if not component["placed"]:
+            unplaced += 1
+            continue
+        width, height = sizes[component["master"]]
+        x, y = component["x"] / units, component["y"] / units
+        box = (x, y, x + width, y + height)
+        for keepout, area in keepouts:
+            if overlaps(box, area):
+                intruders.append(f"{name} in {keepout}")
+                break
+    report.check("placed cells", unplaced == 0, f"{unplaced} cells unplaced")
+    report.check("keep-outs", not intruders and gaps_blocked > 0,
+                 f"{len(intruders)} cells inside a halo or a gap blockage ({gaps_blocked} gap blockages)"
+                 + (f", such as {intruders[:5]}" if intruders else ""))
+
+
+def check_utilization(report, design, sizes, core):
+    units = design["units"]
+    area = 0.0
+    for component in design["components"].values():
+        if re.match(r"sg13g2_(fill|decap)", component["master"]):
+            continue
+        width, height = sizes[component["master"]]
+        area += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    percent = 100.0 * area / core_area
+    report.check("utilization", UTILIZATION_PCT[0] <= percent <= UTILIZATION_PCT[1],
+                 f"{percent:.2f}% (cells and SRAMs {area / 1e6:.3f} mm2 over {core_area / 1e6:.3f} mm2), "
+                 f"band {UTILIZATION_PCT[0]:.0f} to {UTILIZATION_PCT[1]:.0f}%")
+
+
+def check_pins(report, design, macros):
+    units = design["units"]
+    die = [value / units for value in design["die"]]
+    sides = {}
+    wrong = []
+    for name, pin in design["pins"].items():
+        if pin["net"] in SUPPLY_NETS:
+            continue
+        if len(pin["places"]) != 1:
+            wrong.append(f"{name} placed {len(pin['places'])} times")
+            continue
+        x, y = (value / units for value in pin["places"][0])
+        distance = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        edge = min(distance, key=distance.get)
+        sides[name] = (edge, x, y)
+        planned = [side for side, patterns in PIN_EDGES.items() if matches(name, patterns)]
+        if not planned:
+            wrong.append(f"{name} is not in the plan")
+        elif edge != planned[0]:
+            wrong.append(f"{name} on the {edge} edge, planned {planned[0]}")
+    for side, patterns in PIN_EDGES.items():
+        count = sum(1 for edge, _, _ in sides.values() if edge == side)
+        print(f"     {side}: {count} pins")
+    north = [name for name, (edge, _, _) in sides.items() if edge == "north"]
+    report.check("pin sides", not wrong, f"{len(sides) - len(wrong)} of {len(sides)} signal pins on their planned edges"
+                 + (f"; {wrong[:8]}" if wrong else ""))
+    report.check("no north pins", not north, f"{len(north)} on the north edge" + (f": {north[:8]}" if north else ""))
+    if wrong:
+        return
+
+    # Samples beside the centre rows, clk_core just east of the south row, pclk beside the APB pins
+    lower = macros["u_sram_a1_s0_b0"]["box"]
+    upper = macros["u_sram_a0_s0_b0"]["box"]
+    samples = [y for name, (_, _, y) in sides.items() if matches(name, PIN_EDGES["west"])]
+    report.check("sample pins at mid-height", all(lower[1] <= y <= upper[3] for y in samples),
+                 f"{min(samples):.2f} to {max(samples):.2f} um, centre rows {lower[1]:.2f} to {upper[3]:.2f} um")
+    south_end = macros["u_sram_a1_s1_b2"]["box"][2]
+    clock_x = sides["clk_core"][1]
+    report.check("clk_core east of the south row", 0 <= clock_x - south_end <= 3 * HALO_UM,
+                 f"{clock_x - south_end:.2f} um east of it")
+    apb = [x for name, (_, x, _) in sides.items() if matches(name, APB_PINS)]
+    pclk_x = sides["pclk"][1]
+    nearest = min(abs(x - pclk_x) for x in apb)
+    report.check("pclk beside the APB pins", nearest <= 3 * HALO_UM, f"{nearest:.2f} um from the nearest")
+
+
+def check_layers(report, design, settings):
+    pin_layers = {layer for name, pin in design["pins"].items() if pin["net"] not in SUPPLY_NETS for layer in pin["layers"]}
+    supply_layers = {layer for name, pin in design["pins"].items() if pin["net"] in SUPPLY_NETS for layer in pin["layers"]}
+    low, high = settings["signal_layers"]
+    in_range = low in SIGNAL_LAYERS and high in SIGNAL_LAYERS
+    report.check("signal routing layers", in_range, f"{low} to {high} set, {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]} allowed")
+    report.check("signal pin layers", pin_layers <= set(SIGNAL_LAYERS), f"{sorted(pin_layers)}")
+    report.check("signal wire layers", design["wire_layers"] <= set(SIGNAL_LAYERS),
+                 f"{sorted(design['wire_layers']) or 'no wires yet'}")
+    report.check("supply layers", design["special_layers"] <= set(SUPPLY_LAYERS) and supply_layers == {"TopMetal1"},
+                 f"grid on {sorted(design['special_layers'])}, supply pins on {sorted(supply_layers)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan targets.")
+    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("--settings", help="the flow's settings record (default: srch_settings.json beside the DEF)")
+    args = parser.parse_args()
+
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+    lefs += [os.path.join(kit, "sg13g2_sram", "lef", f"{name}.lef")
+             for name in ("RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist")]
+    settings_file = args.settings or os.path.join(os.path.dirname(os.path.abspath(args.def_file)), "srch_settings.json")
+    try:
+        sizes, sites = read_lef_sizes(lefs)
+        design = read_def(args.def_file)
+        with open(settings_file) as text:
+            settings = json.load(text)
+        unknown = sorted({c["master"] for c in design["components"].values()} - set(sizes))
+        if unknown:
+            raise ValueError(f"masters without a LEF size: {unknown}")
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print(f"FAIL input: {error}")
+        return 2
+
+    report = Report()
+    core = check_core(report, design, sites)
+    macros = macro_boxes(design, sizes)
+    check_macros(report, design, macros, core)
+    check_utilization(report, design, sizes, core)
+    check_keepouts(report, design, sizes, macros)
+    if all(name in macros for name in ("u_sram_a1_s0_b0", "u_sram_a0_s0_b0", "u_sram_a1_s1_b2")):
+        check_pins(report, design, macros)
+    else:
+        report.check("pin sides", False, "SRAMs missing, pin positions not judged")
+    check_layers(report, design, settings)
+    print(f"{'FAIL' if report.misses else 'PASS'}: {report.misses} misses")
+    return 1 if report.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

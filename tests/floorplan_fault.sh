@@ -1,0 +1,59 @@
+#!/bin/sh
+set -eu
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+good=${1:-$root/build/place/srch.def}
+check="python3 $root/flow/check_floorplan.py"
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+cp "$(dirname "$good")/srch_settings.json" "$work/"
+
+# BAD LAYOUTS
+# north.def: rpt_valid moved to the north edge. flipped.def: u_sram_a0_s0_b1 turned to R0, so its
+# pins face the other centre row.
+python3 - "$good" "$work" <<'EOF'
+import re
+import sys
+
+good, work = sys.argv[1], sys.argv[2]
+text = open(good).read()
+top = int(re.search(r"DIEAREA \( -?\d+ -?\d+ \) \( -?\d+ (-?\d+) \)", text).group(1))
+north, moved = re.subn(r"(- rpt_valid \+ NET rpt_valid .*?\+ (?:FIXED|PLACED) \( -?\d+ )-?\d+( \) )\w+",
+                       lambda m: f"{m.group(1)}{top - 100}{m.group(2)}N", text, count=1, flags=re.S)
+flipped, turned = re.subn(r"(- u_sram_a0_s0_b1[./]u_macro \S+ \+ FIXED \( -?\d+ -?\d+ \) )FS", r"\1N", text, count=1)
+if moved != 1 or turned != 1:
+    sys.exit(f"could not make the bad layouts from {good} (pin {moved}, macro {turned})")
+open(f"{work}/north.def", "w").write(north)
+open(f"{work}/flipped.def", "w").write(flipped)
+EOF
+
+# EXPECTED MISSES
+# Each fault must turn its own check from PASS on the good layout to FAIL, and fail the whole run.
+misses=0
+$check "$good" --settings "$work/srch_settings.json" > "$work/good.log" || true
+expect() {
+    layout=$1
+    line=$2
+    if ! grep -q "^PASS $line:" "$work/good.log"; then
+        echo "MISS: '$line' does not pass on the good layout $good"
+        misses=$((misses + 1))
+        return
+    fi
+    status=0
+    $check "$work/$layout" --settings "$work/srch_settings.json" > "$work/$layout.log" || status=$?
+    if [ "$status" -ne 1 ] || ! grep -q "^FAIL $line:" "$work/$layout.log"; then
+        echo "MISS: $layout gave exit $status without 'FAIL $line'"
+        misses=$((misses + 1))
+        return
+    fi
+    echo "ok: $layout fails with: $(grep "^FAIL $line:" "$work/$layout.log")"
+}
+expect north.def "no north pins"
+expect north.def "pin sides"
+expect flipped.def "upper centre row orientation"
+
+if [ "$misses" -ne 0 ]; then
+    echo "floorplan fault test: $misses misses"
+    exit 1
+fi
+echo "floorplan fault test: passed"
