@@ -478,9 +478,11 @@ A write to THR_FLOOR is not refused and changes nothing. A refused write
 to CTRL changes neither enable. Writes that only clear CAPTURE_EN or
 SEARCH_EN are accepted during a core reset.
 
-CORE_RESET, COMMIT_BUSY and COMMIT_WAITING are judged in the access's last
-cycle, so a core reset that started before the access's setup phase has
-reached them.
+An access is judged at the end of its second wait state, and its outcome
+shows with pready in the third. CORE_RESET, COMMIT_BUSY and COMMIT_WAITING
+are read then, so a core reset that started before the access's setup phase
+has reached them. Range checks read the field's bits only (a write of
+0xFFFF_FFF5 to SYMBOLS sets 5).
 
 Where requests meet
 -------------------
@@ -517,6 +519,10 @@ Where requests meet
      - THR_FLOOR: read 0, write ignored, no error; others: pslverr, read 0
    * - smp_slot without smp_valid
      - ignored
+   * - write of 1 to DONE in the cycle a done event arrives
+     - the event wins, DONE stays set
+   * - rst_core_n while a done event is on its way to pclk
+     - the event is lost with the rest of the core's state
 
 Resets
 ------
