@@ -1,4 +1,4 @@
-LANES ?= 32
+LANES ?= 24
 THREADS ?= 4
 BUILD ?= build
 
