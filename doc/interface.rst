@@ -565,7 +565,10 @@ status change that did not happen.
 Throughput
 ----------
 
-At 32 lanes a pass takes 272 cycles, a window of ten symbols 87,043
-cycles (320 passes plus three cycles of read fill), and the peak scan
-about 1,040 cycles. WINDOW_CYCLES and PASS_CYCLES report the measured
+The block is built with LANES = 24 correlator lanes per antenna.
+
+A pass takes LANES/2 + 256 cycles, and a window of S symbols
+S x ceil(1024/LANES) passes plus LANES + 7 cycles: at 32 lanes 272 and
+87,079 cycles for ten symbols, at 24 lanes 268 and 115,271. The peak scan
+takes about 1,040 cycles. WINDOW_CYCLES and PASS_CYCLES report the measured
 figures of the last window.

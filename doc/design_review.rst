@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, with only the requirements and the plan, and worked concrete cases
+through it by hand. A second reading of the plan against the requirements
+added SR-1 to SR-3. Every finding below changed the plan as stated. The
+last column names the test or run that covers it; bench runs are listed
+in the testbench notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - The code registers were loaded with the window's first chip and only
+       stepped on. A window starting at chip 37,000 passes the frame end
+       after 1,400 chips, so symbols 5 to 9 used a wrong code (2.8 dB of
+       path energy lost, one window in 15).
+     - Chip-in-frame counter; x reloads from a frame-start register and y
+       from all ones at the wrap; counter saved and restored with the
+       symbol state.
+     - model case ``frame``; bench run ``test=frame``
+   * - DR-2
+     - serious
+     - Only 32 lanes divide 1,024 hypotheses. At 24 lanes the last pass
+       covers 1,008 to 1,031, wraps onto profile words 0 to 3 and reads
+       past the snapshot.
+     - LANES is 24, 32 or 40; ceil(1024/LANES) passes; the last pass
+       masks h >= 1,024; reads past word 1,535 return zeros.
+     - model self-check (pass-by-pass at 24, 32, 40 lanes); bench at 32
+       lanes
+   * - DR-3
+     - serious
+     - A pclk-only reset could fire a start with reset-value settings, and
+       a start written just after rst_core_n fell was accepted and lost.
+     - Peer-reset copies in both domains; crossing logic held by them;
+       commits refused during a core reset; minimum reset length from the
+       slower synchronizer.
+     - bench run ``test=resetmin`` (each reset in every cycle of a settings
+       transfer); ``test=resets``
+   * - DR-4
+     - serious
+     - Settings went straight into the single clk_core copy, so a symbol
+       count changed during a window ran it past the snapshot or ended it
+       early.
+     - Pending copy in clk_core; working copy loaded only at a window
+       start; symbol counts outside 1 to 10 refused with pslverr.
+     - bench run ``test=midcommit``; ``test=apb``
+   * - DR-5
+     - serious
+     - Skew measured over clock-gate pins could not meet 0.6 ns, since a
+       lane-group gate sits two buffer levels above its flops.
+     - Insertion and skew over flip-flop and SRAM clock pins; gates held
+       to clock-gating checks.
+     - clock figures script, first clock-tree run
+   * - DR-6
+     - minor
+     - A snapshot could not be tied to its slot, since capture or miss
+       depends on a race of a few hundred cycles.
+     - Slot counter latched per side at capture start, in status and in
+       every report word.
+     - bench run ``test=slots``
+   * - DR-7
+     - minor
+     - Counted from its first read, the first pass took about 275 cycles.
+     - A pass runs from its first tap-line shift to its dump; the window
+       figure includes the first fill.
+     - bench figures pass_cycles and window_cycles
+   * - DR-8
+     - minor
+     - In stuck-at capture both clocks pulsing together race on every
+       pclk to clk_core path.
+     - Capture pulses one clock per capture cycle.
+     - Searcher specification, Modes
+   * - DR-9
+     - minor
+     - A done event raised while pclk was in reset was dropped, so
+       irq_done never fired for a reported window.
+     - Done-pending flag in clk_core, reset only by rst_core_n, sent once
+       the crossing is released.
+     - bench run ``test=irqreset``
+   * - DR-10
+     - minor
+     - SRAM figures were optimistic: hold up to 1.05 ns at the slow corner,
+       read slack 1.27 and 1.31 ns.
+     - Figures corrected; delay cells budgeted; each SRAM on one gated
+       branch with its drivers.
+     - placed and routed timing at both corners
+   * - DR-11
+     - minor
+     - The first outline (2,530 x 1,580 um) gave 46.45%, not 46%.
+     - 2,542 x 1,589 um; outline fixed at RTL freeze from measured area.
+     - floorplan check in CI
+   * - SR-1
+     - serious
+     - A window could start with another slot's settings: a side filled
+       during the previous window starts the next one at once with the
+       pending copy still holding the previous commit, so a commit 1 us
+       later is too late and the report carries the new slot's number
+       with paths from the wrong code. After a core-only reset the next
+       side was searched with cleared settings.
+     - A commit serves exactly one window; a window starts only with an
+       unused commit; a further commit is refused while one waits; either
+       reset discards a waiting commit.
+     - bench run ``test=midcommit``; ``test=resets``
+   * - SR-2
+     - serious
+     - With asynchronous peer-reset assertion, presetn falling just before
+       the clk_core edge of a window start clears the pending settings
+       while the sequencer samples them, so the window can start with a
+       mix of old and cleared bits. rst_core_n could change pslverr in
+       mid-access.
+     - Peer-reset copies synchronized on assertion too and used as
+       synchronous clears; a received transfer is applied only after three
+       receiving cycles without the peer reset; APB accesses judge
+       CORE_RESET in their last cycle after two wait states.
+     - bench run ``test=resetmin``
+   * - SR-3
+     - serious
+     - Side states, slot numbers, missed count and paths found crossed bit
+       by bit, so a read could return a slot number that never existed
+       (7 to 10 read as 15 or 2), and nothing ordered the paths found
+       against the done interrupt.
+     - All status crosses as one snapshot through a four-phase handshake;
+       the done event travels in the snapshot of its window.
+     - bench runs ``test=slots`` and ``test=workload`` (status fields
+       checked against the reports)

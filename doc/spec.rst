@@ -1,0 +1,568 @@
+Searcher specification
+======================
+
+The searcher estimates the multipath delay profile of one WCDMA cell from a
+one-slot snapshot of two receive antennas. It correlates the snapshot
+against the cell's downlink scrambling code at 1,024 half-chip delays (a
+512-chip window), sums the energy of both antennas non-coherently over up
+to ten CPICH symbols, and reports the 16 strongest paths with their delay
+to 1/32 chip. It sits between the RX front-end filter to the west and the
+rake finger manager to the east, and is one hardened block of the modem,
+implemented flat as the level ``srch`` (top module ``srch``).
+
+What is seen at the ports and registers, the exact search function and the
+outcome of colliding requests are given in the Searcher interface. This
+document gives the design behind it: pipeline, units, schedule, clocking,
+floorplan and the budgets that size them.
+
+Function and pipeline
+---------------------
+
+A window runs in four phases, each on clk_core:
+
+#. Capture. Samples of both antennas are packed four to a 32-bit word and
+   written into the free side of a ping-pong snapshot, 6,144 samples
+   (3,072 chips) a side.
+#. Correlation. Passes of LANES hypotheses each run back to back,
+   symbol-major, and each pass adds its energies into the profile SRAM.
+#. Peak scan. The profile is read at one entry a cycle. Candidates are
+   interpolated and merged into the 16-entry path list.
+#. Report. The list goes out on the path report, one word a path, and
+   the done event crosses to pclk.
+
+Capture of the next slot overlaps every phase. Correlation of the next
+window overlaps the report of the previous one, and the next peak scan
+waits until that report has been taken.
+
+Bit widths
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - reason
+   * - sample I or Q
+     - 4, signed
+     - RX filter output
+   * - code chip
+     - 2 bits (I, Q)
+     - +1 or -1 each
+   * - lane accumulator I or Q
+     - 14, signed
+     - 256 chips x at most 16 a chip gives [-4,096, 4,096]
+   * - energy of one symbol
+     - 27
+     - four squares of at most 4,096^2, that is 2^26
+   * - profile entry
+     - 32
+     - ten symbols stay below 2^30, so no saturation
+   * - noise sum
+     - 40
+     - 1,024 entries of at most 2^30
+   * - threshold
+     - 32
+     - saturated
+   * - path delay
+     - 14
+     - 16 x 1,022 + 8 = 16,360 in 1/32 chip
+   * - slot number
+     - 8
+     - wraps after 256 slots (171 ms)
+
+Correlator pass
+~~~~~~~~~~~~~~~
+
+A pass correlates one symbol k (256 chips) at LANES consecutive half-chip
+delays starting at h0 = LANES x b. Lane j accumulates
+
+    acc += s(512k + h0 + j + 2n) x conj(c(256k + n)),  n = 0..255
+
+for each antenna. With the code chip at +1 or -1 in I and Q, the product
+is two additions or subtractions of the sample's I and Q, so a lane has
+no multiplier.
+
+- The reader fetches one word per antenna every two cycles from the
+  searched side. The start sample 512k + h0 is a multiple of four at 24,
+  32 and 40 lanes, so every pass starts on a word boundary.
+- Each antenna's tap line holds LANES samples and shifts by two samples
+  (one chip) a cycle. Lane j reads tap j, so its wiring is local and no
+  sample is multiplexed.
+- A pass runs from its first tap-line shift to its dump: LANES/2 cycles
+  of priming and 256 accumulate cycles, 272 cycles at 32 lanes. A pass
+  reads (510 + LANES)/4 words per antenna, 136 at 32 lanes.
+- The code generator is loaded at the window start from the working copy
+  of the settings. The state and chip number at the start of the current
+  symbol are saved and reloaded at the start of every pass of that
+  symbol. When the chip number wraps from 38,399 to 0, x reloads from
+  the frame-start register and y from all ones, so a window may cross a
+  frame boundary. The code chip reaches the lanes through one register
+  copy per lane group.
+- At the end of a pass the accumulators load in parallel into dump
+  registers of the same width and clear. The dump registers of each
+  antenna form one chain that shifts one lane a cycle into the energy
+  unit, so the 64 dumps never meet in a multiplexer.
+- Where ceil(1024/LANES) x LANES exceeds 1,024, the last pass of each
+  symbol masks lanes at h >= 1,024 (their energies are not written), and
+  reads past word 1,535 of a side return zeros.
+
+Energy, profile and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The energy unit squares the I and Q dumps of both antennas and adds them
+in a three-stage pipeline. The profile unit does a read-modify-write of
+the 512x64 profile SRAM, two reads and then the two writes of the same
+words, at one word every two cycles on average: 32 cycles a pass against
+the pass's 272. Symbol 0 writes without reading. No word is touched
+twice within a pass, so no bypass is needed.
+
+During the last symbol the written entries are summed. At the end of the
+correlation the threshold is formed in a pipelined multiply by the 8-bit
+multiple. The threshold stage is the one place where a later floor
+(THR_FLOOR x 4,096, a maximum) joins.
+
+Peak search and path list
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The profile is scanned at one entry per cycle, one 64-bit word every two
+cycles. A candidate is never adjacent to another, because it needs
+E(h) > E(h-1) while the previous entry needed E(h-1) >= E(h). The
+interpolation divider therefore has two cycles a result: it is a
+restoring divider of four quotient bits, two a cycle.
+
+The path list takes a candidate in one cycle, since the next candidate's
+insertion depends on the list state. Each entry compares its delay with
+the candidate's (a subtraction and a compare against the merge distance)
+and its energy with the candidate's (a 32-bit compare whose equal term
+carries the tie rule). From these the list forms the merge set, the
+survivor, the removals and the insertion position, and shifts every
+entry by at most two places in one step. The merge distance and the tie
+rule are each one term of the entry logic, so the later merge-rule change
+touches only those cones.
+
+Units
+-----
+
+The sizing parameter is LANES, the correlator lanes per antenna: 24, 32 or
+40, a multiple of the lane group of eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - function
+   * - top
+     - srch
+     - both
+     - instances, reset and crossing arrangement, SRAMs
+   * - registers
+     - srch_apb
+     - pclk
+     - APB3 slave, register file, interrupt, status copy
+   * - crossings
+     - srch_sync, srch_reset_sync, srch_handshake
+     - both
+     - two-flop synchronizer, reset synchronizer, four-phase
+       request/acknowledge with held data
+   * - capture
+     - srch_capture
+     - clk_core
+     - sample packing per side, side states, slot and missed counters,
+       SRAM writes
+   * - SRAM wrappers
+     - srch_sram_512x32, srch_sram_512x64
+     - clk_core
+     - single-port macros, A_DLY tied high, BIST and bit mask inactive
+   * - clock gate
+     - srch_clock_gate
+     - clk_core
+     - sg13g2_slgcp_1, test enable from scan_en
+   * - reader
+     - srch_reader
+     - clk_core
+     - read addresses, one output register per SRAM, side and bank select
+   * - tap line
+     - srch_tapline
+     - clk_core
+     - one per antenna, two samples a cycle, fixed tap per lane
+   * - code generator
+     - srch_codegen
+     - clk_core
+     - two 18-bit LFSRs, frame wrap, symbol-start save and reload
+   * - lanes
+     - srch_lane, srch_lane_group
+     - clk_core
+     - I/Q accumulators and dump registers; eight lanes a group with one
+       clock gate and one code register copy
+   * - energy
+     - srch_energy
+     - clk_core
+     - squares and sum of both antennas
+   * - profile
+     - srch_profile
+     - clk_core
+     - read-modify-write of the profile SRAM, noise sum, threshold
+   * - peak
+     - srch_peak
+     - clk_core
+     - profile scan, candidate test, interpolation
+   * - path list
+     - srch_pathlist
+     - clk_core
+     - 16 entries, one-cycle insert and merge
+   * - report
+     - srch_report
+     - clk_core
+     - report stream
+   * - sequencer
+     - srch_ctrl
+     - clk_core
+     - settings copies, window, symbol and pass counters, status sender
+
+Memories
+~~~~~~~~
+
+Each antenna and side has three RM_IHPSG13_1P_512x32_c2_bm_bist macros,
+instances ``u_sram_a{0,1}_s{0,1}_b{0,1,2}`` (antenna, side, bank). Sample
+n of a side is byte n mod 4 of word n/4, in bank (n/4)/512 at address
+(n/4) mod 512. The profile SRAM is one RM_IHPSG13_1P_512x64_c2_bm_bist,
+``u_sram_profile``, with E(2w) in bits 31:0 and E(2w+1) in bits 63:32 of
+word w. Capture and search always use different sides, so no SRAM sees a
+read and a write in one cycle. The side that is neither capturing nor
+searching has its SRAM clocks and read registers gated off.
+
+Schedule
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - passes a symbol
+     - pass cycles
+     - window cycles, ten symbols
+     - window time
+   * - 24
+     - 43
+     - 268
+     - 115,271
+     - 1.001 ms
+   * - 32
+     - 32
+     - 272
+     - 87,079
+     - 0.756 ms
+   * - 40
+     - 26
+     - 276
+     - 71,807
+     - 0.623 ms
+
+Window cycles count from the first snapshot read to the last profile
+write: passes x pass cycles, plus LANES + 7 cycles. Seven are the read fill
+(SRAM, its output register, the select register) and the drain behind the
+last dump (three energy stages and the profile write), and LANES is the
+last dump chain shifting out. The figures above are those that the RTL
+gives in simulation, as WINDOW_CYCLES. The peak scan then takes 1,033
+cycles from its start to its last candidate, and the report one cycle a
+word without back-pressure.
+
+A slot is 76,800 cycles (5,120 samples at one every 15 cycles). A side
+fills in 92,160 cycles, so both sides capture at once for the last 1,024
+samples of each side. A side is busy for its capture and its correlation,
+at least 179,200 cycles at 32 lanes, which is more than two slots, so in
+continuous operation some slots find no free side and are counted as
+missed. Firmware reads the slot number of each side and of each report to
+tie results to their code state.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - clocks
+   * - clk_core
+     - 8.680 ns (115.2 MHz, 30 x chip rate)
+     - modem PLL
+     - datapath, SRAMs, path report
+   * - pclk
+     - 20.0 ns (50 MHz)
+     - APB
+     - registers and interrupt; asynchronous to clk_core
+
+Crossings
+~~~~~~~~~
+
+Only these signals cross between the clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signal
+     - scheme
+   * - pclk
+     - clk_core
+     - CAPTURE_EN, SEARCH_EN
+     - two-flop synchronizer each; quasi-static levels sampled only at a
+       slot strobe or a window start
+   * - pclk
+     - clk_core
+     - settings (82 bits)
+     - four-phase handshake, data held in pclk until acknowledged
+   * - clk_core
+     - pclk
+     - status snapshot with done and loaded events (63 bits)
+     - four-phase handshake, data held in clk_core until acknowledged
+   * - presetn
+     - clk_core
+     - peer-reset copy
+     - two-flop synchronizer, used as a synchronous clear
+   * - rst_core_n
+     - pclk
+     - peer-reset copy
+     - two-flop synchronizer, used as a synchronous clear
+
+A receiving handshake side captures the held data when its synchronized
+request rises, and applies it three of its own cycles later unless the
+other domain's reset has been seen in between. Since the peer-reset copy
+reaches the receiving side within three cycles of the other reset's
+assertion, a transfer whose source was cleared while it was being
+captured is always discarded. Multi-bit status crosses as one snapshot, so
+an APB read never mixes bits of two clk_core cycles, and the done event
+travels with the fields of its own window.
+
+Resets
+~~~~~~
+
+Both resets are active low, asserted asynchronously and released through
+a two-stage reset synchronizer in their own domain. Each domain also
+holds a peer-reset copy of the other domain's reset, passed through two
+flops of its own clock on assertion and release, and used only as a
+synchronous clear of that domain's side of the crossings. No register in
+a surviving domain is cleared asynchronously by the other domain's reset,
+so logic that keeps running (the sequencer, the working settings) never
+samples a signal while it is being cleared.
+
+- rst_core_n alone clears the datapath, sides, counters, path list,
+  report and the pending and working settings. The registers keep their
+  values. CORE_RESET reads 1, and a commit or an enable written meanwhile
+  is refused with pslverr.
+- presetn alone clears the registers and both sides of every crossing,
+  which discards a commit in flight or waiting. A window already running
+  completes, its report goes out, and its done event is kept in a flag in
+  clk_core that only rst_core_n clears, and sent once the crossing is
+  released.
+
+The minimum length of each reset is 80 ns, four pclk cycles. The binding
+case is a reset that the other domain must see through its two-flop
+synchronizer: an assertion is captured for certain only when it spans two
+rising edges of the sampling clock with setup and hold met, one edge being
+allowed to go metastable. For pclk that is 40 ns plus the flop's setup and
+hold. Once captured, the peer copy stays asserted for two edges after the
+release, which clears that domain's side of every four-phase transfer for
+at least one cycle. The remaining 40 ns cover clock-tree latency and the
+reset ports' own transition. Within 80 ns clk_core sees at least nine
+edges, more than its synchronizer and the three-cycle apply delay need.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - scan_en
+     - test_mode
+     - clocks
+   * - func
+     - 0
+     - 0
+     - clk_core 8.68 ns, pclk 20 ns
+   * - shift
+     - 1
+     - 1
+     - both 40 ns
+
+- In test_mode the reset synchronizers are bypassed and the scan outputs
+  are enabled. Scan outputs are held low while test_mode is 0.
+- Scan chains 0 to 7 are on clk_core and chain 8 is on pclk, so no chain
+  crosses clocks and no lockup latch is needed. No chain ends on a
+  synchronizer's first stage.
+- Clock gates take scan_en as their test enable, so every flop shifts in
+  shift mode.
+- Stuck-at capture uses the shift clocks with scan_en at 0 and pulses one
+  clock per capture cycle, so no path between the two clocks is launched
+  and captured together. The crossings are not timed functionally, and
+  pulsing both clocks at once would race on every pclk to clk_core path.
+
+Floorplan
+---------
+
+The core is a rectangle of 2,542 x 1,589 um (1.6:1, long edge east-west),
+the plan's first outline. It is fixed at RTL freeze from the measured
+cell area at 46% utilization, standard cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - macro area
+     - 1.107 mm2
+     - 12 x 416.64 x 191.34 um plus 784.48 x 191.34 um
+   * - cell area, first estimate
+     - 0.75 mm2
+     - cells at 32 lanes with hold buffers on the SRAM inputs
+   * - core area
+     - 4.039 mm2
+     - (0.75 + 1.107) / 0.46, at 1.6:1
+   * - capture SRAM row
+     - 1,289.9 um
+     - three macros of 416.64 um with two gaps of 20 um
+   * - macro rows
+     - 765.4 um
+     - four rows of 191.34 um
+   * - bands U and L
+     - 411.8 um each
+     - (1,589 - 765.4) / 2, halos of 10 um inside
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - north row, R0, pins south
+     - u_sram_a0_s1_b0..2 (west part), u_sram_profile (east part)
+   * - band U
+     - antenna 0 read registers, tap line and lanes
+   * - centre rows, back to back
+     - MX: u_sram_a0_s0_b0..2 above, R0: u_sram_a1_s0_b0..2 below
+   * - band L
+     - antenna 1 read registers, tap line and lanes
+   * - south row, MX, pins north
+     - u_sram_a1_s1_b0..2 (west part)
+   * - west corridor
+     - capture control and packers, sample pins at mid-height
+   * - east region
+     - energy, profile logic, peak, path list, report, registers; report
+       pins east, APB and test pins south
+
+- Each band faces the pins of its own antenna's six SRAMs, so the read
+  registers, tap line and lanes of one antenna share one band.
+- The bands meet east of the centre rows, where the energy unit takes
+  both dump chains. The profile SRAM faces the profile logic from the
+  north edge, and the peak unit and path list sit between it and the east
+  pins.
+- SRAMs in a row are 20 um apart, with placement blockages in the gaps
+  and a 10 um halo. Routing stays open in the gaps.
+- Signals route on Metal1 to Metal5. SRAMs block Metal1 to Metal4, so
+  only Metal5 (horizontal) crosses them, and nothing crosses a row
+  north-south.
+- Pins: samples and strobe on the west edge, path report on the east edge,
+  APB, interrupt, clocks, resets and test on the south edge, none on the
+  north edge.
+
+Clock tree
+----------
+
+- clk_core enters on the south edge just east of the south row. A trunk
+  runs north along the east end of the centre rows, with one spine west
+  along each band and one into the east region. The tree builder works
+  below the spine taps. SRAM clock pins hang on the register tree.
+- Each SRAM and the registers that drive its inputs hang on one gated
+  branch, so the hold that SRAM inputs need is not increased by skew
+  between them.
+- Leaf buffers drive at most six loads, two below the kit's fanout limit
+  of 8, so flops added by a later change can join them.
+- pclk enters on the south edge beside the APB pins and clocks only the
+  registers and their crossing sides.
+
+Insertion delay is at most 3.0 ns and skew at most 0.6 ns over the clock
+pins of every clk_core flip-flop and SRAM, at each corner with extracted
+parasitics. The slow corner binds. The trunk and the longest spine are
+about 800 um and 1,300 um. With buffers about every 200 um on Metal4 and
+Metal5 (about 0.12 ns each at the slow corner) and four leaf levels of
+about 0.2 ns, we expect 2.3 to 2.6 ns of insertion. Clock gates sit above
+their flops by design and are held to clock-gating setup and hold, not to
+the skew figure.
+
+Power grid
+----------
+
+Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, with
+Metal5 straps crossing every SRAM's Metal4 supply pins. The block's supply
+pins are its TopMetal1 straps. TopMetal2 belongs to the chip, which feeds
+the block where its own TopMetal2 straps cross them. Static IR drop is at
+most 3% per rail.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - derivation
+   * - SRAM read to register
+     - 1.27 ns (512x64), 1.31 ns (512x32)
+     - 8.68 - 0.26 uncertainty - 6.56 x 1.05 (slow access with 5%
+       derate) - scan-flop setup, left for wire and clock skew
+   * - SRAM address and data hold
+     - up to 1.05 ns at the slow corner
+     - 512x64 data input; two or three delay cells on each of about
+       600 SRAM inputs
+   * - path-list loop
+     - about 5.7 ns of 8.42 ns
+     - 32-bit compare, merge and position logic, two-place shift
+   * - sample input
+     - 8.68 - 3.5 ns
+     - the RX filter abuts; samples land in the west corridor
+   * - path report
+     - 3.9 ns out, rpt_ready 3.9 ns in
+     - rpt_data and rpt_valid come from registers beside the east pins
+   * - APB
+     - 10 ns in and out
+     - outputs from registers
+   * - crossings
+     - set_max_delay 8.68 ns, no hold check
+     - quasi-static levels and held handshake data
+
+Port budgets count from the mean clock arrival at the registers.
+
+Late changes
+------------
+
+Both changes of stepping B are planned from the start:
+
+- Merge rule. The merge distance drops from 32 to 24 units and a listed
+  path is kept on equal energy. Both are one term of each path-list
+  entry's logic.
+- Threshold floor. The register address THR_FLOOR is reserved and reads
+  zero. The floor will travel with the other settings, and the threshold
+  stage takes the larger of the noise threshold and the floor x 4,096.
+
+Spare loads on the leaf buffers and room in the rows near the path list
+and the registers take the new flops and gates. Stepping A stays buildable
+from the frozen RTL and scripts.
+
+Verification
+------------
+
+- The reference model (``model/``) implements the Searcher interface's
+  search function directly and generates the test cases in
+  ``tests/cases/``.
+- The self-checking testbench drives the ports only. Its runs are listed
+  in the testbench notes.
+- The sign-off command checks the bench on RTL and netlists, coverage,
+  mutants, equivalence, crossings, timing in both modes and the layout.

@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run of the flow at the slow corner (slow_1p08V_125C), with
+the RTL and scripts of the commit named. Timing before the clock tree uses
+ideal clocks, the SDC's uncertainty and 5% derates, and wires estimated
+from the placement. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - LANES
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - R01
+     - 87a6f37
+     - 24, 32, 40
+     - synthesis
+     - estimate only
+     - -
+     - -
+     - -
+     - -
+     - 604,497; 693,399; 782,433
+     - -
+   * - R02
+     - 87a6f37
+     - 32
+     - placement
+     - 0.000 (slack +1.135)
+     - 0.000
+     - -
+     - -
+     - -
+     - 839,920
+     - 48.23%
+   * - R03
+     - 8344b59
+     - 24
+     - placement
+     - 0.000 (slack +0.661)
+     - 0.000
+     - -
+     - -
+     - -
+     - 728,565
+     - 45.48%
+
+Records
+-------
+
+- ``R01-lane-count.rst``: cell counts at 24, 32 and 40 lanes, and the
+  choice of 24.
+- ``R02-R03-placement.rst``: the first placements on the plan's outline.
