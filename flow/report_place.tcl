@@ -65,6 +65,9 @@ lappend lines [format "%-20s %9s  %s" class "slack ns" "start -> end"]
 set classes [list \
   "SRAM read" [list -from $srams] \
   "SRAM inputs" [list -to $srams] \
+  "path-list loop" [list -to [get_pins u_pathlist.*/D]] \
+  "energy" [list -to [get_pins u_energy.*/D]] \
+  "code broadcast" [list -to [get_pins {g_group*.group_code_*/D}]] \
   "sample inputs" [list -from [get_ports {smp_*}]] \
   "path report" [list -through [get_ports {rpt_*}]] \
   "APB ports" [list -through [get_ports {paddr* psel penable pwrite pwdata* prdata* pready pslverr irq_done}]] \
