@@ -130,5 +130,7 @@ in the testbench notes.
        against the done interrupt.
      - All status crosses as one snapshot through a four-phase handshake;
        the done event travels in the snapshot of its window.
-     - bench runs ``test=slots`` and ``test=workload`` (status fields
+     - sign-off crossings check on the placed netlist (the snapshot as a
+       qualified crossing, its request and acknowledge as synchronizers);
+       bench runs ``test=slots`` and ``test=workload`` (status fields
        checked against the reports)

@@ -23,3 +23,50 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.capture_en", "u_apb.search_en", "u_settings_xfer.acknowledge", "u_settings_xfer.request", "u_status_xfer.acknowledge", "u_status_xfer.request"]
+reason = "quasi-static enables, and the request and acknowledge of both four-phase handshakes, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings_xfer.hold_data", "u_status_xfer.hold_data"]
+to = ["u_settings_xfer.dst_data", "u_status_xfer.dst_data"]
+reason = "held handshake data, captured only once the synchronized request has risen and stable until acknowledged"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_rst_core.u_release.first_stage", "u_rst_core.u_release.second_stage"]
+reason = "core reset, asserted asynchronously and released by two flops of clk_core"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_rst_apb.u_release.first_stage", "u_rst_apb.u_release.second_stage"]
+reason = "APB reset, asserted asynchronously and released by two flops of pclk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_peer_core.first_stage"]
+reason = "peer-reset copy of presetn in clk_core, synchronized on assertion and release, used as a synchronous clear"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_peer_apb.first_stage"]
+reason = "peer-reset copy of rst_core_n in pclk, synchronized on assertion and release, used as a synchronous clear"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_rst_apb.u_release.second_stage"]
+reason = "the enable synchronizers in clk_core are reset with the APB registers that they copy, which are 0 when that reset is released"
