@@ -33,6 +33,7 @@ are not frozen.
 | core | about 1.6:1 | 2,542.08 x 1,587.60 um | R03 | 8344b59 |
 | equivalence, placed netlist to RTL | proved | proved | `make eq` | 8344b59 |
 | constraints before routing | early sign-off passes | PARTIAL, sdc, constrained, exceptions pass | `make early` | 8344b59 |
+| clock-domain crossings | every crossing listed with its scheme | 9 of 9 items pass on the placed netlist | `signoff --only crossings` | 7259e36 |
 | mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), 16 of 20 | `signoff --only mutants` | 8344b59 |
 | hold, clock insertion and skew, IR drop, DRC, LVS | limits | not run yet | | |
 
