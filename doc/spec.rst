@@ -145,7 +145,10 @@ Units
 -----
 
 The sizing parameter is LANES, the correlator lanes per antenna: 24, 32 or
-40, a multiple of the lane group of eight.
+40, a multiple of the lane group of eight. The block is built with
+LANES = 24, the count whose first synthesis came nearest the planned
+31,000 cells: 34,932 logic cells, against 39,612 at 32 lanes and 44,317
+at 40 (run R01). The throughput goals are stated for 32 lanes.
 
 .. list-table::
    :header-rows: 1
@@ -432,9 +435,21 @@ cell area at 46% utilization, standard cells and macros over the core.
    * - macro rows
      - 765.4 um
      - four rows of 191.34 um
+   * - core as built
+     - 2,542.08 x 1,587.60 um
+     - 5,296 sites of 0.48 um by 420 rows of 3.78 um, nearest the
+       outline; 10.08 um margins east and west, 11.34 um north and south
    * - bands U and L
-     - 411.8 um each
-     - (1,589 - 765.4) / 2, halos of 10 um inside
+     - 409.68 um each
+     - (1,587.6 - 4 x 191.34 - 2 x 1.44) / 2; 1.44 um puts the centre
+       and north rows on the row grid; halos of 10 um inside
+   * - west corridor
+     - 80.16 um
+     - 70 um beside the halos: 146 tracks each on Metal2 and Metal4 for
+       the sample inputs and capture control
+   * - gap between SRAMs in a row
+     - 20.16 um
+     - 20 um on the site grid, placement blockage inside
 
 .. list-table::
    :header-rows: 1
