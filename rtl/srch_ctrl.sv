@@ -317,13 +317,50 @@ module srch_ctrl #(
   assign fields = {status_pass_cycles, status_window_cycles, status_paths, busy, missed_slots,
                    side_slot[1], side_slot[0], side_state[1], side_state[0]};
 
-  assign status_send = ~status_busy & ~apb_in_reset & ((fields != last_sent) | done_pending | loaded_pending);
+  // DONE DELIVERY
+  // A done event leaves done_pending only once its snapshot has been taken:
+  // the handshake must end and three more cycles pass without the pclk reset,
+  // which reaches apb_in_reset within that time. A pclk reset before then
+  // puts the event back, so it is sent again after the release.
+  logic       done_sent;
+  logic [1:0] done_settle;
+  logic       done_settled;
+
+  assign done_settled = done_sent & ~status_busy & (done_settle == 2'd3);
+
+  assign status_send = ~status_busy & ~apb_in_reset & ~(done_sent & ~done_settled) &
+                       ((fields != last_sent) | done_pending | loaded_pending);
   assign status_data = {loaded_pending, done_pending, fields};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      done_pending <= 1'b0;
+      done_sent    <= 1'b0;
+      done_settle  <= '0;
+    end else if (apb_in_reset) begin
+      done_pending <= done_pending | done_sent | report_done;
+      done_sent    <= 1'b0;
+      done_settle  <= '0;
+    end else if (status_send) begin
+      done_pending <= report_done;
+      done_sent    <= done_pending;
+      done_settle  <= '0;
+    end else begin
+      done_pending <= done_pending | report_done;
+      if (done_settled) begin
+        done_sent <= 1'b0;
+      end
+      if (status_busy) begin
+        done_settle <= '0;
+      end else if (done_sent & ~done_settled) begin
+        done_settle <= done_settle + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       last_sent      <= '0;
-      done_pending   <= 1'b0;
       loaded_pending <= 1'b0;
     end else begin
       if (apb_in_reset) begin
@@ -331,7 +368,6 @@ module srch_ctrl #(
       end else if (status_send) begin
         last_sent <= fields;
       end
-      done_pending <= (done_pending & ~status_send) | report_done;
       if (apb_in_reset) begin
         loaded_pending <= 1'b0;
       end else begin
