@@ -48,9 +48,17 @@ EQUIVALENCE = rm -rf $(1)/in && mkdir -p $(1)/in; \
 
 # PRESENCE
 # Every tool that the build and CI call, checked before any stage runs.
-TOOLS_NEEDED := signoff gatesyn laypnr poppy eqcheck openroad verilator python3
+TOOLS_NEEDED := signoff gatesyn laypnr poppy eqcheck openroad verilator yosys python3
 TOOLS_PRESENT = missing=0; \
 	for tool in $(TOOLS_NEEDED); do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; missing=1; }; \
 	done; \
 	test $$missing -eq 0
+
+# SCAN SHIFT
+
+SCAN_NETLIST = export SRCH_IN=$(BUILD)/place/srch.odb SRCH_OUT=$(BUILD)/scan_shift; \
+	$(call RUN_LAYOUT,$(BUILD)/scan_shift/netlist.log,tools/write_netlist.tcl)
+
+# The netlist is simulated from X without timing, with the top given.
+SCAN_SIMULATOR = poppy sim -nospecify --timescale 1ns/1ps --top scan_shift_tb
