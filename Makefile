@@ -36,7 +36,8 @@ define stage
 endef
 
 .PHONY: synth floorplan place picture check-floorplan eq eq-synth early ci-flow versions ci tools-present \
-	model-check bench floorplan-fault
+	model-check bench floorplan-fault shift-timing scan-shift \
+	cts route final gds routed-picture clock-figures clock-figures-fault
 
 # SYNTHESIS
 
@@ -49,7 +50,7 @@ synth:
 # LAYOUT
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/report_place.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_SCRIPTS) $(FUNC_SDC) $(BUILD)/synth/srch.v,THREADS=$(THREADS),\
@@ -83,6 +84,70 @@ eq-synth: synth
 	$(call stage,eq_synth,$(RTL) $(BUILD)/synth/srch.v tools/eq_job.yaml tools/strip_ports.py,LANES=$(LANES) THREADS=$(THREADS),\
 		$(call EQUIVALENCE,$(BUILD)/eq_synth,$(BUILD)/synth/srch.v))
 
+# SCAN
+
+# Shift-mode constraints on the stitched placement, and the slacks of that mode.
+shift-timing: place
+	@mkdir -p $(BUILD)/shift_timing
+	export SRCH_IN=$(BUILD)/place/srch.odb SRCH_OUT=$(BUILD)/shift_timing SRCH_SDC=$(SHIFT_SDC); \
+		$(call RUN_LAYOUT,$(BUILD)/shift_timing/shift_timing.log,flow/shift_timing.tcl)
+	@cat $(BUILD)/shift_timing/shift_timing.rpt
+
+# Shift through every chain of the placed netlist, then the same on a copy with two chains broken.
+scan-shift: place
+	@mkdir -p $(BUILD)/scan_shift
+	$(SCAN_NETLIST)
+	python3 tests/scan_shift/scan_shift.py --netlist $(BUILD)/scan_shift/srch_placed.v \
+		--chains $(BUILD)/place/scan_chains.txt --work $(BUILD)/scan_shift --simulator "$(SCAN_SIMULATOR)"
+
+# CLOCK TREE, ROUTING AND GDS
+
+CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
+ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
+FINAL_SCRIPTS := flow/setup.tcl flow/finish.tcl
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+cts: place
+	$(call stage,cts,$(CTS_SCRIPTS) $(FUNC_SDC) $(BUILD)/place/srch.odb,THREADS=$(THREADS),\
+		export SRCH_IN=$(BUILD)/place/srch.odb SRCH_OUT=$(BUILD)/cts; \
+		$(call RUN_LAYOUT,$(BUILD)/cts/cts.log,flow/cts.tcl); \
+		grep -E '^(slow|typ|fast) ' $(BUILD)/cts/cts.log)
+
+route: cts
+	$(call stage,route,$(ROUTE_SCRIPTS) $(FUNC_SDC) $(BUILD)/cts/srch.odb,THREADS=$(THREADS),\
+		export SRCH_IN=$(BUILD)/cts/srch.odb SRCH_OUT=$(BUILD)/route; \
+		$(call RUN_LAYOUT,$(BUILD)/route/route.log,flow/route.tcl); \
+		grep -E '^(global route|antenna round)' $(BUILD)/route/route.log)
+
+final: route
+	$(call stage,final,$(FINAL_SCRIPTS) $(FUNC_SDC) $(BUILD)/route/srch.odb,THREADS=$(THREADS),\
+		export SRCH_IN=$(BUILD)/route/srch.odb SRCH_OUT=$(BUILD)/final; \
+		$(call RUN_LAYOUT,$(BUILD)/final/final.log,flow/finish.tcl); \
+		cat $(BUILD)/final/final_report.txt)
+
+# The merged GDS lies beside the final DEF, where the sign-off configuration looks for both.
+gds: final
+	$(call stage,gds,flow/gds.py $(BUILD)/final/srch.def,,\
+		$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/final/srch.def $(BUILD)/final/srch.gds > $(BUILD)/gds/gds.log 2>&1 \
+			|| { tail -n 25 $(BUILD)/gds/gds.log; exit 1; }; \
+		tail -n 1 $(BUILD)/gds/gds.log)
+
+routed-picture: final
+	$(call stage,routed_picture,flow/setup.tcl flow/picture.tcl $(BUILD)/final/srch.def,,\
+		export SRCH_IN=$(BUILD)/final/srch.def SRCH_OUT=$(BUILD)/final QT_QPA_PLATFORM=offscreen; \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/routed_picture/picture.log 2>&1 \
+			|| { tail -n 25 $(BUILD)/routed_picture/picture.log; exit 1; })
+
+# Insertion delay and skew of clk_core at each corner, from the extracted parasitics.
+clock-figures: final
+	@mkdir -p $(BUILD)/clock_figures
+	export SRCH_IN=$(BUILD)/final/srch.odb SRCH_SPEF=$(BUILD)/final/srch.spef; \
+		$(call RUN_LAYOUT,$(BUILD)/clock_figures/clock_figures.log,flow/clock_figures.tcl); \
+		grep -E '^(PASS|FAIL|clock figures)' $(BUILD)/clock_figures/clock_figures.log
+
+clock-figures-fault: final
+	sh tests/clock_figures_fault.sh "$(LAYOUT)" $(BUILD)/final
+
 # EARLY SIGN-OFF
 
 early: place
@@ -98,7 +163,7 @@ model-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 floorplan-fault: place
 	sh tests/floorplan_fault.sh $(BUILD)/place/srch.def
@@ -106,7 +171,7 @@ floorplan-fault: place
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
 
-CI_STEPS := tools-present model-check bench ci-flow floorplan-fault
+CI_STEPS := tools-present model-check bench ci-flow floorplan-fault scan-shift
 
 tools-present:
 	@$(TOOLS_PRESENT)

@@ -27,6 +27,9 @@ check_supplies
 set density 0.5
 global_placement -timing_driven -density $density
 
+# SCAN CHAINS
+source [file dirname [info script]]/scan_stitch.tcl
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement
