@@ -54,9 +54,23 @@ from the placement. A dash means the stage was not reached.
      - 728,565
      - 45.48%
 
+   * - R04
+     - 7029f9a
+     - 24
+     - placement, chains stitched
+     - 0.000 (slack +0.664)
+     - 0.000
+     - -
+     - -
+     - -
+     - 748,373
+     - 45.97%
+
 Records
 -------
 
 - ``R01-lane-count.rst``: cell counts at 24, 32 and 40 lanes, and the
   choice of 24.
 - ``R02-R03-placement.rst``: the first placements on the plan's outline.
+- ``R04-scan-chains.rst``: scan chains stitched after the first global
+  placement, and shift-mode timing.

@@ -28,13 +28,15 @@ are not frozen.
 | cells | about 31,000 | 34,932 logic, 36,395 all (synthesis) | R01 | 87a6f37 |
 | pass length | 272 cycles at most | 268 | bench `test=workload` | 8344b59 |
 | ten-symbol window | 87,552 cycles at most (32 lanes) | 115,271 at 24 lanes (pending); 87,079 at 32 | bench `test=workload` | 8344b59, 87a6f37 |
-| setup, slow corner, placed | WNS within 5% of 8.68 ns | WNS 0, worst slack +0.661 ns (ideal clocks) | R03 | 8344b59 |
-| utilization | 46% at RTL freeze | 45.48% on the first outline | R03 | 8344b59 |
+| setup, slow corner, placed | WNS within 5% of 8.68 ns | WNS 0, worst slack +0.664 ns (ideal clocks) | R04 | 7029f9a |
+| utilization | 46% at RTL freeze | 45.97% on the first outline | R04 | 7029f9a |
+| scan chains | 8 on clk_core, 1 on pclk, balanced | 780 or 781 flops, 332 on pclk; shift test passes | R04 | 7029f9a |
 | core | about 1.6:1 | 2,542.08 x 1,587.60 um | R03 | 8344b59 |
 | equivalence, placed netlist to RTL | proved | proved | `make eq` | 8344b59 |
 | constraints before routing | early sign-off passes | PARTIAL, sdc, constrained, exceptions pass | `make early` | 8344b59 |
 | clock-domain crossings | every crossing listed with its scheme | 9 of 9 items pass on the placed netlist | `signoff --only crossings` | 7259e36 |
-| mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), 16 of 20 | `signoff --only mutants` | 8344b59 |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 | `signoff --only mutants` | e0b717b |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff --only coverage` | e0b717b |
 | hold, clock insertion and skew, IR drop, DRC, LVS | limits | not run yet | | |
 
 Open items stand in `signoff/pending` with their figures.
@@ -51,9 +53,10 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's self-check, `signoff run signoff/srch.toml --only
-lock,design,bench`, the flow through placement with its floorplan
+lock,design,bench,mutants,coverage`, the flow through placement with its floorplan
 check, the equivalence proof of the placed netlist, `signoff run --early`
-on the placed DEF, and the fault test of the floorplan check. Other
+on the placed DEF, the fault test of the floorplan check, and the scan
+shift test on the placed netlist with its own fault test. Other
 targets: `make synth`, `floorplan`, `place`, `picture`, `eq`, `early`
 (`LANES=24|32|40`, `THREADS=4`). Every stage writes under `build/` and
 reruns only when the content of its inputs changes.
