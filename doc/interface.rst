@@ -523,6 +523,8 @@ Where requests meet
      - the event wins, DONE stays set
    * - rst_core_n while a done event is on its way to pclk
      - the event is lost with the rest of the core's state
+   * - presetn within 100 ns after DONE was set
+     - DONE is set again after the release, for the same window
 
 Resets
 ------
@@ -548,7 +550,10 @@ two-stage synchronizer and clear its side of every crossing.
        window already running completes and its report goes out. Its
        done event is kept in clk_core and delivered once the crossing is
        released, so DONE is set after the reset (irq_done stays low until
-       the enable is written again).
+       the enable is written again). A done event is never lost to presetn:
+       if presetn falls within 100 ns (five pclk cycles) after DONE was
+       set, clk_core cannot tell whether pclk took the event, and sets DONE
+       once more after the release for the same window.
    * - both
      - everything returns to its reset value.
 
