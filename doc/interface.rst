@@ -524,7 +524,7 @@ Where requests meet
    * - rst_core_n while a done event is on its way to pclk
      - the event is lost with the rest of the core's state
    * - presetn within 100 ns after DONE was set
-     - DONE is set again after the release, for the same window
+     - DONE may be set again after the release, for the same window
 
 Resets
 ------
@@ -552,8 +552,9 @@ two-stage synchronizer and clear its side of every crossing.
        released, so DONE is set after the reset (irq_done stays low until
        the enable is written again). A done event is never lost to presetn:
        if presetn falls within 100 ns (five pclk cycles) after DONE was
-       set, clk_core cannot tell whether pclk took the event, and sets DONE
-       once more after the release for the same window.
+       set, clk_core cannot tell whether pclk took the event, and DONE may
+       be set once more after the release for the same window. Later than
+       that, the event counts as delivered and DONE stays clear.
    * - both
      - everything returns to its reset value.
 
