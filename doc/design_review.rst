@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in
 it, with only the requirements and the plan, and worked concrete cases
 through it by hand. A second reading of the plan against the requirements
-added SR-1 to SR-3. Every finding below changed the plan as stated. The
+added SR-1 to SR-3, and DR-12 was found in the design later. Every finding below changed the plan as stated. The
 last column names the test or run that covers it; bench runs are listed
 in the testbench notes.
 
@@ -134,3 +134,15 @@ in the testbench notes.
        qualified crossing, its request and acknowledge as synchronizers);
        bench runs ``test=slots`` and ``test=workload`` (status fields
        checked against the reports)
+   * - DR-12
+     - serious
+     - Found later, reading the status crossing: clk_core cleared its
+       done-pending flag when the snapshot left, so a presetn that fell
+       while that snapshot was on its way discarded it in pclk, and DONE
+       never came for a window whose report had gone out (20 of 46 reset
+       positions in the sweep lost it).
+     - The event stays pending until the handshake has ended and three
+       more cycles pass without the pclk reset, and is sent again
+       otherwise; the interface allows a second DONE within 100 ns after
+       the first.
+     - bench run ``test=irqreset`` (presetn swept across the delivery)
