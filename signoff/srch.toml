@@ -1,4 +1,4 @@
-include = "signoff/srch.limits.toml"
+include = ["signoff/srch.limits.toml", "signoff/srch_power.toml"]
 design = "design.json"
 
 [files]
