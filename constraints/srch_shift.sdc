@@ -79,8 +79,10 @@ proc receiving_pins {clock instances} {
     return $pins
 }
 
-set core_receivers [receiving_pins clk_core {u_settings_xfer u_status_xfer u_enable_sync}]
-set apb_receivers [receiving_pins pclk {u_settings_xfer u_status_xfer}]
+# The peer-reset synchronizers sample the other domain's reset port, which
+# the tester drives on that domain's clock in this mode.
+set core_receivers [receiving_pins clk_core {u_settings_xfer u_status_xfer u_enable_sync u_peer_core}]
+set apb_receivers [receiving_pins pclk {u_settings_xfer u_status_xfer u_peer_apb}]
 
 # The functional crossings carry no data while the chains shift, but their
 # data pins are still timed, and the two clock trees are not balanced against
@@ -91,7 +93,8 @@ set_max_delay 8.68 -ignore_clock_latency -from [all_registers -clock pclk] -to $
 # Synchronized or held stable while captured, so no hold check.
 set_false_path -hold -from [get_clocks pclk] -to $core_receivers
 
-# Same bound towards pclk for the status word and the acknowledge.
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk_core] -to $apb_receivers
+# Same bound towards pclk for the status word and the acknowledge, again
+# from registers only, since rst_core_n reaches the peer-reset synchronizer.
+set_max_delay 8.68 -ignore_clock_latency -from [all_registers -clock clk_core] -to $apb_receivers
 # Synchronized or held stable while captured, so no hold check.
 set_false_path -hold -from [get_clocks clk_core] -to $apb_receivers
