@@ -410,9 +410,13 @@ Modes
 Floorplan
 ---------
 
-The core is a rectangle of 2,542 x 1,589 um (1.6:1, long edge east-west),
-the plan's first outline. It is fixed at RTL freeze from the measured
-cell area at 46% utilization, standard cells and macros over the core.
+The RTL is frozen, and with it the outline: a core of 2,576.64 x
+1,610.28 um (1.6001:1, long edge east-west), sized from the measured cell
+area after the clock tree and repair (794,582 um2, run R05) and the SRAMs
+at 46% utilization, standard cells and macros over the core. From here on
+an RTL change needs a reason from a report, a review or a failing test.
+The table below gives the plan's first outline, from which the frozen one
+was derived.
 
 .. list-table::
    :header-rows: 1
@@ -435,14 +439,15 @@ cell area at 46% utilization, standard cells and macros over the core.
    * - macro rows
      - 765.4 um
      - four rows of 191.34 um
-   * - core as built
-     - 2,542.08 x 1,587.60 um
-     - 5,296 sites of 0.48 um by 420 rows of 3.78 um, nearest the
-       outline; 10.08 um margins east and west, 11.34 um north and south
+   * - frozen core
+     - 2,576.64 x 1,610.28 um
+     - (0.795 + 1.107) / 0.46 = 4.13 mm2 at 1.6:1, on 5,368 sites of
+       0.48 um by 426 rows of 3.78 um, with equal bands; 45.82%; margins
+       10.08 um east and west, 11.34 um north and south
    * - bands U and L
-     - 409.68 um each
-     - (1,587.6 - 4 x 191.34 - 2 x 1.44) / 2; 1.44 um puts the centre
-       and north rows on the row grid; halos of 10 um inside
+     - 419.58 um each
+     - 111 rows each: the 426 rows less four SRAM rows of 51 (an SRAM of
+       191.34 um on 192.78 um of rows), halos of 10 um inside
    * - west corridor
      - 80.16 um
      - 70 um beside the halos: 146 tracks each on Metal2 and Metal4 for

@@ -7,7 +7,7 @@ import re
 import sys
 
 # TARGETS
-CORE_UM = (2542.0, 1589.0)
+CORE_UM = (2576.64, 1610.28)
 ASPECT = 1.6
 # Cells and SRAMs over the core. The plan sizes the core for 46% with 0.75 mm2 of cells. Two points
 # either side are 0.08 mm2 of cells, a tenth of that estimate. Beyond that the netlist has left the

@@ -3,14 +3,16 @@ open_design
 set block [ord::get_db_block]
 
 # DIE AND CORE
-# The core is the plan's 2,542 x 1,589 um on whole sites (0.48 um) and rows (3.78 um): 5,296 sites by
-# 420 rows is 2,542.08 x 1,587.6 um. Rows start on a whole row from the die corner, so the margins are
-# 21 sites (10.08 um) on the sides and 3 rows (11.34 um) at the top and bottom. Both are whole tracks,
-# so the rows and cell pins fall on the tracks below.
+# The outline is frozen with the RTL: cells after the clock tree and repair (794,582 um2, run R05) and
+# the SRAMs (1,106,741 um2) at 46% give 4.13 mm2, which at 1.6:1 is about 2,572 x 1,607 um. On whole
+# sites (0.48 um) and rows (3.78 um), with the same number of rows in both bands, the nearest is
+# 5,368 sites by 426 rows, 2,576.64 x 1,610.28 um (1.6001:1, 45.82%). Rows start on a whole row from
+# the die corner, so the margins are 21 sites (10.08 um) on the sides and 3 rows (11.34 um) at the
+# top and bottom. Both are whole tracks, so the rows and cell pins fall on the tracks below.
 set site_width 0.48
 set row_height 3.78
-set core_sites 5296
-set core_rows 420
+set core_sites 5368
+set core_rows 426
 set margin_x 10.08
 set margin_y 11.34
 set core_width [expr {$core_sites * $site_width}]
@@ -38,20 +40,26 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # Rows from north to south, with their first row of sites, orientation and SRAMs from west to east.
 # Each band faces the pins of its own antenna's six SRAMs:
 #   south row    rows   0-50   MX, pins north into band L
-#   band L       rows  51-158  409.68 um
-#   lower centre rows 159-209  R0, pins south into band L
-#   upper centre rows 210-260  MX, pins north into band U
-#   band U       rows 261-368  409.68 um
-#   north row    rows 369-419  R0, pins south into band U
-# Four SRAM rows take 765.36 um of the 1,587.6 um core. The centre rows stand back to back 1.44 um
-# apart and the north row 1.44 um under the core edge, which leaves 819.36 um, shared equally so that
-# the two antennas see the same distances: (1,587.6 - 765.36 - 2 x 1.44) / 2 = 409.68 um each.
-set macro_rows {
-  north 369 R0 {u_sram_a0_s1_b0 u_sram_a0_s1_b1 u_sram_a0_s1_b2 u_sram_profile}
-  upper 210 MX {u_sram_a0_s0_b0 u_sram_a0_s0_b1 u_sram_a0_s0_b2}
-  lower 159 R0 {u_sram_a1_s0_b0 u_sram_a1_s0_b1 u_sram_a1_s0_b2}
-  south 0 MX {u_sram_a1_s1_b0 u_sram_a1_s1_b1 u_sram_a1_s1_b2}
-}
+#   band L       rows  51-161  419.58 um
+#   lower centre rows 162-212  R0, pins south into band L
+#   upper centre rows 213-263  MX, pins north into band U
+#   band U       rows 264-374  419.58 um
+#   north row    rows 375-425  R0, pins south into band U
+# An SRAM (191.34 um) takes 51 rows (192.78 um), so the centre rows stand back to back 1.44 um apart
+# and the north row 1.44 um under the core edge. The other 222 rows are shared equally, so that the two
+# antennas see the same distances.
+set sram_rows 51
+set band_rows [expr {($core_rows - 4 * $sram_rows) / 2}]
+set lower_first [expr {$sram_rows + $band_rows}]
+set upper_first [expr {$lower_first + $sram_rows}]
+set band_u_first [expr {$upper_first + $sram_rows}]
+set north_first [expr {$band_u_first + $band_rows}]
+set macro_rows [list \
+  north $north_first R0 {u_sram_a0_s1_b0 u_sram_a0_s1_b1 u_sram_a0_s1_b2 u_sram_profile} \
+  upper $upper_first MX {u_sram_a0_s0_b0 u_sram_a0_s0_b1 u_sram_a0_s0_b2} \
+  lower $lower_first R0 {u_sram_a1_s0_b0 u_sram_a1_s0_b1 u_sram_a1_s0_b2} \
+  south 0 MX {u_sram_a1_s1_b0 u_sram_a1_s1_b1 u_sram_a1_s1_b2} \
+]
 
 # West corridor: 80.16 um (167 sites). It holds the sample input registers and the capture control,
 # and it is the only way between the two bands west of the centre rows. Beside the 10 um halos 70 um
@@ -131,7 +139,7 @@ for {set bit 0} {$bit <= 63} {incr bit} {
   lappend east_pins "rpt_data\[$bit\]"
 }
 set east_pitch 4.2
-set band_u_middle [expr {$margin_y + (261 + 369) / 2.0 * $row_height}]
+set band_u_middle [expr {$margin_y + ($band_u_first + $north_first) / 2.0 * $row_height}]
 set y [expr {$band_u_middle + ([llength $east_pins] - 1) * $east_pitch / 2}]
 foreach pin $east_pins {
   place_pin -pin_name $pin -layer Metal3 -location [list [expr {$die_width - 0.4}] $y] -pin_size {0.8 0.2}

@@ -17,10 +17,11 @@ in the east region.
 
 ## Status
 
-The RTL, reference model and testbench are complete at full size and the
-flow reaches detailed placement. The block is not signed off: clock tree,
-routing, GDS and the whole sign-off run are not done yet. RTL and outline
-are not frozen.
+The RTL, reference model and testbench are complete at full size. The RTL
+is frozen, and with it the outline (2,576.64 x 1,610.28 um core, sized at
+46% from the area after the clock tree and repair); an RTL change now
+needs a reason from a report, a review or a failing test. The block is not
+signed off.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
