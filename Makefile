@@ -36,7 +36,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place picture check-floorplan eq eq-synth early ci-flow versions ci tools-present \
-	model-check bench floorplan-fault shift-timing scan-shift \
+	model-check bench four-state floorplan-fault shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault
 
 # SYNTHESIS
@@ -102,7 +102,7 @@ scan-shift: place
 
 # CLOCK TREE, ROUTING AND GDS
 
-CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
+CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl flow/clock_figures.tcl
 ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
 FINAL_SCRIPTS := flow/setup.tcl flow/finish.tcl
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -111,7 +111,10 @@ cts: place
 	$(call stage,cts,$(CTS_SCRIPTS) $(FUNC_SDC) $(BUILD)/place/srch.odb,THREADS=$(THREADS),\
 		export SRCH_IN=$(BUILD)/place/srch.odb SRCH_OUT=$(BUILD)/cts; \
 		$(call RUN_LAYOUT,$(BUILD)/cts/cts.log,flow/cts.tcl); \
-		grep -E '^(slow|typ|fast) ' $(BUILD)/cts/cts.log)
+		grep -E '^(slow|typ|fast) ' $(BUILD)/cts/cts.log; \
+		export SRCH_IN=$(BUILD)/cts/srch.odb SRCH_SPEF=; \
+		$(call RUN_LAYOUT,$(BUILD)/cts/clock_figures.log,flow/clock_figures.tcl); \
+		grep -E '^(PASS|FAIL|clock figures)' $(BUILD)/cts/clock_figures.log)
 
 route: cts
 	$(call stage,route,$(ROUTE_SCRIPTS) $(FUNC_SDC) $(BUILD)/cts/srch.odb,THREADS=$(THREADS),\
@@ -138,7 +141,8 @@ routed-picture: final
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/routed_picture/picture.log 2>&1 \
 			|| { tail -n 25 $(BUILD)/routed_picture/picture.log; exit 1; })
 
-# Insertion delay and skew of clk_core at each corner, from the extracted parasitics.
+# Insertion delay and skew of clk_core at each corner, from the extracted parasitics. The cts stage
+# prints the same figures from the placement estimate.
 clock-figures: final
 	@mkdir -p $(BUILD)/clock_figures
 	export SRCH_IN=$(BUILD)/final/srch.odb SRCH_SPEF=$(BUILD)/final/srch.spef; \
@@ -165,13 +169,18 @@ bench:
 
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
+# Four states from an unknown start: the reset run, in which the bench
+# fails on any unknown control output once a reset has been released.
+four-state:
+	TB_WORK=$(BUILD)/four_state bash tb/run_bench.sh team "+test=resets +seed=1"
+
 floorplan-fault: place
 	sh tests/floorplan_fault.sh $(BUILD)/place/srch.def
 
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
 
-CI_STEPS := tools-present model-check bench ci-flow floorplan-fault scan-shift
+CI_STEPS := tools-present model-check bench four-state ci-flow floorplan-fault scan-shift
 
 tools-present:
 	@$(TOOLS_PRESENT)

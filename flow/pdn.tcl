@@ -32,7 +32,9 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $metal5_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -offset $top_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+# A via stack from the rails to every Metal5 strap is up to 10 cuts wide: the full strap width blocked
+# Metal2 to Metal4 along each strap, and the routing overflowed on the frozen outline.
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 10
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
