@@ -444,10 +444,12 @@ was derived.
      - (0.795 + 1.107) / 0.46 = 4.13 mm2 at 1.6:1, on 5,368 sites of
        0.48 um by 426 rows of 3.78 um, with equal bands; 45.82%; margins
        10.08 um east and west, 11.34 um north and south
-   * - bands U and L
-     - 419.58 um each
-     - 111 rows each: the 426 rows less four SRAM rows of 51 (an SRAM of
-       191.34 um on 192.78 um of rows), halos of 10 um inside
+   * - bands L and U
+     - 419.58 and 415.80 um
+     - 111 and 110 rows: the 426 rows less four SRAM rows of 51 (an SRAM
+       of 191.34 um on 192.78 um of rows) and one empty row between the
+       centre rows, whose wells must stand 1.8 um apart (rule NW.b1);
+       halos of 10 um inside
    * - west corridor
      - 80.16 um
      - 70 um beside the halos: 146 tracks each on Metal2 and Metal4 for

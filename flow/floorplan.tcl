@@ -42,16 +42,17 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 #   south row    rows   0-50   MX, pins north into band L
 #   band L       rows  51-161  419.58 um
 #   lower centre rows 162-212  R0, pins south into band L
-#   upper centre rows 213-263  MX, pins north into band U
-#   band U       rows 264-374  419.58 um
+#   upper centre rows 214-264  MX, pins north into band U
+#   band U       rows 265-374  415.80 um
 #   north row    rows 375-425  R0, pins south into band U
-# An SRAM (191.34 um) takes 51 rows (192.78 um), so the centre rows stand back to back 1.44 um apart
-# and the north row 1.44 um under the core edge. The other 222 rows are shared equally, so that the two
-# antennas see the same distances.
+# An SRAM (191.34 um) takes 51 rows (192.78 um), and the north row stands 1.44 um under the core edge.
+# The centre rows stand back to back with one empty row between them: 1.44 um left the wells of the
+# two rows closer than the kit's 1.8 um (NW.b1), so the rows are 5.22 um apart. The other 221 rows go
+# to the bands, band L taking the odd one.
 set sram_rows 51
-set band_rows [expr {($core_rows - 4 * $sram_rows) / 2}]
-set lower_first [expr {$sram_rows + $band_rows}]
-set upper_first [expr {$lower_first + $sram_rows}]
+set band_rows [expr {($core_rows - 4 * $sram_rows - 1) / 2}]
+set lower_first [expr {$sram_rows + $band_rows + 1}]
+set upper_first [expr {$lower_first + $sram_rows + 1}]
 set band_u_first [expr {$upper_first + $sram_rows}]
 set north_first [expr {$band_u_first + $band_rows}]
 set macro_rows [list \
