@@ -70,3 +70,26 @@ scheme = "reset"
 modes = ["func"]
 from = ["u_rst_apb.u_release.second_stage"]
 reason = "the enable synchronizers in clk_core are reset with the APB registers that they copy, which are 0 when that reset is released"
+
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["prdata[24]", "prdata[25]", "prdata[26]", "prdata[27]", "prdata[28]", "prdata[29]", "prdata[30]", "prdata[31]"]
+reason = "no register has a field above bit 23, so the top byte of the read data is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[14]", "rpt_data[15]", "rpt_data[54]", "rpt_data[55]"]
+reason = "the report word's spare bits, 0 by the specification (Searcher interface, Path report)"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are at word addresses, and the byte address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register has a writable field above bit 17"
+
