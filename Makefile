@@ -35,9 +35,17 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place picture check-floorplan eq eq-synth early ci-flow versions ci tools-present \
+.PHONY: all signoff synth floorplan place picture check-floorplan eq eq-synth early ci-flow versions ci tools-present \
 	model-check bench four-state floorplan-fault shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault
+
+# DEFAULT
+# make alone rebuilds the routed GDS; make signoff runs every sign-off check on it.
+
+all: gds
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/srch
 
 # SYNTHESIS
 
