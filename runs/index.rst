@@ -66,6 +66,29 @@ from the placement. A dash means the stage was not reached.
      - 748,373
      - 45.97%
 
+   * - R05
+     - eae332c (scripts in a scratch copy)
+     - 24
+     - routed, sign-off groups
+     - 0.000 (slack +1.307)
+     - 0.000
+     - +0.089 func, -1.727 shift
+     - 0
+     - 396 (NW.b1)
+     - 793,999
+     - 47.10% (first outline)
+   * - R06
+     - 84ef608
+     - 24
+     - routed, whole sign-off OPEN
+     - 0.000 (slack +1.208)
+     - 0.000
+     - +0.066
+     - 0
+     - 0
+     - 788,504
+     - 45.68% (frozen outline)
+
 Records
 -------
 
@@ -74,3 +97,9 @@ Records
 - ``R02-R03-placement.rst``: the first placements on the plan's outline.
 - ``R04-scan-chains.rst``: scan chains stitched after the first global
   placement, and shift-mode timing.
+- ``R05-routed-trial.rst``: the first routed trial and the area that sized
+  the frozen outline.
+- ``R06-signoff-frozen-outline.rst``: the routed design on the frozen
+  outline and the whole sign-off run.
+- ``signoff.csv``: the main figures of R06, written by the sign-off
+  command's --record.

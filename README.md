@@ -8,39 +8,49 @@ the 16 strongest paths to 1/32 chip. It runs on clk_core at 115.2 MHz with
 a 50 MHz APB port, and holds 13 SRAMs. The design is flat, so the one level
 `srch` is the block and there is no flat timing across levels to check.
 
-![placed layout, run R03](doc/images/srch_place.png)
+![routed layout, run R06](doc/images/srch_routed.png)
 
-The picture is the placement of run R03 (24 lanes), drawn by
-`flow/picture.tcl`: capture SRAM rows west, profile SRAM north-east, the
-two lane bands between the rows, and the energy, scan and register logic
-in the east region.
+The picture is the routed layout of run R06 (24 lanes, frozen outline),
+drawn by `flow/picture.tcl` with cells as a density map: capture SRAM rows
+west, profile SRAM north-east, the two lane bands between the rows, and
+the energy, scan and register logic in the east region.
 
 ## Status
 
-The RTL, reference model and testbench are complete at full size. The RTL
-is frozen, and with it the outline (2,576.64 x 1,610.28 um core, sized at
-46% from the area after the clock tree and repair); an RTL change now
-needs a reason from a report, a review or a failing test. The block is not
-signed off.
+The RTL, reference model and testbench are complete at full size, and the
+flow takes them to a routed GDS. The RTL is frozen, and with it the
+outline (2,576.64 x 1,610.28 um core, sized at 46% from the cell area after
+the clock tree and repair); an RTL change now needs a reason from a
+report, a review or a failing test. The whole sign-off run on the routed
+layout (R06) ends OPEN: every check passes but the ten-symbol window goal,
+which the limits set for 32 lanes and which stands in `signoff/pending`.
+The block is therefore not signed off. The lane count is 24 by the
+cell-count rule of R01, at which that goal cannot be met.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | lanes per antenna | 24 to 40, nearest 31,000 cells | 24 | R01 | 8344b59 |
 | cells | about 31,000 | 34,932 logic, 36,395 all (synthesis) | R01 | 87a6f37 |
 | pass length | 272 cycles at most | 268 | bench `test=workload` | 8344b59 |
-| ten-symbol window | 87,552 cycles at most (32 lanes) | 115,271 at 24 lanes (pending); 87,079 at 32 | bench `test=workload` | 8344b59, 87a6f37 |
-| setup, slow corner, placed | WNS within 5% of 8.68 ns | WNS 0, worst slack +0.664 ns (ideal clocks) | R04 | 7029f9a |
-| utilization | 46% at RTL freeze | 45.97% on the first outline | R04 | 7029f9a |
-| scan chains | 8 on clk_core, 1 on pclk, balanced | 780 or 781 flops, 332 on pclk; shift test passes | R04 | 7029f9a |
-| core | about 1.6:1 | 2,542.08 x 1,587.60 um | R03 | 8344b59 |
-| equivalence, placed netlist to RTL | proved | proved | `make eq` | 8344b59 |
-| constraints before routing | early sign-off passes | PARTIAL, sdc, constrained, exceptions pass | `make early` | 8344b59 |
-| clock-domain crossings | every crossing listed with its scheme | 9 of 9 items pass on the placed netlist | `signoff --only crossings` | 7259e36 |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 | `signoff --only mutants` | e0b717b |
-| coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff --only coverage` | e0b717b |
-| hold, clock insertion and skew, IR drop, DRC, LVS | limits | not run yet | | |
+| ten-symbol window | 87,552 cycles at most (32 lanes) | 115,271 at 24 lanes (open); 87,079 at 32 | bench `test=workload` | 8344b59, 87a6f37 |
+| setup, func, slow corner, with OCV | met | +1.208 ns | R06 sign-off | 84ef608 |
+| hold, slow and fast | met | +0.066 ns worst | R06 sign-off | 84ef608 |
+| shift mode at 40 ns | met | setup and hold met | R06 sign-off | 84ef608 |
+| clk_core insertion delay | 3.0 ns at most | 1.892 ns slow, 0.819 fast | R06 `make clock-figures` | 84ef608 |
+| clk_core skew | 0.6 ns at most | 0.315 ns slow, 0.125 fast | R06 `make clock-figures` | 84ef608 |
+| utilization | 46% at RTL freeze | 45.68% routed (cells 788,504 um2) | R06 | 84ef608 |
+| core | about 1.6:1 | 2,576.64 x 1,610.28 um (1.6001:1) | R06 | 84ef608 |
+| static IR drop | 3% per rail | 2.17% (26.0 mV at 38.0 mW), fed at the chip strap crossings | R06 sign-off | 84ef608 |
+| DRC, LVS | clean | clean | R06 sign-off | 84ef608 |
+| routing layers | signals on Metal1 to Metal5 | Metal2 to Metal5 | R06 | 84ef608 |
+| scan chains | 8 on clk_core, 1 on pclk | 780 or 781 flops, 332 on pclk; shift test passes | R04 | 7029f9a |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | R06 sign-off | 84ef608 |
+| coverage | 90% of lines and branches | passes | R06 sign-off | 84ef608 |
+| equivalence and RTL match | proved | proved (49 of 22,005 points by random cycles) | R06 sign-off | 84ef608 |
 
-Open items stand in `signoff/pending` with their figures.
+Open items stand in `signoff/pending` with their figures. Hand-off views
+(LEF, Liberty per corner, SPEF and SDC as hand-off files) are not yet
+built by the Makefile, and the two ECOs of stepping B are not started.
 
 ## Using it
 
@@ -58,9 +68,12 @@ lock,design,bench,mutants,coverage`, the flow through placement with its floorpl
 check, the equivalence proof of the placed netlist, `signoff run --early`
 on the placed DEF, the fault test of the floorplan check, and the scan
 shift test on the placed netlist with its own fault test. Other
-targets: `make synth`, `floorplan`, `place`, `picture`, `eq`, `early`
-(`LANES=24|32|40`, `THREADS=4`). Every stage writes under `build/` and
-reruns only when the content of its inputs changes.
+targets: `make` (the routed GDS in `build/final/`), `make signoff` (the
+whole sign-off run on it), `synth`, `floorplan`, `place`, `cts`, `route`,
+`final`, `gds`, `picture`, `clock-figures`, `eq`, `early`, `scan-shift`,
+`shift-timing`, `four-state` (`LANES=24|32|40`, `THREADS=4`; run R06 was
+built with `THREADS=8`). Every stage writes under `build/` and reruns
+only when the content of its inputs changes.
 
 ## Layout of the repository
 
