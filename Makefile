@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: all signoff synth floorplan place picture check-floorplan eq eq-synth early ci-flow versions ci tools-present \
+.PHONY: all signoff signoff-run scan-shift-final check-floorplan-routed synth floorplan place picture check-floorplan eq eq-synth early ci-flow versions ci tools-present \
 	model-check bench four-state floorplan-fault shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault
 
@@ -44,8 +44,23 @@ endef
 
 all: gds
 
+# Each step runs even when an earlier one failed, and the last line counts them. The block is
+# signed off only when the sign-off command ends SIGNOFF PASS and every own script passes.
+SIGNOFF_STEPS := signoff-run clock-figures scan-shift-final four-state check-floorplan-routed
+
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/srch
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: gds
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/srch 2>&1 | tee $(BUILD)/signoff/srch.log
+	@tail -n 1 $(BUILD)/signoff/srch.log | grep -q '^SIGNOFF PASS' || { echo "sign-off of srch did not pass"; exit 1; }
 
 # SYNTHESIS
 
@@ -81,6 +96,10 @@ check-floorplan: place
 	@mkdir -p $(BUILD)/check_floorplan
 	python3 flow/check_floorplan.py $(BUILD)/place/srch.def | tee $(BUILD)/check_floorplan/check.log
 
+check-floorplan-routed: final
+	@mkdir -p $(BUILD)/check_floorplan_routed
+	python3 flow/check_floorplan.py $(BUILD)/final/srch.def | tee $(BUILD)/check_floorplan_routed/check.log
+
 # EQUIVALENCE
 
 eq: place synth
@@ -100,6 +119,12 @@ shift-timing: place
 	export SRCH_IN=$(BUILD)/place/srch.odb SRCH_OUT=$(BUILD)/shift_timing SRCH_SDC=$(SHIFT_SDC); \
 		$(call RUN_LAYOUT,$(BUILD)/shift_timing/shift_timing.log,flow/shift_timing.tcl)
 	@cat $(BUILD)/shift_timing/shift_timing.rpt
+
+# The same on the final netlist, whose chains hold the hold buffers of the routed design.
+scan-shift-final: final
+	@mkdir -p $(BUILD)/scan_shift_final
+	python3 tests/scan_shift/scan_shift.py --netlist $(BUILD)/final/srch.v \
+		--chains $(BUILD)/place/scan_chains.txt --work $(BUILD)/scan_shift_final --simulator "$(SCAN_SIMULATOR)"
 
 # Shift through every chain of the placed netlist, then the same on a copy with two chains broken.
 scan-shift: place
