@@ -120,7 +120,7 @@ cts: place
 		export SRCH_IN=$(BUILD)/place/srch.odb SRCH_OUT=$(BUILD)/cts; \
 		$(call RUN_LAYOUT,$(BUILD)/cts/cts.log,flow/cts.tcl); \
 		grep -E '^(slow|typ|fast) ' $(BUILD)/cts/cts.log; \
-		export SRCH_IN=$(BUILD)/cts/srch.odb SRCH_SPEF=; \
+		export SRCH_IN=$(BUILD)/cts/srch.odb SRCH_SPEF_DIR=; \
 		$(call RUN_LAYOUT,$(BUILD)/cts/clock_figures.log,flow/clock_figures.tcl); \
 		grep -E '^(PASS|FAIL|clock figures)' $(BUILD)/cts/clock_figures.log)
 
@@ -149,16 +149,24 @@ routed-picture: final
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/routed_picture/picture.log 2>&1 \
 			|| { tail -n 25 $(BUILD)/routed_picture/picture.log; exit 1; })
 
-# Insertion delay and skew of clk_core at each corner, from the extracted parasitics. The cts stage
-# prints the same figures from the placement estimate.
-clock-figures: final
-	@mkdir -p $(BUILD)/clock_figures
-	export SRCH_IN=$(BUILD)/final/srch.odb SRCH_SPEF=$(BUILD)/final/srch.spef; \
-		$(call RUN_LAYOUT,$(BUILD)/clock_figures/clock_figures.log,flow/clock_figures.tcl); \
-		grep -E '^(PASS|FAIL|clock figures)' $(BUILD)/clock_figures/clock_figures.log
+# Insertion delay and skew of clk_core at each corner and in each region of the floorplan, with
+# each corner's own extracted RC. The cts stage prints the same figures from the placement estimate.
+CLOCK_FIGURES := $(BUILD)/clock_figures
 
-clock-figures-fault: final
-	sh tests/clock_figures_fault.sh "$(LAYOUT)" $(BUILD)/final
+clock-figures: final
+	@mkdir -p $(CLOCK_FIGURES)
+	rm -f $(CLOCK_FIGURES)/slow.spef $(CLOCK_FIGURES)/typ.spef $(CLOCK_FIGURES)/fast.spef
+	export SRCH_IN=$(BUILD)/final/srch.odb SRCH_OUT=$(CLOCK_FIGURES); \
+		$(call RUN_LAYOUT,$(CLOCK_FIGURES)/extract.log,flow/extract.tcl)
+	export SRCH_IN=$(BUILD)/final/srch.odb SRCH_SPEF_DIR=$(CLOCK_FIGURES); \
+		status=0; \
+		$(LAYOUT) -log $(CLOCK_FIGURES)/clock_figures.log flow/clock_figures.tcl > /dev/null || status=$$?; \
+		grep -E '^(PASS|FAIL|clock figures|region|(slow|typ|fast) +clk_core tree)' $(CLOCK_FIGURES)/clock_figures.log \
+			|| tail -n 25 $(CLOCK_FIGURES)/clock_figures.log; \
+		exit $$status
+
+clock-figures-fault: clock-figures
+	sh tests/clock_figures_fault.sh "$(LAYOUT)" $(BUILD)/final/srch.odb $(CLOCK_FIGURES)
 
 # EARLY SIGN-OFF
 
