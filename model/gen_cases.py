@@ -4,7 +4,7 @@ from pathlib import Path
 
 import numpy as np
 
-from srch_model import (FRAME_CHIPS, HYPOTHESES, SAMPLES, SYMBOL_CHIPS, Settings, Snapshot,
+from srch_model import (FLOOR_UNIT, FRAME_CHIPS, HYPOTHESES, SAMPLES, SYMBOL_CHIPS, Settings, Snapshot,
                         chip_values, direct_code, report_words, search, take_candidate)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -347,6 +347,155 @@ def case_short2():
     return settings, snapshot, result
 
 
+# REVISION B CASES
+
+def floor_snapshot():
+    # Six code peaks, no two closer than 40 chips. Peaks 100 and 901 are alone
+    # on their antenna and parity within 510 samples, so their energy is
+    # exactly 512^2 = 64 x 4,096. Their sidelobes are false alarms at low
+    # multiples.
+    code_number = 16 * 120
+    chip = 12800
+    peaks = [(100, (1, 0)), (261, (0, 2 + 1j)), (301, (1 + 1j, 0)), (700, (2, 0)), (860, (0, 1 + 1j)),
+             (901, (0, 1))]
+    snapshot = code_snapshot(code_number, chip, peaks)
+    return code_number, chip, [h for h, gains in peaks], snapshot
+
+
+def floor_case(thr_mult, thr_floor):
+    code_number, chip, peaks, snapshot = floor_snapshot()
+    settings = Settings.for_code(code_number, chip, symbols=1, thr_mult=thr_mult, thr_floor=thr_floor)
+    result = search(snapshot, settings, revision="B")
+
+    # the floor cases serve revision B with and without the merge rule
+    plain = search(snapshot, settings, revision="B-floor")
+    assert report_words(plain.paths) == report_words(result.paths)
+    assert result.profile[100] == result.profile[901] == 64 * FLOOR_UNIT
+    return settings, snapshot, result, peaks
+
+
+def case_revb_floor_above():
+    settings, snapshot, result, peaks = floor_case(thr_mult=0x10, thr_floor=16)
+    assert result.noise_threshold < 16 * FLOOR_UNIT == result.threshold
+
+    # every sidelobe cut, all six peaks kept
+    assert [c.h for c in result.candidates] == peaks
+    without = search(snapshot, Settings(*settings.words()[:6]), revision="B")
+    assert len(without.candidates) > 100
+    return settings, snapshot, result
+
+
+def case_revb_floor_path():
+    # floor x 4,096 equals two peaks' energy, and the compare is strict
+    settings, snapshot, result, peaks = floor_case(thr_mult=0x10, thr_floor=64)
+    assert result.threshold == 64 * FLOOR_UNIT
+    assert [c.h for c in result.candidates] == [h for h in peaks if h not in (100, 901)]
+    return settings, snapshot, result
+
+
+def case_revb_floor_at():
+    settings, snapshot, result, peaks = floor_case(thr_mult=19, thr_floor=2)
+    assert result.noise_threshold == 2 * FLOOR_UNIT == result.threshold
+    return settings, snapshot, result
+
+
+def case_revb_floor_below():
+    settings, snapshot, result, peaks = floor_case(thr_mult=0x40, thr_floor=5)
+    assert result.threshold == result.noise_threshold > 5 * FLOOR_UNIT
+
+    # a floor that replaced the noise threshold would let sidelobes in
+    floor_only = search(snapshot, Settings(*settings.words()[:5], 0, 5), revision="B")
+    assert len(floor_only.candidates) > len(result.candidates) == len(peaks)
+    return settings, snapshot, result
+
+
+def case_revb_floor0():
+    settings, snapshot, result, peaks = floor_case(thr_mult=0x40, thr_floor=0)
+    revision_a = search(snapshot, settings, revision="A")
+    assert report_words(revision_a.paths) == report_words(result.paths)
+    assert revision_a.threshold == result.threshold
+    return settings, snapshot, result
+
+
+def case_revb_floor255():
+    settings, snapshot, result, peaks = floor_case(thr_mult=0x10, thr_floor=255)
+    assert result.threshold == 1044480
+    assert [c.h for c in result.candidates] == [261, 700]
+    return settings, snapshot, result
+
+
+def pair_case(a_sample, b_sample, x_sample, y_sample, thr_mult):
+    """Two candidates at h = 1020 and 1022 whose interpolated delays lie 16 to 48 apart.
+
+    Sample 1021 of antenna 0 and sample 1531 of antenna 1 fill the odd
+    entries 511 to 1021 with A and 1021 to 1023 with B, and sample 1530 of
+    antenna 0 puts X at 1020 and 1022. Sample 1532 of antenna 1 adds Y at
+    1022 only. With A + B in between and A and B outside, the first
+    candidate leans up and the second down.
+    """
+    samples = [(0, 1021) + a_sample, (0, 1530) + x_sample, (1, 1531) + b_sample]
+    if y_sample:
+        samples.append((1, 1532) + y_sample)
+    snapshot = sparse_snapshot(samples)
+    settings = Settings.for_code(16 * 200, 30720, symbols=1, thr_mult=thr_mult)
+    result = search(snapshot, settings, revision="B")
+    assert result.profile == sparse_profile(samples)
+    assert [c.h for c in result.candidates] == [1020, 1022]
+    first, second = result.candidates
+    return settings, snapshot, result, second.delay - first.delay
+
+
+def merge_case(distance, b_sample):
+    settings, snapshot, result, apart = pair_case((-8, -7), b_sample, (-8, -8), (-1, 0), thr_mult=0x40)
+    assert apart == distance
+    first, second = result.candidates
+    assert second.energy > first.energy
+    revision_a = search(snapshot, settings, revision="A")
+    assert [event.action for event in revision_a.events] == ["insert", "merge_win"]
+    return settings, snapshot, result
+
+
+def case_revb_merge23():
+    settings, snapshot, result = merge_case(23, (-2, -1))
+    assert [event.action for event in result.events] == ["insert", "merge_win"]
+    return settings, snapshot, result
+
+
+def case_revb_merge24():
+    settings, snapshot, result = merge_case(24, (-2, 0))
+    assert [event.action for event in result.events] == ["insert", "merge_win"]
+    return settings, snapshot, result
+
+
+def case_revb_merge25():
+    settings, snapshot, result = merge_case(25, (-1, -1))
+    assert [event.action for event in result.events] == ["insert", "insert"]
+    assert [path.delay for path in result.paths] == [c.delay for c in reversed(result.candidates)]
+    return settings, snapshot, result
+
+
+def case_revb_tie24():
+    # equal energies 24 units apart: the listed path, with the smaller delay, stays
+    settings, snapshot, result, apart = pair_case((-8, -7), (-1, -1), (-8, -8), None, thr_mult=0x40)
+    first, second = result.candidates
+    assert apart == 24 and first.energy == second.energy
+    assert [event.action for event in result.events] == ["insert", "merge_lose_tie"]
+    assert [path.delay for path in result.paths] == [first.delay]
+    revision_a = search(snapshot, settings, revision="A")
+    assert [path.delay for path in revision_a.paths] == [second.delay]
+    return settings, snapshot, result
+
+
+def case_revb_tie25():
+    # equal energies 25 units apart: both listed, the smaller delay first
+    settings, snapshot, result, apart = pair_case((-8, -6), (-2, -2), (-8, -8), None, thr_mult=0x40)
+    first, second = result.candidates
+    assert apart == 25 and first.energy == second.energy
+    assert [event.action for event in result.events] == ["insert", "insert"]
+    assert [path.delay for path in result.paths] == [first.delay, second.delay]
+    return settings, snapshot, result
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "frame": case_frame,
@@ -358,6 +507,26 @@ CASE_BUILDERS = {
     "short": case_short,
     "short2": case_short2,
 }
+
+# Cases named revb_floor serve revision B with and without the merge rule,
+# the others revision B only.
+REVB_CASE_BUILDERS = {
+    "revb_floor_above": case_revb_floor_above,
+    "revb_floor_path": case_revb_floor_path,
+    "revb_floor_at": case_revb_floor_at,
+    "revb_floor_below": case_revb_floor_below,
+    "revb_floor0": case_revb_floor0,
+    "revb_floor255": case_revb_floor255,
+    "revb_merge23": case_revb_merge23,
+    "revb_merge24": case_revb_merge24,
+    "revb_merge25": case_revb_merge25,
+    "revb_tie24": case_revb_tie24,
+    "revb_tie25": case_revb_tie25,
+}
+
+
+def case_revision(name):
+    return "B" if name.startswith("revb_") else "A"
 
 
 # FILES
@@ -372,7 +541,7 @@ def write_case(folder, name, settings, snapshot, result):
     words = report_words(result.paths, slot=0)
     report = [len(words)] + words + [0] * (REPORT_LINES - 1 - len(words))
     write_hex(folder / (name + ".smp.hex"), name, snapshot.words(), 4)
-    write_hex(folder / (name + ".cfg.hex"), name, settings.words(), 8)
+    write_hex(folder / (name + ".cfg.hex"), name, settings.words(case_revision(name)), 8)
     write_hex(folder / (name + ".rpt.hex"), name, report, 16)
     write_hex(folder / (name + ".prof.hex"), name, result.profile, 8)
     write_hex(folder / (name + ".thr.hex"), name, [result.noise_mean, result.threshold], 8)
@@ -382,14 +551,15 @@ def main():
     folder = Path(sys.argv[1]) if len(sys.argv) > 1 else CASES
     folder.mkdir(parents=True, exist_ok=True)
     start = time.monotonic()
-    for name, builder in CASE_BUILDERS.items():
+    builders = dict(CASE_BUILDERS, **REVB_CASE_BUILDERS)
+    for name, builder in builders.items():
         settings, snapshot, result = builder()
         write_case(folder, name, settings, snapshot, result)
         delays = " ".join("{:.3f}".format(path.delay / 32) for path in result.paths) or "none"
-        summary = "{:9s} symbols {:2d}  chip {:5d}  candidates {:3d}  paths {:2d}  mean {:9d}  threshold {:9d}"
+        summary = "{:16s} symbols {:2d}  chip {:5d}  candidates {:3d}  paths {:2d}  mean {:9d}  threshold {:9d}"
         print(summary.format(name, settings.symbols, settings.chip, len(result.candidates), len(result.paths),
                              result.noise_mean, result.threshold), " delays (chips)", delays)
-    print("{} cases in {:.1f} s".format(len(CASE_BUILDERS), time.monotonic() - start))
+    print("{} cases in {:.1f} s".format(len(builders), time.monotonic() - start))
 
 
 if __name__ == "__main__":

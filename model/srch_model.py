@@ -7,9 +7,11 @@ Build the settings of a window and search a snapshot:
     result = search(Snapshot.from_words(words), settings)
     words = report_words(result.paths, slot=3)
 
-The merge rule of the path list is a parameter (rule=REV_A or rule=REV_B).
-result.profile, result.noise_mean and result.threshold give the intermediate
-values, and result.events records what the path list did with each candidate.
+The revision is a parameter: search(..., revision="A"), "B" (threshold
+floor and merge rule) or "B-floor" (revision B without the merge rule).
+result.profile, result.noise_mean, result.noise_threshold and
+result.threshold give the intermediate values, and result.events records
+what the path list did with each candidate.
 
 python3 model/gen_cases.py writes tests/cases/ and python3 model/test_model.py
 runs the self-check.
@@ -32,6 +34,7 @@ STATE_MASK = 2 ** 18 - 1
 Q_ADVANCE = 131072
 LIST_SIZE = 16
 ENERGY_MAX = 2 ** 32 - 1
+FLOOR_UNIT = 4096
 
 X_Q_TAPS = (4, 6, 15)
 Y_Q_TAPS = (5, 6, 8, 9, 10, 11, 12, 13, 14, 15)
@@ -153,25 +156,31 @@ class Settings:
     code_xf: int
     chip: int
     thr_mult: int
+    thr_floor: int = 0            # revision B only
 
     @classmethod
-    def for_code(cls, code_number, chip, symbols, thr_mult):
+    def for_code(cls, code_number, chip, symbols, thr_mult, thr_floor=0):
         return cls(symbols=symbols,
                    code_x=code_x_state(code_number, chip),
                    code_y=code_y_state(chip),
                    code_xf=code_xf_state(code_number),
                    chip=chip,
-                   thr_mult=thr_mult)
+                   thr_mult=thr_mult,
+                   thr_floor=thr_floor)
 
     def check(self):
         assert 1 <= self.symbols <= MAX_SYMBOLS
         assert 0 <= self.chip < FRAME_CHIPS
         assert 0 <= self.thr_mult <= 0xFF
+        assert 0 <= self.thr_floor <= 0xFF
         for state in (self.code_x, self.code_y, self.code_xf):
             assert 0 <= state <= STATE_MASK
 
-    def words(self):
-        return [self.symbols, self.code_x, self.code_y, self.code_xf, self.chip, self.thr_mult]
+    def words(self, revision="A"):
+        words = [self.symbols, self.code_x, self.code_y, self.code_xf, self.chip, self.thr_mult]
+        if REVISIONS[revision].floor:
+            words.append(self.thr_floor)
+        return words
 
 
 # CAPTURE
@@ -267,6 +276,10 @@ def threshold(mean, thr_mult):
     return min((mean * thr_mult) >> 4, ENERGY_MAX)
 
 
+def floored_threshold(noise_threshold, thr_floor):
+    return max(noise_threshold, thr_floor * FLOOR_UNIT)
+
+
 # PEAKS
 
 @dataclass(frozen=True)
@@ -301,8 +314,23 @@ class MergeRule:
     candidate_wins_tie: bool
 
 
+# On equal energy revision B keeps whichever path sorts first, which is the
+# listed one unless the candidate has the smaller delay.
 REV_A = MergeRule(distance=32, candidate_wins_tie=True)
 REV_B = MergeRule(distance=24, candidate_wins_tie=False)
+
+
+@dataclass(frozen=True)
+class Revision:
+    rule: MergeRule
+    floor: bool
+
+
+REVISIONS = {
+    "A": Revision(REV_A, floor=False),
+    "B": Revision(REV_B, floor=True),
+    "B-floor": Revision(REV_A, floor=True),
+}
 
 
 @dataclass(frozen=True)
@@ -354,7 +382,10 @@ def take_candidate(paths, delay, energy, rule=REV_A, size=LIST_SIZE):
 
     # merge with the first path of the set in list order
     first = merge[0]
-    wins = energy > first.energy or (energy == first.energy and rule.candidate_wins_tie)
+    if rule.candidate_wins_tie:
+        wins = energy >= first.energy
+    else:
+        wins = list_key(new) < list_key(first)
     if wins:
         for path in merge:
             paths.remove(path)
@@ -403,9 +434,12 @@ class Result:
     candidates: list
     paths: list
     events: list = field(default_factory=list)
+    noise_threshold: int = 0
 
 
-def search(snapshot, settings, rule=REV_A, wrap=True):
+def search(snapshot, settings, revision="A", wrap=True):
+    """Revision A has no floor register, so settings.thr_floor is not used there."""
+    rule = REVISIONS[revision].rule
     settings.check()
     snapshot.check()
     chips = SYMBOL_CHIPS * settings.symbols
@@ -414,7 +448,10 @@ def search(snapshot, settings, rule=REV_A, wrap=True):
     corr_real, corr_imag = correlation(snapshot, bits_i, bits_q, settings.symbols)
     profile = energy_profile(corr_real, corr_imag)
     mean = noise_mean(profile)
-    thr = threshold(mean, settings.thr_mult)
+    noise_thr = threshold(mean, settings.thr_mult)
+    thr = noise_thr
+    if REVISIONS[revision].floor:
+        thr = floored_threshold(noise_thr, settings.thr_floor)
     candidates = find_candidates(profile, thr)
     paths, events = build_path_list(candidates, rule)
-    return Result(profile, mean, thr, candidates, paths, events)
+    return Result(profile, mean, thr, candidates, paths, events, noise_thr)

@@ -9,8 +9,8 @@ import numpy as np
 
 import gen_cases
 import srch_model as model
-from srch_model import (FRAME_CHIPS, HYPOTHESES, Q_ADVANCE, SAMPLES, SEQUENCE_LENGTH, SYMBOL_CHIPS,
-                        REV_A, REV_B, Path as ListPath)
+from srch_model import (FLOOR_UNIT, FRAME_CHIPS, HYPOTHESES, Q_ADVANCE, SAMPLES, SEQUENCE_LENGTH,
+                        SYMBOL_CHIPS, REV_A, REV_B, Path as ListPath)
 
 CHECKS = []
 
@@ -138,6 +138,24 @@ def worst_case_energy_fits():
     assert model.threshold(model.noise_mean(profile), 0xFF) == 2 ** 32 - 1
 
 
+@check
+def threshold_floor():
+    assert model.floored_threshold(0, 255) == 255 * 4096 == 1044480 < 2 ** 20
+    assert model.floored_threshold(1044481, 255) == 1044481
+    assert model.floored_threshold(2 ** 32 - 1, 255) == 2 ** 32 - 1
+    for noise_threshold in (0, 1, 4095, 4096, 123456, 2 ** 32 - 1):
+        assert model.floored_threshold(noise_threshold, 0) == noise_threshold
+
+    # revision A has no floor register
+    rng = np.random.RandomState(19)
+    snapshot = random_snapshot(rng)
+    settings = model.Settings.for_code(16 * 5, 100, symbols=1, thr_mult=0x10, thr_floor=200)
+    revision_a = model.search(snapshot, settings, revision="A")
+    revision_b = model.search(snapshot, settings, revision="B")
+    assert revision_a.threshold == revision_a.noise_threshold < 200 * FLOOR_UNIT == revision_b.threshold
+    assert len(settings.words("A")) == 6 and settings.words("B")[6] == 200
+
+
 def profile_by_passes(snapshot, bits_i, bits_q, symbols, lanes):
     """Profile built pass by pass: lanes at h0 + j, masked lanes, zeros past the snapshot."""
     passes = -(-HYPOTHESES // lanes)
@@ -238,6 +256,18 @@ def list_is_valid(paths, rule):
             assert abs(paths[first].delay - paths[second].delay) > rule.distance
 
 
+def scan_stream(rng, energies):
+    """Candidates as a scan gives them: h rising by at least two, offsets -8 to 8."""
+    h = 0
+    stream = []
+    for energy in energies:
+        h += rng.randrange(2, 12)
+        if h > 1022:
+            break
+        stream.append((16 * h + rng.randrange(-8, 9), energy))
+    return stream
+
+
 def take_all(stream, rule):
     paths = []
     events = []
@@ -258,14 +288,7 @@ def path_list_on_random_streams():
             energies = [rng.randrange(1, 6) for index in range(count)] if trial % 2 else \
                 [rng.randrange(1, 2 ** 32) for index in range(count)]
 
-            # scan order: h rising by at least two, offsets -8 to 8
-            h = 0
-            stream = []
-            for energy in energies:
-                h += rng.randrange(2, 12)
-                if h > 1022:
-                    break
-                stream.append((16 * h + rng.randrange(-8, 9), energy))
+            stream = scan_stream(rng, energies)
             paths, events = take_all(stream, rule)
             largest_in_order = max([largest_in_order] + [e.merge_size for e in events])
 
@@ -294,6 +317,13 @@ def path_list_rules():
     # equal energy
     assert run([(100, 50), (132, 50)], REV_A) == ([(132, 50)], ["insert", "merge_win_tie"])
     assert run([(100, 50), (124, 50)], REV_B) == ([(100, 50)], ["insert", "merge_lose_tie"])
+    assert run([(124, 50), (100, 50)], REV_A) == ([(100, 50)], ["insert", "merge_win_tie"])
+    assert run([(124, 50), (100, 50)], REV_B) == ([(100, 50)], ["insert", "merge_win_tie"])
+    assert run([(100, 50), (125, 50)], REV_B) == ([(100, 50), (125, 50)], ["insert", "insert"])
+
+    # equal energy, merge set of two: the first in list order is the one compared
+    assert run([(100, 50), (140, 50), (118, 50)], REV_B)[0] == [(100, 50)]
+    assert run([(100, 60), (126, 50), (113, 60)], REV_B) == ([(100, 60)], ["insert", "insert", "merge_lose_tie"])
 
     # distance boundaries
     assert len(run([(100, 50), (133, 60)], REV_A)[0]) == 2
@@ -312,6 +342,60 @@ def path_list_rules():
 
 
 
+@check
+def scan_candidate_never_below_a_listed_delay():
+    # In scan order every listed path lies at least 16 units below the
+    # candidate, so revision B's tie rule always keeps the listed path, and
+    # a list that lets the candidate lose every tie behaves the same.
+    rng = random.Random(23)
+    always_loses = model.MergeRule(distance=24, candidate_wins_tie=False)
+    for trial in range(400):
+        energies = [rng.randrange(1, 4) for index in range(rng.randrange(1, 200))]
+        stream = scan_stream(rng, energies)
+        paths = []
+        for delay, energy in stream:
+            assert all(delay - path.delay >= 16 for path in paths)
+            event = model.take_candidate(paths, delay, energy, REV_B)
+            assert event.action != "merge_win_tie"
+        plain = []
+        for delay, energy in stream:
+            merge = [path for path in plain if abs(path.delay - delay) <= 24]
+            if merge and energy == merge[0].energy:
+                for path in merge[1:]:
+                    plain.remove(path)
+                continue
+            model.take_candidate(plain, delay, energy, always_loses)
+        assert plain == paths
+
+
+@check
+def revision_b_floor_zero_is_revision_a():
+    # without the merge rule every case is unchanged, with it the threshold is
+    for name, builder in gen_cases.CASE_BUILDERS.items():
+        settings, snapshot, result = builder()
+        assert settings.thr_floor == 0
+        floor_only = model.search(snapshot, settings, revision="B-floor")
+        assert model.report_words(floor_only.paths) == model.report_words(result.paths), name
+        assert floor_only.profile == result.profile and floor_only.threshold == result.threshold, name
+        assert model.search(snapshot, settings, revision="B").threshold == result.threshold, name
+
+
+@check
+def revision_b_changes_the_merge_cases():
+    # what tells revision B from A, and from B without the merge rule
+    differs = {}
+    for name, builder in gen_cases.REVB_CASE_BUILDERS.items():
+        settings, snapshot, result = builder()
+        words = model.report_words(result.paths)
+        differs[name] = [model.report_words(model.search(snapshot, settings, revision=other).paths) != words
+                         for other in ("A", "B-floor")]
+    assert differs["revb_merge25"] == [True, True]
+    assert differs["revb_tie24"] == [True, True]
+    assert differs["revb_tie25"] == [True, True]
+    assert differs["revb_floor_above"] == [True, False]
+    assert differs["revb_floor0"] == [False, False]
+
+
 # REPORT
 
 @check
@@ -328,12 +412,13 @@ def report_word_fields():
 
 @check
 def case_files_are_current():
+    builders = dict(gen_cases.CASE_BUILDERS, **gen_cases.REVB_CASE_BUILDERS)
     with tempfile.TemporaryDirectory() as folder:
         fresh = Path(folder)
-        for name, builder in gen_cases.CASE_BUILDERS.items():
+        for name, builder in builders.items():
             gen_cases.write_case(fresh, name, *builder())
         names = sorted(path.name for path in fresh.iterdir())
-        assert len(names) == 5 * len(gen_cases.CASE_BUILDERS)
+        assert len(names) == 5 * len(builders)
         for name in names:
             stored = gen_cases.CASES / name
             assert stored.is_file(), "missing " + name
@@ -348,23 +433,35 @@ def read_hex(path, lines, digits):
     return [int(value, 16) for value in values]
 
 
+def case_revisions(name):
+    if name.startswith("revb_floor"):
+        return ("B", "B-floor")
+    if name.startswith("revb_"):
+        return ("B",)
+    return ("A",)
+
+
 @check
 def case_files_read_back():
-    for name in gen_cases.CASE_BUILDERS:
+    names = list(gen_cases.CASE_BUILDERS) + list(gen_cases.REVB_CASE_BUILDERS)
+    assert len([name for name in names if name.startswith("revb_")]) == len(gen_cases.REVB_CASE_BUILDERS)
+    for name in names:
+        revisions = case_revisions(name)
         base = gen_cases.CASES / name
         words = read_hex(base.with_name(name + ".smp.hex"), SAMPLES, 4)
-        config = read_hex(base.with_name(name + ".cfg.hex"), 6, 8)
+        config = read_hex(base.with_name(name + ".cfg.hex"), 6 if revisions == ("A",) else 7, 8)
         report = read_hex(base.with_name(name + ".rpt.hex"), 17, 16)
         profile = read_hex(base.with_name(name + ".prof.hex"), HYPOTHESES, 8)
         levels = read_hex(base.with_name(name + ".thr.hex"), 2, 8)
 
-        result = model.search(model.Snapshot.from_words(words), model.Settings(*config))
-        count = report[0]
-        assert 1 <= count <= 16
-        assert report[1:1 + count] == model.report_words(result.paths, slot=0)
-        assert not any(report[1 + count:])
-        assert profile == result.profile
-        assert levels == [result.noise_mean, result.threshold]
+        for revision in revisions:
+            result = model.search(model.Snapshot.from_words(words), model.Settings(*config), revision=revision)
+            count = report[0]
+            assert 1 <= count <= 16
+            assert report[1:1 + count] == model.report_words(result.paths, slot=0), (name, revision)
+            assert not any(report[1 + count:])
+            assert profile == result.profile
+            assert levels == [result.noise_mean, result.threshold]
 
 
 def main():
