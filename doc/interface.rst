@@ -249,6 +249,13 @@ Threshold
 - threshold = (noise mean x THR_MULT) >> 4, saturated to 2^32 - 1.
   THR_MULT is unsigned with four fractional bits.
 
+Revision B adds a floor to this noise threshold:
+
+- threshold = max((noise mean x THR_MULT) >> 4 saturated, THR_FLOOR x 4,096)
+
+THR_FLOOR x 4,096 lies from 0 to 1,044,480 and is compared with the full
+32-bit noise threshold. With THR_FLOOR at 0 the threshold is revision A's.
+
 Peaks
 ~~~~~
 
@@ -285,6 +292,21 @@ most two paths. In a scan it holds at most one: candidates come in
 increasing h and never at adjacent h, so every listed path lies at least 16
 units below the candidate, and two listed paths cannot both lie within 16
 to 32 units of it.
+
+Revision B changes two rules and keeps the others:
+
+- M holds the listed paths whose delay differs from C's by at most 24
+  (three-quarters of a chip).
+- M not empty: every path of M is removed and C is inserted in order when
+  C sorts before P in list order, that is when C's energy is larger than
+  P's, or equal with a smaller delay. Otherwise P stays, the other paths of
+  M are removed, and C is dropped.
+
+On equal energy P therefore stays when its delay is smaller or equal. In a
+scan every listed path lies at least 16 units below the candidate, so P
+always stays on equal energy. Listed paths are more than 24 units apart,
+and M holds at most one path in a scan. Revision B without the merge rule
+keeps revision A's path list.
 
 Path report
 -----------
@@ -379,10 +401,15 @@ ignore writes.
      - 0
      - [7:0] threshold multiple, unsigned, four fractional bits
    * - 0x01C
-     - THR_FLOOR
+     - THR_FLOOR, revision A
      - reserved
      - 0
      - reads 0, writes are ignored without error
+   * - 0x01C
+     - THR_FLOOR, revision B
+     - RW
+     - 0
+     - [7:0] threshold floor, in units of 4,096 energy
    * - 0x020
      - STATUS
      - RO
@@ -422,7 +449,9 @@ ignore writes.
 irq_done is high while DONE and its enable are both set.
 
 SYMBOLS, CODE_X, CODE_Y, CODE_XF, CHIP and THR_MULT are the settings. A
-write to CTRL with COMMIT set hands a copy of all six to clk_core. A window
+write to CTRL with COMMIT set hands a copy of all six to clk_core. In
+revision B, THR_FLOOR is a seventh setting, and a commit hands over all
+seven. A window
 starts only with an unused commit: it needs SEARCH_EN, a full side, an
 idle correlator, and a commit that no window has loaded yet. It loads that
 commit at its start and uses it to its end, so a commit during a window
@@ -474,8 +503,10 @@ changes nothing, in these cases:
    * - read or write of an unlisted address
      - always (read data 0)
 
-A write to THR_FLOOR is not refused and changes nothing. A refused write
-to CTRL changes neither enable. Writes that only clear CAPTURE_EN or
+In revision A a write to THR_FLOOR is not refused and changes nothing. In
+revision B THR_FLOOR is a setting like the others: a write is refused while
+COMMIT_BUSY is set, every value from 0 to 255 is accepted, and bits 31:8
+are ignored and read 0. A refused write to CTRL changes neither enable. Writes that only clear CAPTURE_EN or
 SEARCH_EN are accepted during a core reset.
 
 An access is judged at the end of its second wait state, and its outcome
@@ -516,7 +547,38 @@ Where requests meet
      - the correlation completes, the scan waits for the last word to be
        taken; nothing is lost
    * - APB access to a reserved or unlisted address
-     - THR_FLOOR: read 0, write ignored, no error; others: pslverr, read 0
+     - THR_FLOOR in revision A: read 0, write ignored, no error; others:
+       pslverr, read 0
+   * - THR_FLOOR written while a commit is unacknowledged (revision B)
+     - refused with pslverr, value unchanged
+   * - THR_FLOOR written while a commit waits for its window (revision B)
+     - accepted; the waiting commit keeps the floor it carried, and the new
+       value goes with the next accepted commit
+   * - commit refused while THR_FLOOR holds a new value (revision B)
+     - nothing is sent; THR_FLOOR keeps the value, and the next accepted
+       commit carries it
+   * - commit with a new THR_FLOOR while a window runs (revision B)
+     - the running window keeps its floor to the end of its peak scan; the
+       next window loads the new one
+   * - rst_core_n while a commit with a new THR_FLOOR is in flight or
+       waits (revision B)
+     - the commit is discarded and the floor held in clk_core returns to
+       0; THR_FLOOR keeps its value for the next commit
+   * - presetn while a commit with a new THR_FLOOR is in flight or waits
+       (revision B)
+     - the commit is discarded and THR_FLOOR returns to 0; a running window
+       keeps its floor
+   * - noise threshold equal to THR_FLOOR x 4,096 (revision B)
+     - the threshold is that value
+   * - energy equal to the threshold
+     - not a candidate (E(h) > threshold)
+   * - candidate at exactly the merge distance
+     - merged (32 units in revision A, 24 in revision B)
+   * - candidate and listed path of equal energy within the merge distance
+     - revision A: the candidate is kept; revision B: the listed path is
+       kept when its delay is smaller or equal, which is always so in a scan
+   * - full list, candidate of the last path's energy, no merge
+     - the candidate is dropped
    * - smp_slot without smp_valid
      - ignored
    * - write of 1 to DONE in the cycle a done event arrives
@@ -544,9 +606,12 @@ two-stage synchronizer and clear its side of every crossing.
        (rpt_valid low), the running window and the settings held in
        clk_core, and discards a waiting commit. Registers keep their
        values; CORE_RESET reads 1 until the release has reached pclk.
+       In revision B the floor held in clk_core returns to 0, and
+       THR_FLOOR keeps its value.
    * - presetn alone
-     - clears the registers (CAPTURE_EN and SEARCH_EN too) and both sides
-       of every crossing, and discards a commit in flight or waiting. A
+     - clears the registers (CAPTURE_EN and SEARCH_EN too, and THR_FLOOR
+       in revision B) and both sides of every crossing, and discards a
+       commit in flight or waiting. A
        window already running completes and its report goes out. Its
        done event is kept in clk_core and delivered once the crossing is
        released, so DONE is set after the reset (irq_done stays low until
@@ -578,3 +643,19 @@ S x ceil(1024/LANES) passes plus LANES + 7 cycles: at 32 lanes 272 and
 87,079 cycles for ten symbols, at 24 lanes 268 and 115,271. The peak scan
 takes about 1,040 cycles. WINDOW_CYCLES and PASS_CYCLES report the measured
 figures of the last window.
+
+Revision B
+----------
+
+Revision B adds the threshold floor and changes the merge rule, and
+revision B without the merge rule adds the floor only. Nothing else at the
+ports changes: the ports, timing of every access, status fields and report
+format are revision A's. With THR_FLOOR at 0 both give revision A's
+threshold, and revision B without the merge rule gives revision A's
+reports. Its register port still differs from revision A's in two ways:
+THR_FLOOR reads back the value written, and a write to it is refused while
+COMMIT_BUSY is set.
+
+Firmware can tell the revisions apart by writing a non-zero value to
+THR_FLOOR while no commit is on its way and reading it back. Revision A
+returns 0.

@@ -64,6 +64,9 @@ Bit widths
    * - threshold
      - 32
      - saturated
+   * - floor term (revision B)
+     - 20
+     - THR_FLOOR x 4,096, at most 1,044,480
    * - path delay
      - 14
      - 16 x 1,022 + 8 = 16,360 in 1/32 chip
@@ -119,8 +122,8 @@ twice within a pass, so no bypass is needed.
 
 During the last symbol the written entries are summed. At the end of the
 correlation the threshold is formed in a pipelined multiply by the 8-bit
-multiple. The threshold stage is the one place where a later floor
-(THR_FLOOR x 4,096, a maximum) joins.
+multiple. In revision B the floor joins in the last threshold stage (see
+Revision B).
 
 Peak search and path list
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -138,7 +141,7 @@ and its energy with the candidate's (a 32-bit compare whose equal term
 carries the tie rule). From these the list forms the merge set, the
 survivor, the removals and the insertion position, and shifts every
 entry by at most two places in one step. The merge distance and the tie
-rule are each one term of the entry logic, so the later merge-rule change
+rule are each one term of the entry logic, so revision B's merge rule
 touches only those cones.
 
 Units
@@ -562,28 +565,207 @@ Timing budgets
 
 Port budgets count from the mean clock arrival at the registers.
 
-Late changes
-------------
+Revision B
+----------
 
-Both changes of stepping B are planned from the start:
+Revision B (stepping B) is revision A's routed database with two
+functional changes, applied in this order:
 
-- Merge rule. The merge distance drops from 32 to 24 units and a listed
-  path is kept on equal energy. Both are one term of each path-list
-  entry's logic.
-- Threshold floor. The register address THR_FLOOR is reserved and reads
-  zero. The floor will travel with the other settings, and the threshold
-  stage takes the larger of the noise threshold and the floor x 4,096.
+#. Threshold floor. A new setting, THR_FLOOR, sets a lower limit on the
+   detection threshold.
+#. Merge rule. The merge distance drops from one chip to three-quarters of
+   a chip, and a listed path keeps its place against a candidate of equal
+   energy.
 
-Spare loads on the leaf buffers and room in the rows near the path list
-and the registers take the new flops and gates. Stepping A stays buildable
-from the frozen RTL and scripts.
+The merge rule waits for the customer's field-trial approval, so the floor
+alone must be a complete, shippable build. We call it revision B without
+the merge rule (``B-floor`` in the model). It is revision A with the floor
+added, and it keeps revision A's merge distance and tie rule. Revision A
+stays buildable from the frozen RTL and scripts, and neither change moves a
+macro, pin, power strap or clock buffer. New flops join the spare loads of
+existing leaf buffers, and new cells go into the rows near the registers
+and the path list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - threshold
+     - merge distance
+     - equal energy in a merge
+   * - revision A
+     - noise threshold
+     - 32 units (one chip)
+     - the candidate is kept
+   * - revision B without the merge rule
+     - larger of noise threshold and THR_FLOOR x 4,096
+     - 32 units (one chip)
+     - the candidate is kept
+   * - revision B
+     - larger of noise threshold and THR_FLOOR x 4,096
+     - 24 units (three-quarters of a chip)
+     - the path that sorts first is kept
+
+Threshold floor
+~~~~~~~~~~~~~~~
+
+THR_FLOOR is an 8-bit register at 0x01C, the address that revision A
+reserves. It is the seventh setting: a commit takes it to clk_core with the
+other six, and a window loads it into the working copy at its start, so a
+running window and its peak scan never see a change. The settings word of
+the crossing grows from 82 to 90 bits, with the floor in bits 89:82. Its
+refusal, reset and collision rules are those of every other setting and are
+listed in the Searcher interface.
+
+The threshold of a window is
+
+    threshold = max(noise threshold, THR_FLOOR x 4,096)
+
+The noise threshold is revision A's, 32 bits and saturated. THR_FLOOR x
+4,096 is the floor in bits 19:12 of a 32-bit word, at most 1,044,480, so the
+noise threshold is the smaller exactly when its bits 31:20 are zero and its
+bits 19:12 are below THR_FLOOR. The maximum is therefore an 8-bit compare
+and a 12-bit zero test. A saturated noise threshold always wins, and with
+THR_FLOOR at 0 the threshold is revision A's. The candidate test stays
+E(h) > threshold, so an entry whose energy equals THR_FLOOR x 4,096 is not a
+candidate.
+
+The working floor is stable from the window start, so the maximum joins
+the stage that registers the threshold, in front of its register. The
+threshold is still ready five cycles after the last profile write, and the
+peak scan starts at the same cycle as in revision A.
+
+A floor step of 4,096 is small against the energy of a useful path. One
+symbol of a path at full code gain on one antenna gives 512^2 = 262,144, 64
+floor steps, and THR_FLOOR = 255 lies just below four times that.
+
+Merge rule
+~~~~~~~~~~
+
+The distance between a candidate and a listed path is the magnitude of the
+difference of their 14-bit delays in 1/32 chip, formed in 15 bits as in
+revision A. A listed path joins the merge set when the distance is at most
+24 in revision B and at most 32 in revision A. Both limits are inclusive.
+
+On equal energy revision B keeps the path that sorts first in the list
+(energy descending, then delay ascending). The listed path stays when its
+delay is smaller or equal, and the candidate replaces it only when the
+candidate's delay is smaller. We adopt this rule, rather than "the listed
+path always stays", because it is the list's own order, so the outcome
+never depends on which of two equal paths came first.
+
+Within a scan a candidate never has the smaller delay. Candidates arrive in
+increasing h, never at adjacent h, and each lies within 8 units of 16h, so
+every listed path lies at least 16 units below the candidate. The tie
+therefore always keeps the listed path, and a list whose tie term simply
+makes the candidate lose is the same at the ports. Three facts follow for
+revision B:
+
+- Listed paths are always more than 24 units apart, so two paths 25 units
+  (0.78 chip) apart can both be reported.
+- The merge set holds at most two entries for any stream, and at most one
+  in a scan, as in revision A.
+- Distances of 16 to 24 units between a listed path and a candidate arise
+  in a scan only for candidates two hypotheses apart whose interpolation
+  offsets differ by 8 units or more, the first one's being the larger. The
+  revision B cases reach 23, 24 and 25 units from the sample input.
+
+The rule for a full list does not change: with no merge, a candidate
+replaces the last path only when its energy is larger.
+
+In the path list each entry's distance compare takes 24 in place of 32, and
+each entry's energy-wins term becomes the entry's list-order compare
+(candidate energy larger, or equal with the smaller delay). That compare is
+already formed for the insertion position, so no logic level is added to
+the one-cycle loop. The change touches only those two terms of each of the
+16 entries, and the loop's depth stays as in revision A. Revision B's
+timing is judged by its own sign-off run, which has not been made.
+
+Crossing and resets
+~~~~~~~~~~~~~~~~~~~
+
+The floor crosses inside the settings word, through the same four-phase
+handshake with the data held in pclk until acknowledged, so it needs no
+crossing of its own. A reset of either domain cancels a floor in flight
+exactly as it cancels the other settings:
+
+- rst_core_n clears the pending and working floor to 0 with the other
+  settings held in clk_core. THR_FLOOR keeps its value, and the first
+  commit after the release carries it.
+- presetn clears THR_FLOOR to 0 and discards a commit in flight or waiting.
+  A window already running keeps its working floor to the end of its scan.
+
+Revision B cases
+~~~~~~~~~~~~~~~~
+
+The model writes these cases beside revision A's. All are one-symbol
+windows. The floor cases share one snapshot of six code peaks whose
+sidelobes pass the noise threshold at THR_MULT = 0x10, and two of whose
+peaks have an energy of exactly 64 x 4,096.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - builds
+     - THR_MULT, THR_FLOOR
+     - what it shows
+   * - revb_floor_above
+     - B, B-floor
+     - 0x10, 16
+     - floor above the noise threshold (6,899) cuts every sidelobe and
+       keeps the six peaks
+   * - revb_floor_path
+     - B, B-floor
+     - 0x10, 64
+     - two peaks equal to the floor are not candidates
+   * - revb_floor_at
+     - B, B-floor
+     - 19, 2
+     - floor equal to the noise threshold (8,192)
+   * - revb_floor_below
+     - B, B-floor
+     - 0x40, 5
+     - floor below the noise threshold (27,596) changes nothing
+   * - revb_floor0
+     - B, B-floor
+     - 0x40, 0
+     - the same report as revision A
+   * - revb_floor255
+     - B, B-floor
+     - 0x10, 255
+     - threshold 1,044,480, two peaks left
+   * - revb_merge23, revb_merge24
+     - B
+     - 0x40, 0
+     - a stronger candidate 23 or 24 units from a listed path replaces it
+   * - revb_merge25
+     - B
+     - 0x40, 0
+     - 25 units apart both paths stay (revision A merges them)
+   * - revb_tie24
+     - B
+     - 0x40, 0
+     - equal energy 24 units apart, the listed path with the smaller delay
+       stays (revision A keeps the candidate)
+   * - revb_tie25
+     - B
+     - 0x40, 0
+     - equal energy 25 units apart, both stay, the smaller delay first
 
 Verification
 ------------
 
 - The reference model (``model/``) implements the Searcher interface's
   search function directly and generates the test cases in
-  ``tests/cases/``.
+  ``tests/cases/``. It takes the revision as a setting (A, B, or B-floor
+  for revision B without the merge rule).
+- The revision B cases are named ``revb_``. Their settings file holds a
+  seventh line, THR_FLOOR, written to 0x01C. Cases named ``revb_floor``
+  give the same report with and without the merge rule and serve both
+  builds. The others serve revision B only, and revision B without the
+  merge rule runs the revision A cases, on which the model gives it the
+  same results as revision A.
 - The self-checking testbench drives the ports only. Its runs are listed
   in the testbench notes.
 - The sign-off command checks the bench on RTL and netlists, coverage,
