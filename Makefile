@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: all signoff signoff-run scan-shift-final check-floorplan-routed synth floorplan place picture check-floorplan eq eq-synth early ci-flow versions ci tools-present \
+.PHONY: all signoff signoff-run revb-sources scan-shift-final check-floorplan-routed synth floorplan place picture check-floorplan eq eq-synth early ci-flow versions ci tools-present \
 	model-check bench four-state floorplan-fault shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault
 
@@ -99,6 +99,22 @@ check-floorplan: place
 check-floorplan-routed: final
 	@mkdir -p $(BUILD)/check_floorplan_routed
 	python3 flow/check_floorplan.py $(BUILD)/final/srch.def | tee $(BUILD)/check_floorplan_routed/check.log
+
+# REVISION B SOURCES
+# Revision B is revision A's RTL and testbench with the ECO patches applied in order. The floor
+# patch comes first, so that the merge-rule patch can be left out (REVB_ECOS=floor).
+REVB_ECOS ?= floor merge
+REVB := $(BUILD)/revb
+REVB_PATCHES := $(foreach eco,$(REVB_ECOS),$(wildcard eco/$(eco)_rtl.patch eco/$(eco)_tb.patch))
+
+revb-sources:
+	$(call stage,revb/src,$(RTL) $(wildcard tb/*.sv tb/*.sh) $(REVB_PATCHES),REVB_ECOS=$(REVB_ECOS),\
+		rm -rf $(REVB)/src/rtl $(REVB)/src/tb; \
+		cp -r rtl tb $(REVB)/src/; \
+		for patch in $(REVB_PATCHES); do \
+			echo "applying $$patch"; \
+			patch -d $(REVB)/src -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+		done)
 
 # EQUIVALENCE
 
