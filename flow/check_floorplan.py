@@ -39,30 +39,38 @@ SUPPLY_NETS = ["VDD", "VSS"]
 
 
 # LEF
-def read_lef_sizes(paths):
+def read_lef(paths):
     sizes = {}
     sites = {}
+    directions = {}
     for path in paths:
-        kind = name = None
+        kind = name = pin = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
                 if not words:
                     continue
-                if words[0] in ("MACRO", "SITE") and len(words) > 1:
+                # A block opens without a semicolon, unlike a macro's SITE reference
+                if words[0] in ("MACRO", "SITE") and len(words) > 1 and words[-1] != ";":
                     kind, name = words[0], words[1]
                 elif words[0] == "SIZE" and name:
                     size = (float(words[1]), float(words[3]))
                     (sizes if kind == "MACRO" else sites)[name] = size
+                elif words[0] == "PIN" and kind == "MACRO" and len(words) > 1:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin:
+                    directions.setdefault(name, {})[pin] = words[1].rstrip(";")
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
                 elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                    kind = name = None
-    return sizes, sites
+                    kind = name = pin = None
+    return sizes, sites, directions
 
 
 # DEF
 def read_def(path):
     design = {"components": {}, "pins": {}, "rows": [], "blockages": [], "special_layers": set(),
-              "wire_layers": set()}
+              "wire_layers": set(), "nets": {}}
     section = None
     statement = ""
     with open(path) as text:
@@ -103,6 +111,7 @@ def read_def(path):
                 design["special_layers"].update(re.findall(r"(?:ROUTED|NEW|FIXED|SHIELD)\s+(\w+)", body))
             elif section == "NETS":
                 design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", body))
+                read_net(design, body)
     for key in ("units", "die"):
         if key not in design:
             raise ValueError(f"{path} has no {key.upper()} line")
@@ -134,9 +143,22 @@ def read_pin(design, body):
     net = re.search(r"\+\s+NET\s+(\S+)", body)
     layers = re.findall(r"\+\s+LAYER\s+(\w+)", body)
     places = re.findall(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", body)
-    pin = design["pins"].setdefault(name, {"net": net.group(1) if net else name, "layers": [], "places": []})
+    direction = re.search(r"\+\s+DIRECTION\s+(\w+)", body)
+    pin = design["pins"].setdefault(name, {"net": net.group(1) if net else name, "layers": [], "places": [],
+                                           "direction": direction.group(1) if direction else None})
     pin["layers"] += layers
     pin["places"] += [(float(x), float(y)) for x, y in places]
+
+
+# Only the connections ahead of the first option are read, because routing points also sit in parentheses
+def read_net(design, body):
+    head = body.split(" + ", 1)[0].rstrip(" ;")
+    match = re.match(r"-\s+(\S+)", head)
+    if not match:
+        raise ValueError(f"net not understood: {body[:200]}")
+    name = match.group(1).replace("\\", "")
+    pairs = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+    design["nets"][name] = [(owner.replace("\\", ""), pin.replace("\\", "")) for owner, pin in pairs]
 
 
 # CHECKS
@@ -294,21 +316,32 @@ def check_utilization(report, design, sizes, core):
                  f"band {UTILIZATION_PCT[0]:.0f} to {UTILIZATION_PCT[1]:.0f}%")
 
 
-def check_pins(report, design, macros):
+# Nearest die edge of each signal pin, or None where a pin is not placed exactly once
+def pin_edges(design):
     units = design["units"]
     die = [value / units for value in design["die"]]
-    sides = {}
-    wrong = []
+    edges = {}
     for name, pin in design["pins"].items():
         if pin["net"] in SUPPLY_NETS:
             continue
         if len(pin["places"]) != 1:
-            wrong.append(f"{name} placed {len(pin['places'])} times")
+            edges[name] = None
             continue
         x, y = (value / units for value in pin["places"][0])
         distance = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
-        edge = min(distance, key=distance.get)
-        sides[name] = (edge, x, y)
+        edges[name] = (min(distance, key=distance.get), x, y)
+    return edges
+
+
+def check_pins(report, design, macros):
+    sides = {}
+    wrong = []
+    for name, place in pin_edges(design).items():
+        if place is None:
+            wrong.append(f"{name} placed {len(design['pins'][name]['places'])} times")
+            continue
+        edge, x, y = place
+        sides[name] = place
         planned = [side for side, patterns in PIN_EDGES.items() if matches(name, patterns)]
         if not planned:
             wrong.append(f"{name} is not in the plan")
@@ -353,29 +386,293 @@ def check_layers(report, design, settings):
                  f"grid on {sorted(design['special_layers'])}, supply pins on {sorted(supply_layers)}")
 
 
+# SCAN
+class Netlist:
+    def __init__(self, design, directions):
+        self.masters = {name: component["master"] for name, component in design["components"].items()}
+        self.directions = directions
+        self.ports = design["pins"]
+        self.nets = design["nets"]
+        self.net_of = {}
+        for net, pairs in self.nets.items():
+            for pair in pairs:
+                self.net_of[pair] = net
+        self.sources = {}
+
+    def direction(self, owner, pin):
+        if owner == "PIN":
+            port = self.ports.get(pin)
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(port["direction"]) if port else None
+        return self.directions.get(self.masters.get(owner), {}).get(pin)
+
+    def pins(self, owner):
+        return self.directions.get(self.masters.get(owner), {})
+
+    def driver(self, net):
+        drivers = [pair for pair in self.nets.get(net, []) if self.direction(*pair) == "OUTPUT"]
+        return drivers[0] if len(drivers) == 1 else None
+
+    # Driver of a net behind buffers and inverters: (owner, pin, inverted), owner "PIN" for a port
+    def source(self, net):
+        if net in self.sources:
+            return self.sources[net]
+        inverted = 0
+        seen = set()
+        start = net
+        while True:
+            driver = self.driver(net)
+            if driver is None or net in seen:
+                result = (None, net, inverted)
+                break
+            seen.add(net)
+            kind = buffer_kind(self.masters.get(driver[0], ""))
+            if driver[0] == "PIN" or not kind:
+                result = (driver[0], driver[1], inverted)
+                break
+            inverted ^= kind == "inv"
+            net = self.net_of.get((driver[0], "A"))
+        self.sources[start] = result
+        return result
+
+    # Clock net back through the clock tree and the clock gates to its port
+    def clock_root(self, net, cache):
+        path = []
+        root = None
+        for _ in range(64):
+            if net in cache:
+                root = cache[net]
+                break
+            path.append(net)
+            driver = self.driver(net)
+            if driver is None:
+                root = f"undriven net {net}"
+                break
+            owner, pin = driver
+            master = self.masters.get(owner, "")
+            if owner == "PIN":
+                root = pin
+                break
+            if buffer_kind(master):
+                net = self.net_of.get((owner, "A"))
+            elif CLOCK_GATE.match(master) and pin == "GCLK":
+                net = self.net_of.get((owner, "CLK"))
+            else:
+                root = f"{owner} ({master})"
+                break
+        else:
+            root = f"loop at net {net}"
+        for step in path:
+            cache[step] = root
+        return root
+
+    # Scan data pins and scan outputs that a net reaches through buffers, inverters, hold delays and
+    # the test-mode AND in front of each scan output: (owner, pin, inverted, cells passed)
+    def scan_loads(self, net):
+        found = []
+        stack = [(net, 0, [])]
+        seen = set()
+        while stack:
+            net, inverted, cells = stack.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for owner, pin in self.nets.get(net, []):
+                if self.direction(owner, pin) != "INPUT":
+                    continue
+                if owner == "PIN":
+                    if SCAN_OUT.match(pin):
+                        found.append((owner, pin, inverted, cells))
+                    continue
+                master = self.masters[owner]
+                kind = buffer_kind(master)
+                if pin == "SCD":
+                    found.append((owner, pin, inverted, cells))
+                elif kind:
+                    output = "Y" if kind == "inv" else "X"
+                    stack.append((self.net_of.get((owner, output)), inverted ^ (kind == "inv"), cells + [master]))
+                elif TEST_GATE.match(master) and pin in ("A", "B"):
+                    other = self.source(self.net_of.get((owner, "B" if pin == "A" else "A")))
+                    if other == ("PIN", "test_mode", 0):
+                        stack.append((self.net_of.get((owner, "X")), inverted, cells + [master]))
+        return found
+
+
+BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_\d+$")
+CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
+TEST_GATE = re.compile(r"sg13g2_and2_\d+$")
+SCAN_IN = re.compile(r"scan_in\[(\d+)\]$")
+SCAN_OUT = re.compile(r"scan_out\[(\d+)\]$")
+# A synchronizer's first stage is the register first_stage of the synchronizer module, which the
+# reset synchronizer also holds. Synthesis names the flop after the register, bit and cell type.
+FIRST_STAGE = re.compile(r"(^|\.)first_stage(\[\d+\])?\$")
+CHAIN_CLOCKS = ["clk_core"] * 8 + ["pclk"]
+CLOCKS = ["clk_core", "pclk"]
+
+
+def buffer_kind(master):
+    match = BUFFER.match(master)
+    return match and ("inv" if match.group(1) == "inv" else "buf")
+
+
+def read_chain_record(path):
+    chains = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if len(words) != 3 or not words[0].isdigit():
+                raise ValueError(f"{path}:{number} not understood: {line.strip()}")
+            chains.setdefault(int(words[0]), []).append((words[1], words[2].replace("\\", "")))
+    return chains
+
+
+def check_scan(report, design, directions, record_path):
+    netlist = Netlist(design, directions)
+    registers = sorted(name for name, master in netlist.masters.items()
+                       if {"CLK", "Q"} <= set(netlist.pins(name)) and netlist.direction(name, "Q") == "OUTPUT")
+    scan_flops = {name for name in registers if "SCD" in netlist.pins(name)}
+
+    # Clock of every register
+    cache = {}
+    clock_of = {name: netlist.clock_root(netlist.net_of.get((name, "CLK")), cache) for name in registers}
+    strays = sorted(f"{name} from {root}" for name, root in clock_of.items() if root not in CLOCKS)
+    counts = ", ".join(f"{sum(1 for root in clock_of.values() if root == clock)} on {clock}" for clock in CLOCKS)
+    report.check("register clocks", not strays and registers,
+                 f"{len(registers)} registers traced to their clock port, {counts}" + (f"; {strays[:5]}" if strays else ""))
+
+    # Synchronizer first stages
+    first_stages = {name for name in registers if FIRST_STAGE.search(name)}
+    plain = set(registers) - scan_flops
+    domains = {clock_of[name] for name in first_stages}
+    report.check("synchronizer first stages", first_stages and first_stages == plain and domains == set(CLOCKS),
+                 f"{len(first_stages)} found by name, {len(plain)} registers without scan, first stages on {sorted(domains)}"
+                 + (f"; scanned {sorted(first_stages - plain)[:5]}" if first_stages - plain else "")
+                 + (f"; plain but no first stage {sorted(plain - first_stages)[:5]}" if plain - first_stages else ""))
+
+    # Scan ports
+    inputs = {int(SCAN_IN.match(name).group(1)): name for name in design["pins"] if SCAN_IN.match(name)}
+    outputs = {int(SCAN_OUT.match(name).group(1)): name for name in design["pins"] if SCAN_OUT.match(name)}
+    expected = set(range(len(CHAIN_CLOCKS)))
+    report.check("scan ports", set(inputs) == expected and set(outputs) == expected,
+                 f"scan_in {sorted(inputs)}, scan_out {sorted(outputs)}, chains 0 to {len(CHAIN_CLOCKS) - 1} planned")
+    edges = pin_edges(design)
+    off_south = sorted(name for name in list(inputs.values()) + list(outputs.values())
+                       if not edges.get(name) or edges[name][0] != "south")
+    report.check("scan ports on the south edge", not off_south,
+                 f"{len(inputs) + len(outputs) - len(off_south)} of {len(inputs) + len(outputs)}"
+                 + (f"; not {off_south}" if off_south else ""))
+
+    # Chains from scan_in to scan_out
+    chain_of = {}
+    chains = {}
+    breaks = []
+    through = {}
+    for chain in sorted(inputs):
+        flops = []
+        net = netlist.net_of.get(("PIN", inputs[chain]))
+        while True:
+            loads = netlist.scan_loads(net)
+            if len(loads) != 1:
+                kind = "stops" if not loads else f"forks to {[owner if owner != 'PIN' else pin for owner, pin, _, _ in loads][:4]}"
+                breaks.append(f"chain {chain} {kind} after {len(flops)} flops at net {net}")
+                break
+            owner, pin, inverted, cells = loads[0]
+            for cell in cells:
+                through[cell] = through.get(cell, 0) + 1
+            if inverted:
+                breaks.append(f"chain {chain} inverts before {owner if owner != 'PIN' else pin}")
+            if owner == "PIN":
+                if pin != outputs.get(chain):
+                    breaks.append(f"chain {chain} ends on {pin}")
+                break
+            if owner in chain_of:
+                breaks.append(f"chain {chain} runs into {owner} of chain {chain_of[owner]}")
+                break
+            chain_of[owner] = chain
+            flops.append(owner)
+            net = netlist.net_of.get((owner, "Q"))
+        chains[chain] = flops
+    report.check("scan chains continuous", not breaks and len(chains) == len(CHAIN_CLOCKS),
+                 f"{len(chains)} chains traced from scan_in to scan_out through "
+                 + (", ".join(f"{count} {cell}" for cell, count in sorted(through.items())) or "no cells")
+                 + (f"; {breaks[:4]}" if breaks else ""))
+    unchained = sorted(scan_flops - set(chain_of))
+    report.check("scan flops on one chain each", not unchained and set(chain_of) == scan_flops,
+                 f"{len(chain_of)} of {len(scan_flops)} scan flops on a chain" + (f"; not {unchained[:5]}" if unchained else ""))
+
+    for chain, flops in sorted(chains.items()):
+        clocks = sorted({clock_of[name] for name in flops})
+        ends = f"{flops[0]} -> {flops[-1]}" if flops else "empty"
+        print(f"     chain {chain}: {len(flops)} flops on {', '.join(clocks) or 'no clock'}, {ends}")
+    mixed = [f"chain {chain} on {sorted({clock_of[name] for name in flops})}" for chain, flops in sorted(chains.items())
+             if chain < len(CHAIN_CLOCKS) and {clock_of[name] for name in flops} != {CHAIN_CLOCKS[chain]}]
+    report.check("scan chain clocks", not mixed and len(chains) == len(CHAIN_CLOCKS),
+                 f"chains 0 to 7 on clk_core, chain 8 on pclk" + (f"; {mixed}" if mixed else ""))
+    core_lengths = [len(chains.get(chain, [])) for chain, clock in enumerate(CHAIN_CLOCKS) if clock == "clk_core"]
+    report.check("clk_core chains balanced", max(core_lengths) - min(core_lengths) <= 1,
+                 f"{min(core_lengths)} to {max(core_lengths)} flops, one flop apart allowed")
+    apb_scan = {name for name in scan_flops if clock_of[name] == "pclk"}
+    apb_chain = set(chains.get(len(CHAIN_CLOCKS) - 1, []))
+    report.check("pclk chain complete", apb_scan == apb_chain and apb_chain,
+                 f"chain 8 holds {len(apb_chain)} of {len(apb_scan)} pclk scan flops")
+    on_chain = sorted(name for name in first_stages if name in chain_of)
+    ending = sorted(f"chain {chain}" for chain, flops in chains.items() if flops and flops[-1] in first_stages)
+    report.check("no chain ends on a first stage", not on_chain and not ending,
+                 f"{len(first_stages)} first stages against {len(chains)} chains"
+                 + (f"; first stages on chains {on_chain[:5]}" if on_chain else "") + (f"; {ending}" if ending else ""))
+
+    # Chain record of the stitch
+    if record_path is None:
+        print("SKIP scan chain record: no scan_chains.txt given or beside the DEF, chains judged from the DEF alone")
+        return
+    record = read_chain_record(record_path)
+    differ = []
+    for chain in sorted(set(record) | set(chains)):
+        listed = record.get(chain, [])
+        traced = chains.get(chain, [])
+        if [name for _, name in listed] != traced:
+            position = next((i for i, (a, b) in enumerate(zip([name for _, name in listed], traced)) if a != b),
+                            min(len(listed), len(traced)))
+            differ.append(f"chain {chain} ({len(listed)} listed, {len(traced)} traced, first difference at {position})")
+        elif any(clock != clock_of[name] for clock, name in listed):
+            differ.append(f"chain {chain} clocks")
+    report.check("scan chain record", not differ,
+                 f"order and clocks of {sum(len(flops) for flops in record.values())} flops in {record_path} against the DEF"
+                 + (f"; {differ[:4]}" if differ else ""))
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan targets.")
-    parser.add_argument("def_file", help="placed DEF")
+    parser = argparse.ArgumentParser(description="Hold a placed or routed DEF and the flow's settings to the floorplan and scan targets.")
+    parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--settings", help="the flow's settings record (default: srch_settings.json beside the DEF)")
+    parser.add_argument("--chains", help="the stitch's chain record (default: scan_chains.txt beside the DEF, if there)")
     args = parser.parse_args()
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
     lefs += [os.path.join(kit, "sg13g2_sram", "lef", f"{name}.lef")
              for name in ("RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist")]
-    settings_file = args.settings or os.path.join(os.path.dirname(os.path.abspath(args.def_file)), "srch_settings.json")
+    folder = os.path.dirname(os.path.abspath(args.def_file))
+    settings_file = args.settings or os.path.join(folder, "srch_settings.json")
+    record = args.chains
+    if record is None and os.path.exists(os.path.join(folder, "scan_chains.txt")):
+        record = os.path.join(folder, "scan_chains.txt")
     try:
-        sizes, sites = read_lef_sizes(lefs)
+        sizes, sites, directions = read_lef(lefs)
         design = read_def(args.def_file)
         with open(settings_file) as text:
             settings = json.load(text)
+        if record is not None and not os.path.exists(record):
+            raise ValueError(f"no chain record {record}")
         unknown = sorted({c["master"] for c in design["components"].values()} - set(sizes))
         if unknown:
             raise ValueError(f"masters without a LEF size: {unknown}")
+        if not design["nets"]:
+            raise ValueError(f"{args.def_file} has no NETS")
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL input: {error}")
         return 2
 
+    print(f"     {args.def_file}: {len(design['components'])} components, {len(design['nets'])} nets")
     report = Report()
     core = check_core(report, design, sites)
     macros = macro_boxes(design, sizes)
@@ -387,6 +684,10 @@ def main():
     else:
         report.check("pin sides", False, "SRAMs missing, pin positions not judged")
     check_layers(report, design, settings)
+    try:
+        check_scan(report, design, directions, record)
+    except (OSError, ValueError, KeyError) as error:
+        report.check("scan checks", False, f"stopped on {error!r}")
     print(f"{'FAIL' if report.misses else 'PASS'}: {report.misses} misses")
     return 1 if report.misses else 0
 
