@@ -3,10 +3,11 @@ set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 good=${1:-$root/build/place/srch.def}
-check="python3 $root/flow/check_floorplan.py"
+chains=${2:-$(dirname "$good")/scan_chains.txt}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 cp "$(dirname "$good")/srch_settings.json" "$work/"
+check="python3 $root/flow/check_floorplan.py --settings $work/srch_settings.json --chains $chains"
 
 # BAD LAYOUTS
 # north.def: rpt_valid moved to the north edge. flipped.def: u_sram_a0_s0_b1 turned to R0, so its
@@ -27,10 +28,21 @@ open(f"{work}/north.def", "w").write(north)
 open(f"{work}/flipped.def", "w").write(flipped)
 EOF
 
+# cut.def, unbalanced.def, first_stage.def and, on a routed DEF, hold.def: scan connections edited,
+# with the flops chosen from the stitch's chain record
+python3 "$root/tests/scan_faults.py" "$good" "$chains" "$work"
+
 # EXPECTED MISSES
 # Each fault must turn its own check from PASS on the good layout to FAIL, and fail the whole run.
 misses=0
-$check "$good" --settings "$work/srch_settings.json" > "$work/good.log" || true
+good_status=0
+$check "$good" > "$work/good.log" || good_status=$?
+if [ "$good_status" -ne 0 ]; then
+    echo "MISS: the good layout $good gave exit $good_status"
+    misses=$((misses + 1))
+else
+    echo "ok: $good passes with: $(tail -n 1 "$work/good.log")"
+fi
 expect() {
     layout=$1
     line=$2
@@ -40,7 +52,7 @@ expect() {
         return
     fi
     status=0
-    $check "$work/$layout" --settings "$work/srch_settings.json" > "$work/$layout.log" || status=$?
+    $check "$work/$layout" > "$work/$layout.log" || status=$?
     if [ "$status" -ne 1 ] || ! grep -q "^FAIL $line:" "$work/$layout.log"; then
         echo "MISS: $layout gave exit $status without 'FAIL $line'"
         misses=$((misses + 1))
@@ -51,6 +63,14 @@ expect() {
 expect north.def "no north pins"
 expect north.def "pin sides"
 expect flipped.def "upper centre row orientation"
+expect cut.def "scan chains continuous"
+expect cut.def "scan flops on one chain each"
+expect unbalanced.def "clk_core chains balanced"
+expect first_stage.def "no chain ends on a first stage"
+expect first_stage.def "synchronizer first stages"
+if [ -f "$work/hold.def" ]; then
+    expect hold.def "scan chains continuous"
+fi
 
 if [ "$misses" -ne 0 ]; then
     echo "floorplan fault test: $misses misses"
