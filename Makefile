@@ -35,8 +35,8 @@ define stage
 	fi
 endef
 
-.PHONY: all signoff synth floorplan place picture check-floorplan eq eq-synth early ci-flow versions ci tools-present \
-	model-check bench four-state floorplan-fault shift-timing scan-shift \
+.PHONY: all signoff synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
+	model-check bench four-state floorplan-fault floorplan-fault-routed shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault
 
 # DEFAULT
@@ -80,6 +80,13 @@ picture: place
 check-floorplan: place
 	@mkdir -p $(BUILD)/check_floorplan
 	python3 flow/check_floorplan.py $(BUILD)/place/srch.def | tee $(BUILD)/check_floorplan/check.log
+
+# The same targets on the routed layout, whose scan links also pass clock-tree and hold buffers. The
+# chain order is held to the record that the stitch wrote at placement.
+check-floorplan-routed: final
+	@mkdir -p $(BUILD)/check_floorplan
+	python3 flow/check_floorplan.py $(BUILD)/final/srch.def --chains $(BUILD)/place/scan_chains.txt \
+		| tee $(BUILD)/check_floorplan/check_routed.log
 
 # EQUIVALENCE
 
@@ -184,6 +191,9 @@ four-state:
 
 floorplan-fault: place
 	sh tests/floorplan_fault.sh $(BUILD)/place/srch.def
+
+floorplan-fault-routed: final
+	sh tests/floorplan_fault.sh $(BUILD)/final/srch.def $(BUILD)/place/scan_chains.txt
 
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.

@@ -71,7 +71,10 @@ shift test on the placed netlist with its own fault test. Other
 targets: `make` (the routed GDS in `build/final/`), `make signoff` (the
 whole sign-off run on it), `synth`, `floorplan`, `place`, `cts`, `route`,
 `final`, `gds`, `picture`, `clock-figures`, `eq`, `early`, `scan-shift`,
-`shift-timing`, `four-state` (`LANES=24|32|40`, `THREADS=4`). Run R06
+`shift-timing`, `four-state` (`LANES=24|32|40`, `THREADS=4`).
+`check-floorplan-routed` holds the routed DEF to the same floorplan and
+scan targets as the placed one, and `floorplan-fault-routed` is its fault
+test. Run R06
 was built with `THREADS=8`; `make` in a clean clone, at four threads,
 gave the same final DEF byte for byte in 1 min 42 s from the placement. Every stage writes under `build/` and reruns
 only when the content of its inputs changes.
