@@ -35,8 +35,8 @@ define stage
 	fi
 endef
 
-.PHONY: all signoff signoff-run revb-sources scan-shift-final check-floorplan-routed synth floorplan place picture check-floorplan eq eq-synth early ci-flow versions ci tools-present \
-	model-check bench four-state floorplan-fault shift-timing scan-shift \
+.PHONY: all signoff signoff-run revb-sources scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
+	model-check bench four-state floorplan-fault floorplan-fault-routed shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault
 
 # DEFAULT
@@ -96,9 +96,12 @@ check-floorplan: place
 	@mkdir -p $(BUILD)/check_floorplan
 	python3 flow/check_floorplan.py $(BUILD)/place/srch.def | tee $(BUILD)/check_floorplan/check.log
 
+# The same targets on the routed layout, whose scan links also pass clock-tree and hold buffers. The
+# chain order is held to the record that the stitch wrote at placement.
 check-floorplan-routed: final
-	@mkdir -p $(BUILD)/check_floorplan_routed
-	python3 flow/check_floorplan.py $(BUILD)/final/srch.def | tee $(BUILD)/check_floorplan_routed/check.log
+	@mkdir -p $(BUILD)/check_floorplan
+	python3 flow/check_floorplan.py $(BUILD)/final/srch.def --chains $(BUILD)/place/scan_chains.txt \
+		| tee $(BUILD)/check_floorplan/check_routed.log
 
 # REVISION B SOURCES
 # Revision B is revision A's RTL and testbench with the ECO patches applied in order. The floor
@@ -233,6 +236,9 @@ four-state:
 
 floorplan-fault: place
 	sh tests/floorplan_fault.sh $(BUILD)/place/srch.def
+
+floorplan-fault-routed: final
+	sh tests/floorplan_fault.sh $(BUILD)/final/srch.def $(BUILD)/place/scan_chains.txt
 
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
