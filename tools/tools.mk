@@ -62,3 +62,31 @@ SCAN_NETLIST = export SRCH_IN=$(BUILD)/place/srch.odb SRCH_OUT=$(BUILD)/scan_shi
 
 # The netlist is simulated from X without timing, with the top given.
 SCAN_SIMULATOR = poppy sim -nospecify --timescale 1ns/1ps --top scan_shift_tb
+
+# HAND-OFF VIEWS
+
+# $(1): routed folder, $(2): views folder. Extraction, the abstract and the netlists take one session.
+# Each corner's timing model takes one of its own, with that corner alone loaded, and each mode's SDC
+# is written in one session and read back in a fresh one. A warning while the written SDC is read
+# back fails the build, because a constraint that matches nothing is only a warning there.
+VIEW_CORNERS := slow typ fast
+VIEW_MODES = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+VIEWS = rm -rf $(2) && mkdir -p $(2)/logs; \
+	cp $(1)/srch.gds $(2)/srch.gds; \
+	export SRCH_IN=$(1)/srch.odb SRCH_OUT=$(2); \
+	$(call RUN_LAYOUT,$(2)/logs/extract.log,flow/extract.tcl); \
+	SRCH_VIEW=layout $(call RUN_LAYOUT,$(2)/logs/layout.log,flow/views.tcl); \
+	for corner in $(VIEW_CORNERS); do \
+		SRCH_VIEW=model SRCH_CORNER=$$corner SRCH_SDC=$(FUNC_SDC) \
+			$(call RUN_LAYOUT,$(2)/logs/model_$$corner.log,flow/views.tcl); \
+		grep -E '^timing model' $(2)/logs/model_$$corner.log; \
+	done; \
+	for pair in $(VIEW_MODES); do \
+		mode=$${pair%%:*}; \
+		SRCH_VIEW=constraints SRCH_MODE=$$mode SRCH_SDC=$${pair\#*:} \
+			$(call RUN_LAYOUT,$(2)/logs/sdc_$$mode.log,flow/views.tcl); \
+		SRCH_VIEW=readback SRCH_MODE=$$mode $(call RUN_LAYOUT,$(2)/logs/readback_$$mode.log,flow/views.tcl); \
+		if grep -E '^\[(WARNING|ERROR)' $(2)/logs/readback_$$mode.log; then \
+			echo "srch_$$mode.sdc: warnings on reading it back"; exit 1; \
+		fi; \
+	done
