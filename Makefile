@@ -37,7 +37,8 @@ endef
 
 .PHONY: all signoff synth floorplan place picture check-floorplan eq eq-synth early ci-flow versions ci tools-present \
 	model-check bench four-state floorplan-fault shift-timing scan-shift \
-	cts route final gds routed-picture clock-figures clock-figures-fault
+	cts route final gds routed-picture clock-figures clock-figures-fault \
+	views check-views views-fault pin-table
 
 # DEFAULT
 # make alone rebuilds the routed GDS; make signoff runs every sign-off check on it.
@@ -159,6 +160,41 @@ clock-figures: final
 
 clock-figures-fault: final
 	sh tests/clock_figures_fault.sh "$(LAYOUT)" $(BUILD)/final
+
+# HAND-OFF VIEWS
+# A revision's views are built from its routed folder into build/views/REVISION: A from the frozen
+# layout, B from the layout with both ECOs. make views-B needs ROUTED_DEPENDS_B set to the target that
+# builds that folder, or the folder built beforehand.
+
+ROUTED_A := $(BUILD)/final
+ROUTED_B := $(BUILD)/revb/final
+ROUTED_DEPENDS_A ?= gds
+ROUTED_DEPENDS_B ?=
+VIEW_SCRIPTS := flow/views.tcl flow/extract.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+views: views-A
+
+check-views: check-views-A
+
+.SECONDEXPANSION:
+views-%: $$(ROUTED_DEPENDS_$$*)
+	@test -n "$(ROUTED_$*)" || { echo "revision $*: no routed folder"; exit 1; }
+	@for file in srch.odb srch.gds; do \
+		test -s $(ROUTED_$*)/$$file || { echo "revision $*: $(ROUTED_$*)/$$file is missing"; exit 1; }; \
+	done
+	$(call stage,views/$*,$(VIEW_SCRIPTS) $(ROUTED_$*)/srch.odb $(ROUTED_$*)/srch.gds,THREADS=$(THREADS),\
+		$(call VIEWS,$(ROUTED_$*),$(BUILD)/views/$*))
+	python3 flow/check_views.py $(BUILD)/views/$* | tee $(BUILD)/views/$*/reports/check.log
+
+check-views-%:
+	python3 flow/check_views.py $(BUILD)/views/$*
+
+views-fault:
+	sh tests/views_fault.sh $(BUILD)/views/A
+
+# Generated from the routed DEF into the integration notes.
+pin-table:
+	python3 flow/pin_table.py $(ROUTED_A)/srch.def doc/pins.rst
 
 # EARLY SIGN-OFF
 
