@@ -112,6 +112,20 @@ def output_delays(text):
     return delays
 
 
+# Clock insertion of each clock port: the rising min and max clock tree paths at the smallest input slew.
+def clock_insertion(text):
+    found = {}
+    for match in re.finditer(r'^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', text, re.M):
+        body = group_body(text, match.end() - 1)
+        for arc in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+            arc_body = group_body(body, arc.end() - 1)
+            kind = re.search(r"timing_type\s*:\s*(min|max)_clock_tree_path", arc_body)
+            table = re.search(r"cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*\"\s*(-?[\d.]+)", arc_body)
+            if kind and table:
+                found.setdefault(match.group(1), {})[kind.group(1)] = float(table.group(1))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("views", help="views folder of one revision")
@@ -202,6 +216,9 @@ def main():
             continue
         record(f"Liberty {corner} ports", [f"{name} lacks port {port}" for port in ports if port not in lib_pins])
         delays[corner] = output_delays(text)
+        for clock, times in sorted(clock_insertion(text).items()):
+            print(f"clock tree {clock} {corner}: min {times.get('min', float('nan')):.3f} ns, "
+                  f"max {times.get('max', float('nan')):.3f} ns at zero input slew")
 
     # CORNER ORDER
     # Each output's clock-to-output delay must fall from slow to typical to fast. A model written with
