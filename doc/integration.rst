@@ -8,9 +8,10 @@ and the design in the Searcher specification.
 Outline and pins
 ----------------
 
-The block is a rectangle with its long edge east-west. Its core lies about
-10 um inside the die. Signal pins sit at the die edge, on Metal2 on the
-south edge and Metal3 on the west and east edges.
+The block is a rectangle of 2,596.80 x 1,632.96 um with its long edge
+east-west. Its core (2,576.64 x 1,610.28 um) lies about 10 um inside the
+die. Signal pins sit at the die edge, on Metal2 on the south edge and
+Metal3 on the west and east edges.
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +30,29 @@ south edge and Metal3 on the west and east edges.
      - none
 
 Signals inside the block use Metal1 to Metal5. The chip may route over the
-block on TopMetal2 only.
+block on TopMetal2 only. The positions of every pin are listed under Pin
+positions at the end of these notes.
+
+Keep-outs
+---------
+
+- The LEF abstract obstructs Metal1 to Metal5 and TopMetal1 over the
+  block. Its obstructions also cover the TopMetal1 supply straps, so the
+  chip joins them from TopMetal2 with vias only (a macro grid with
+  add_pdn_connect), never with TopMetal1 wires.
+- TopMetal2 carries no shape of the block and is free for the chip's
+  straps and routing.
+- Chip wires reach the signal pins from outside the outline, on the pin's
+  own layer. The pins are 0.2 um wide and 0.8 um deep.
 
 Power
 -----
 
 - The block's supply pins are its TopMetal1 straps of VDD and VSS, 4 um
-  wide, vertical, one of each net about every 100 um.
+  wide, vertical, one of each net about every 100 um. The LEF abstract
+  gives them as pins VDD (USE POWER) and VSS (USE GROUND) on TopMetal1,
+  taken from the routed layout, where the grid already marks the straps
+  as pins.
 - The chip feeds the block where its own TopMetal2 straps cross them. The
   block's IR-drop figure assumes horizontal chip straps at a pitch of
   200 um per net, VDD at y = 50 + 200k um and VSS at y = 150 + 200k um
@@ -53,33 +70,186 @@ Clocks
   Both enter on the south edge.
 - The clk_core insertion delay is at most 3.0 ns and its skew at most
   0.6 ns over every flip-flop and SRAM clock pin, so the chip can balance
-  clk_core with the rake and descrambler blocks. The measured figures of
-  each revision stand in its sign-off record.
-- Port budgets count from the mean clock arrival at the block's
-  registers: sample inputs 3.5 ns, path report 3.9 ns (rpt_ready 3.9 ns),
-  APB 10 ns, at 8.68 ns and 20 ns.
+  clk_core with the rake and descrambler blocks.
+- The Liberty model of each corner carries the insertion of both clocks
+  as its clock tree paths, and ``make views`` prints them (the
+  ``clock tree`` lines of ``build/views/REVISION/reports/check.log``).
+
+**For the integrator, to be filled in per revision:** clk_core insertion
+delay and skew at slow, typical and fast, from the sign-off record of the
+revision that is handed over. These figures are not written here, because
+they depend on the extraction that the views are built with.
+
+Port budgets
+------------
+
+Input and output delays count from the mean clock arrival at the block's
+registers, so the chip sees them against its clock at the block's
+pins plus the block's insertion delay. Every minimum delay is 0. The
+functional mode's budgets are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input max (ns)
+     - output max (ns)
+   * - smp_data, smp_valid, smp_slot
+     - clk_core
+     - 3.5
+     -
+   * - rpt_ready
+     - clk_core
+     - 3.9
+     -
+   * - rpt_data, rpt_valid
+     - clk_core
+     -
+     - 3.9
+   * - paddr, psel, penable, pwrite, pwdata
+     - pclk
+     - 10.0
+     -
+   * - prdata, pready, pslverr, irq_done
+     - pclk
+     -
+     - 10.0
+   * - scan_en, test_mode, scan_in[0] to scan_in[7]
+     - clk_core
+     - 2.17
+     -
+   * - scan_out[0] to scan_out[7]
+     - clk_core
+     -
+     - 2.17
+   * - scan_in[8], scan_out[8]
+     - pclk
+     - 5.0
+     - 5.0
+   * - rst_core_n, presetn
+     - own clock
+     - 0.0
+     -
+
+The budgets assume an sg13g2_buf_4 driving each input, an sg13g2_buf_8
+driving each clock port, and 10 fF on each output. In shift mode every
+port has 10 ns in and out against the clock of its domain, at 40 ns.
+
+Both resets reach only the reset and peer-reset synchronizers, bounded
+by 8.68 ns with no hold check. The chip needs no timing between them and
+either clock beyond that.
 
 Resets
 ------
 
-Both resets are asserted asynchronously and must be held low for at least
-80 ns. Either may be asserted alone. The chip needs no ordering between
-them.
+Both resets are active low and asserted asynchronously. Each is released
+two cycles of its own clock after its port rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum low time
+   * - rst_core_n
+     - clk_core
+     - 80 ns
+   * - presetn
+     - pclk
+     - 80 ns (four pclk cycles)
+
+The 80 ns let the other domain see the reset through its own two-stage
+synchronizer and clear its side of every crossing. Either reset may be
+asserted alone, and the chip needs no order between them. The minimum
+assumes that both clocks run during the reset. While a
+domain is in reset or being released, its ports take no transfer: pready
+stays low through presetn and its release, and samples are dropped and
+rpt_valid is low through rst_core_n and its release.
 
 Test
 ----
 
 - Modes: func (scan_en 0, test_mode 0) and shift (both 1, both clocks at
-  40 ns).
-- Nine scan chains: scan_in[i] to scan_out[i], chains 0 to 7 on clk_core
-  and chain 8 on pclk. Scan outputs are low while test_mode is 0.
+  40 ns). The chip holds scan_en and test_mode low in functional use.
+- In test_mode the reset synchronizers are bypassed, so the tester drives
+  rst_core_n and presetn like any other input, and the scan outputs are
+  enabled. Scan outputs are low while test_mode is 0.
 - Stuck-at capture pulses one clock per capture cycle, never both.
 - The SRAMs' BIST ports are tied inactive. Memory test goes through the
   functional path.
 
+Nine scan chains run from scan_in[i] to scan_out[i]. The lengths are those
+of the stitched placement of R06, which routing does not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0
+     - clk_core
+     - 781
+   * - 1 to 7
+     - clk_core
+     - 780 each
+   * - 8
+     - pclk
+     - 332
+
+A full load takes 781 shift cycles, or 31.24 us at 40 ns.
+
 Views
 -----
 
-Each revision hands over the GDS, a LEF abstract, Liberty views for the
-slow, typical and fast corners, the netlist, the SPEF and the SDC of each
-mode, built by ``make`` from the repository.
+``make views`` builds revision A from ``build/final`` into
+``build/views/A``, and ``make views-B`` builds revision B from
+``build/revb/final`` into ``build/views/B``. Each folder holds the files
+below, and ``make check-views-A`` (or ``-B``) checks them again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - srch.gds
+     - merged GDS, a copy of the routed revision's
+   * - srch.lef
+     - abstract: signal pins on Metal2 and Metal3, VDD and VSS on
+       TopMetal1, obstructions on Metal1 to Metal5 and TopMetal1
+   * - srch_slow.lib, srch_typ.lib, srch_fast.lib
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C (the
+       SRAMs' -55 C view at fast, since they have none at -40 C)
+   * - srch.v, srch_power.v
+     - netlist without and with supply connections, fill cells left out
+   * - slow.spef, typ.spef, fast.spef
+     - parasitics of each corner
+   * - srch_func.sdc, srch_shift.sdc
+     - the block's constraints of each mode, standalone
+
+Notes on the views:
+
+- Each timing model is written in a session with only its own corner
+  loaded, from the functional constraints without their port drivers.
+  The chip's drivers then add to the model's arcs once, at the chip.
+- The models leave out the exceptions that end inside the block (the
+  crossing bounds), which makes them tighter, never looser.
+- The SDC of each mode holds numbers and pin names only. Port delays
+  that count from the mean clock arrival name a reference register clock
+  pin (-reference_pin), which the routed netlist of the same revision
+  contains. The file is read back in a fresh session, and the build fails
+  unless clocks, port arrival and required times and the worst slacks
+  match those of the mode's own file.
+- The SPEF and the models rest on the extraction of ``flow/extract.tcl``.
+
+**For the integrator, to be filled in:** the differences between
+revisions A and B at the ports and in timing. Both revisions keep the
+outline, pins, power grid and clock tree. Revision B adds one APB register
+(THR_FLOOR) and changes the merge rule, so its models and netlist differ
+from revision A's.
+
+Pin positions
+-------------
+
+.. include:: pins.rst
