@@ -53,6 +53,16 @@ cp "$good/srch_slow.lib" "$work/corners/srch_fast.lib"
 make_folder sdc_source
 replace sdc_source srch_func.sdc '^current_design srch$' 'current_design srch\nsource /opt/signoff/sdc.tcl'
 
+# The shift SDC reads back with a different port time.
+make_folder readback
+rm "$work/readback/reports"
+cp -r "$good/reports" "$work/readback/reports"
+sed -i '0,/^report_arrival slow /s/^\(report_arrival slow .* r \)[0-9.]*/\19.9999/' "$work/readback/reports/srch_shift_readback.txt"
+if cmp -s "$good/reports/srch_shift_readback.txt" "$work/readback/reports/srch_shift_readback.txt"; then
+    echo "could not make the bad read-back summary"
+    exit 1
+fi
+
 # EXPECTED MISSES
 # Each fault must turn its own check from PASS on the good views to FAIL, and fail the whole run.
 misses=0
@@ -80,6 +90,7 @@ expect lef_supply "LEF supply pins"
 expect lib_port "Liberty slow ports"
 expect corners "clock-to-output by corner"
 expect sdc_source "SDC func"
+expect readback "SDC shift"
 
 if [ "$misses" -ne 0 ]; then
     echo "views fault test: $misses misses"
