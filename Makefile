@@ -37,7 +37,7 @@ endef
 
 .PHONY: all signoff synth floorplan place picture check-floorplan eq eq-synth early ci-flow versions ci tools-present \
 	model-check bench four-state floorplan-fault shift-timing scan-shift \
-	cts route final gds routed-picture clock-figures clock-figures-fault
+	cts route final gds routed-picture clock-figures clock-figures-fault sram-branches
 
 # DEFAULT
 # make alone rebuilds the routed GDS; make signoff runs every sign-off check on it.
@@ -212,3 +212,12 @@ ci-flow:
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# SRAM CLOCK BRANCHES
+# Leaf and branch of each SRAM's clock against those of its input registers, their skew and the hold
+# cells on its inputs, on the routed database with wires extracted for each corner.
+sram-branches: final
+	@mkdir -p $(BUILD)/sram_branches
+	export SRCH_IN=$(BUILD)/final/srch.odb SRCH_OUT=$(BUILD)/sram_branches; \
+		$(call RUN_LAYOUT,$(BUILD)/sram_branches/sram_branches.log,flow/sram_branches.tcl)
+	@cat $(BUILD)/sram_branches/sram_branches.rpt
