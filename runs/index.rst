@@ -103,3 +103,5 @@ Records
   outline and the whole sign-off run.
 - ``signoff.csv``: the main figures of R06, written by the sign-off
   command's --record.
+- ``R07-sram-clock-leaves.rst``: the SRAMs' clock leaves against their
+  input registers', and a trial with the SRAMs on the register leaves.
