@@ -151,9 +151,9 @@ The hold cells are there for the SRAMs' own hold times (0.17 ns at the
 fast corner on A_MEN, up to about 1 ns at the slow one), not for skew. An
 SRAM clocked ahead of its registers has more hold margin at its inputs,
 so moving it onto their leaves delayed its clock and nearly doubled the hold
-cells. The hung SRAM also lengthened the wire of its new leaf: in the
-south row (a1_s1) the chosen leaf was far from the SRAM's clock pin, and
-that SRAM came up to 0.84 ns behind some of its registers. The fast hold
+cells. The south row (a1_s1) spread furthest, up to 0.84 ns behind some
+registers. We take that to be the wire from a distant leaf buffer to the
+SRAM's clock pin, which was not measured. The fast hold
 miss of -0.100 ns is seen with the kit's rules only; the flow's own
 extraction read +0.094 ns. Setup at the slow corner lost 0.46 ns.
 
