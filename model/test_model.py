@@ -394,6 +394,65 @@ def revision_b_changes_the_merge_cases():
     assert differs["revb_tie25"] == [True, True]
     assert differs["revb_floor_above"] == [True, False]
     assert differs["revb_floor0"] == [False, False]
+    for position in (0, 8, 14):
+        assert differs["revb_merge_mid25_p{}".format(position)] == [True, True], position
+
+
+def floor_cases():
+    for name, builder in gen_cases.REVB_CASE_BUILDERS.items():
+        if name.startswith("revb_floor"):
+            settings, snapshot, result = builder()
+            yield name, settings, result
+
+
+@check
+def floor_compare_faults():
+    # Each fault of the floor compare is caught by exactly its own new case,
+    # and by none of the cases that came before it.
+    faults = {"revb_floor_bits": dict(low_bits=False), "revb_floor_high": dict(high_bits=False)}
+    caught = {name: [] for name in faults}
+    for name, settings, result in floor_cases():
+        words = model.report_words(result.paths)
+        for case, fault in faults.items():
+            threshold = gen_cases.floor_fault_threshold(result.noise_threshold, settings.thr_floor, **fault)
+            if gen_cases.floor_fault_report(result, threshold) != words:
+                caught[case].append(name)
+    assert caught == {name: [name] for name in faults}, caught
+
+
+def list_with_entry_distance(candidates, position, distance):
+    """Revision B's list with one entry's merge distance changed."""
+    paths = []
+    for candidate in candidates:
+        new = ListPath(candidate.delay, candidate.energy)
+        limits = [distance if index == position else 24 for index in range(len(paths))]
+        merge = [path for path, limit in zip(paths, limits) if abs(path.delay - new.delay) <= limit]
+        if not merge:
+            if len(paths) == 16 and new.energy > paths[-1].energy:
+                paths.pop()
+            if len(paths) < 16:
+                model.insert_in_order(paths, new)
+            continue
+        wins = model.list_key(new) < model.list_key(merge[0])
+        for path in merge if wins else merge[1:]:
+            paths.remove(path)
+        if wins:
+            model.insert_in_order(paths, new)
+    return model.report_words(paths)
+
+
+@check
+def entry_distance_faults():
+    # Every mid-profile case catches a wrong merge distance in the entry
+    # that holds the listed path: 32 left in place where it must not merge,
+    # one less where it must.
+    for (position, distance) in gen_cases.MID_PAIRS:
+        name = "revb_merge_mid{}_p{}".format(distance, position)
+        settings, snapshot, result = gen_cases.REVB_CASE_BUILDERS[name]()
+        words = model.report_words(result.paths)
+        assert list_with_entry_distance(result.candidates, position, 24) == words, name
+        wrong = 32 if distance > 24 else distance - 1
+        assert list_with_entry_distance(result.candidates, position, wrong) != words, name
 
 
 # REPORT
@@ -418,7 +477,7 @@ def case_files_are_current():
         for name, builder in builders.items():
             gen_cases.write_case(fresh, name, *builder())
         names = sorted(path.name for path in fresh.iterdir())
-        assert len(names) == 5 * len(builders)
+        assert len(names) == 5 * len(gen_cases.CASE_BUILDERS) + 7 * len(gen_cases.REVB_CASE_BUILDERS)
         for name in names:
             stored = gen_cases.CASES / name
             assert stored.is_file(), "missing " + name
@@ -433,12 +492,10 @@ def read_hex(path, lines, digits):
     return [int(value, 16) for value in values]
 
 
-def case_revisions(name):
-    if name.startswith("revb_floor"):
-        return ("B", "B-floor")
+def case_reports(name):
     if name.startswith("revb_"):
-        return ("B",)
-    return ("A",)
+        return {"B": ".rpt.hex", "A": ".rpt_a.hex", "B-floor": ".rpt_bfloor.hex"}
+    return {"A": ".rpt.hex"}
 
 
 @check
@@ -446,22 +503,24 @@ def case_files_read_back():
     names = list(gen_cases.CASE_BUILDERS) + list(gen_cases.REVB_CASE_BUILDERS)
     assert len([name for name in names if name.startswith("revb_")]) == len(gen_cases.REVB_CASE_BUILDERS)
     for name in names:
-        revisions = case_revisions(name)
+        reports = case_reports(name)
         base = gen_cases.CASES / name
         words = read_hex(base.with_name(name + ".smp.hex"), SAMPLES, 4)
-        config = read_hex(base.with_name(name + ".cfg.hex"), 6 if revisions == ("A",) else 7, 8)
-        report = read_hex(base.with_name(name + ".rpt.hex"), 17, 16)
+        config = read_hex(base.with_name(name + ".cfg.hex"), 6 if len(reports) == 1 else 7, 8)
         profile = read_hex(base.with_name(name + ".prof.hex"), HYPOTHESES, 8)
         levels = read_hex(base.with_name(name + ".thr.hex"), 2, 8)
 
-        for revision in revisions:
+        # the profile and levels files hold the main build's figures
+        for revision, suffix in reports.items():
+            report = read_hex(base.with_name(name + suffix), 17, 16)
             result = model.search(model.Snapshot.from_words(words), model.Settings(*config), revision=revision)
             count = report[0]
             assert 1 <= count <= 16
             assert report[1:1 + count] == model.report_words(result.paths, slot=0), (name, revision)
             assert not any(report[1 + count:])
-            assert profile == result.profile
-            assert levels == [result.noise_mean, result.threshold]
+            if suffix == ".rpt.hex":
+                assert profile == result.profile
+                assert levels == [result.noise_mean, result.threshold]
 
 
 def main():
