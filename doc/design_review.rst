@@ -146,3 +146,115 @@ in the testbench notes.
        otherwise; the interface allows a second DONE within 100 ns after
        the first.
      - bench run ``test=irqreset`` (presetn swept across the delivery)
+
+Revision B plan
+---------------
+
+The revision B plan got the same review, from the requirements and the
+plan alone, before any revision B design work. Every finding changed the
+plan as stated. Bench runs named here belong to the revision B bench, and
+model cases are named by their files in ``tests/cases/``. The table says
+what covers each finding, not that it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RB-1
+     - minor
+     - The plan kept one working floor but did not say when the next
+       window may load its commit. Had window N+1 started one cycle after
+       N's last profile write, it would have loaded N+1's floor (255)
+       before N's threshold register, so N would report against the wrong
+       floor.
+     - The floor travels with THR_MULT through the pending and working
+       copies. The sequencer stays busy until N's scan has taken its last
+       candidate, so N+1 starts no earlier than the next cycle, and every
+       scan uses its own window's floor. Written into both documents.
+     - revision B bench ``+test=floor`` (back-to-back windows, floors 0
+       then 255 and 255 then 0, second commit waiting)
+   * - RB-2
+     - serious
+     - Revision A's bench expects 0x01C to read 0, so it fails on B, and
+       nothing tested the floor register, its refusal during COMMIT_BUSY
+       or either reset at its minimum length across a commit carrying a
+       floor.
+     - A revision B bench as a patch in ``eco/``, run on the RTL and on
+       both ECO netlists.
+     - revision B bench ``+test=floorreg``, ``+test=floorcommit``,
+       ``+test=floorresets``
+   * - RB-3
+     - minor
+     - No case told a floor compare that ignores bits 11:0 (N = 8,623,
+       bits 19:12 equal to the floor) or one that skips the test of bits
+       31:20 (N of 2^20 or more) from the correct one.
+     - Two cases added. The model checks that each fault changes exactly
+       its own case's report.
+     - ``revb_floor_bits``, ``revb_floor_high``; model check
+       ``floor_compare_faults``
+   * - RB-4
+     - minor
+     - Merge and tie cases ran on B only, and every merge pair sat at one
+       list position, so B without the merge rule and a distance constant
+       left at 32 in another entry went unseen. The plan did not say what
+       B expects of revision A's cases.
+     - Every ``revb_`` case carries a report for A, B without the merge rule
+       and B. Mid-profile cases put the listed path at positions 0, 8 and
+       14. Both B builds run revision A's cases against A's reports.
+     - ``revb_merge_mid*``; model check ``entry_distance_faults``;
+       revision B bench ``+test=merge``, ``+test=tie`` and revision A's
+       runs on B
+   * - RB-5
+     - minor
+     - The plan placed new flops on leaf buffers but not on scan chains,
+       although about 24 are added and chain lengths change.
+     - 8 pclk flops join chain 8, 16 clk_core flops go two to each of
+       chains 0 to 7. Planned lengths 783, 782 and 340 stated.
+     - ECO runs (R08 and later): scan shift simulation through every
+       chain, floorplan check of the chains
+   * - RB-6
+     - note
+     - No ECO gave a cell count against the 1% limit, and the limit was
+       taken from the 31,000 estimate.
+     - Budget of 452 cells per ECO, 1% of the 45,208 cells of R06 after
+       routing without fill; logic that ECO 1 leaves unused is removed.
+     - ECO runs (R08 and later), ECO sign-off configuration
+   * - RB-7
+     - minor
+     - presetn falling within the cycles before clk_core sees it, as a
+       window starts with a waiting commit, lets the window use the
+       commit while pclk already reads THR_FLOOR = 0. The plan said only
+       that the commit is discarded.
+     - That outcome is stated in the interface, for revision A's settings
+       too.
+     - revision B bench ``+test=floorresets`` (presetn at each clk_core
+       offset from -3 to +3 around a window start)
+   * - RB-8
+     - note
+     - The maximum was placed after saturation, adding five to seven
+       levels, and the loop figure was the plan's estimate, not a
+       measured slack.
+     - The select may be formed in parallel with the saturation mux.
+       Stage and loop figures for A and B come from the ECO runs.
+     - ECO runs (R08 and later), slow-corner timing before and after
+   * - RB-9
+     - note
+     - The case table gave THR_MULT of revb_floor_at as 19 while the
+       other rows used hex. Read as 0x19, N is 10,779, not 8,192.
+     - Written as 0x13, and every THR_MULT in the tables in hex.
+     - ``revb_floor_at`` (the model asserts N = 8,192)
+   * - RB-10
+     - note
+     - The detection write leaves THR_FLOOR non-zero, so the next commit
+       on B applies it, and no register tells B from B without the merge
+       rule.
+     - Firmware writes THR_FLOOR back to 0 after detection. The interface
+       states that the two B builds cannot be told apart at the register
+       port. No register is added.
+     - revision B bench ``+test=floorreg`` (detection, then a commit
+       whose report equals floor 0)

@@ -265,8 +265,8 @@ E(h) > E(h-1) and E(h) >= E(h+1). Its delay, in 1/32 chip, is
     delay = 16h + offset
 
 with a = E(h-1), b = E(h), c = E(h+1), den = 2(2b - a - c) (always
-positive) and q = floor((32 |a - c| + den) / (2 den)), which is 16 |a - c|
-/ den rounded to the nearest integer, halves away from zero, and lies in
+positive) and q = ``floor((32 |a - c| + den) / (2 den))``, which is ``16 |a - c|
+/ den`` rounded to the nearest integer, halves away from zero, and lies in
 0 to 8. The offset is +q when c > a and -q otherwise. Candidates are taken
 in increasing order of h.
 
@@ -451,11 +451,13 @@ irq_done is high while DONE and its enable are both set.
 SYMBOLS, CODE_X, CODE_Y, CODE_XF, CHIP and THR_MULT are the settings. A
 write to CTRL with COMMIT set hands a copy of all six to clk_core. In
 revision B, THR_FLOOR is a seventh setting, and a commit hands over all
-seven. A window
-starts only with an unused commit: it needs SEARCH_EN, a full side, an
-idle correlator, and a commit that no window has loaded yet. It loads that
-commit at its start and uses it to its end, so a commit during a window
-changes only a later window. A commit serves exactly one window.
+seven. A window starts only with an unused commit: it needs SEARCH_EN, a
+full side, an idle searcher, and a commit that no window has loaded yet.
+The searcher is idle from the cycle after the previous window's peak scan
+has taken its last candidate, even though that window's side was freed
+earlier. A window loads its commit at its start and uses it to the end of
+its peak scan, so a commit during a window changes only a later window. A
+commit serves exactly one window.
 
 STATUS bits:
 
@@ -568,6 +570,11 @@ Where requests meet
        (revision B)
      - the commit is discarded and THR_FLOOR returns to 0; a running window
        keeps its floor
+   * - presetn falls up to three clk_core cycles before a window would
+       start with a waiting commit
+     - the window may still load the commit and then runs with it to the
+       end and reports, while the registers already read their reset
+       values (THR_FLOOR 0 in revision B); later the commit is discarded
    * - noise threshold equal to THR_FLOOR x 4,096 (revision B)
      - the threshold is that value
    * - energy equal to the threshold
@@ -656,6 +663,12 @@ reports. Its register port still differs from revision A's in two ways:
 THR_FLOOR reads back the value written, and a write to it is refused while
 COMMIT_BUSY is set.
 
-Firmware can tell the revisions apart by writing a non-zero value to
-THR_FLOOR while no commit is on its way and reading it back. Revision A
-returns 0.
+Firmware can tell revision A from revision B by writing a non-zero value
+to THR_FLOOR while no commit is on its way and reading it back. Revision A
+returns 0. Firmware must write THR_FLOOR back to 0 after that read,
+because the next commit would otherwise carry the test value as a floor.
+
+The two revision B builds cannot be told apart at the register port, and
+no register is added for it. They differ only in the reports of windows
+that hold two candidates 25 to 32 units apart, or of equal energy within
+32 units, so firmware has to learn the build from outside the block.

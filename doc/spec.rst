@@ -619,12 +619,23 @@ Threshold floor
 ~~~~~~~~~~~~~~~
 
 THR_FLOOR is an 8-bit register at 0x01C, the address that revision A
-reserves. It is the seventh setting: a commit takes it to clk_core with the
-other six, and a window loads it into the working copy at its start, so a
-running window and its peak scan never see a change. The settings word of
-the crossing grows from 82 to 90 bits, with the floor in bits 89:82. Its
-refusal, reset and collision rules are those of every other setting and are
-listed in the Searcher interface.
+reserves. It is the seventh setting, and it travels exactly like THR_MULT.
+A commit takes it to clk_core with the other six, where it waits in the
+crossing's output register (the pending copy). The window that loads the
+commit copies it into the working copy in the same cycle as THR_MULT, and
+the threshold stages read it from there. The settings word of the crossing
+grows from 82 to 90 bits, with the floor in bits 89:82. Its refusal, reset
+and collision rules are those of every other setting and are listed in the
+Searcher interface.
+
+A window starts only while the sequencer is idle, and the sequencer stays
+busy from a window's start until its peak scan has taken its last
+candidate. The side is freed earlier, at the last profile write, but the
+next window cannot start on it before that scan ends. The earliest start
+of the next window is therefore the cycle after the previous scan's last
+candidate, more than 1,033 cycles after the previous window's last profile
+write. Every scan runs against its own window's THR_MULT and floor, also
+when both sides are full and the next commit already waits.
 
 The threshold of a window is
 
@@ -643,6 +654,15 @@ The working floor is stable from the window start, so the maximum joins
 the stage that registers the threshold, in front of its register. The
 threshold is still ready five cycles after the last profile write, and the
 peak scan starts at the same cycle as in revision A.
+
+The select does not have to wait for the saturation mux. It can be formed
+from the unsaturated sum in parallel with it: the noise threshold wins when
+bits 35:20 of the sum are not all zero or bits 19:12 are at least
+THR_FLOOR. Only the final 32-bit mux then follows the saturation. The
+depth that this stage and the path-list loop reach in each build is taken
+from the ECO runs. R06 gives only the worst setup slack of the whole block
+(+1.186 ns, slow corner, flow report), and the loop figure of 5.7 ns in the
+timing budgets is the plan's estimate, not a measured path.
 
 A floor step of 4,096 is small against the energy of a useful path. One
 symbol of a path at full code gain on one antenna gives 512^2 = 262,144, 64
@@ -687,8 +707,43 @@ each entry's energy-wins term becomes the entry's list-order compare
 (candidate energy larger, or equal with the smaller delay). That compare is
 already formed for the insertion position, so no logic level is added to
 the one-cycle loop. The change touches only those two terms of each of the
-16 entries, and the loop's depth stays as in revision A. Revision B's
-timing is judged by its own sign-off run, which has not been made.
+16 entries, and the loop's depth stays as in revision A. Where revision A's
+netlist holds an energy compare of its own per entry that the new term no
+longer uses, the ECO removes it. Revision B's timing is judged by its own
+sign-off run, which has not been made.
+
+ECO size and scan
+~~~~~~~~~~~~~~~~~
+
+Each ECO may add or move at most 1% of revision A's cells. R06 counts
+45,208 cells after routing, without fill, so the budget is 452 cells per
+ECO, with removed cells counted as well. We expect roughly 110 to 150 cells
+for the floor and about 100 for the merge rule. The counts themselves come
+from the ECO runs.
+
+The merge rule adds no flop. The floor adds 24, which join existing scan
+chains without lockup latches, as planned below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - clock
+     - chain
+     - chain length, A to B (planned)
+   * - THR_FLOOR register, 8
+     - pclk
+     - 8
+     - 332 to 340
+   * - pending and working floor, 16
+     - clk_core
+     - two on each of chains 0 to 7
+     - 781 to 783 (chain 0), 780 to 782 (chains 1 to 7)
+
+The clk_core chains stay within one flop of each other, and a full load
+takes 783 shift cycles. The new flops hang on leaf buffers outside the
+lane clock gates. The scan shift simulation and the [frozen] table of the
+ECO sign-off configuration take the new lengths.
 
 Crossing and resets
 ~~~~~~~~~~~~~~~~~~~
@@ -703,64 +758,82 @@ exactly as it cancels the other settings:
   commit after the release carries it.
 - presetn clears THR_FLOOR to 0 and discards a commit in flight or waiting.
   A window already running keeps its working floor to the end of its scan.
+- clk_core sees presetn through its two-flop peer copy, two to three cycles
+  after the port falls. A window that starts in that gap loads the waiting
+  commit, floor included, runs with it and completes, while pclk already
+  reads THR_FLOOR as 0. Revision A behaves the same for its six settings.
 
 Revision B cases
 ~~~~~~~~~~~~~~~~
 
-The model writes these cases beside revision A's. All are one-symbol
-windows. The floor cases share one snapshot of six code peaks whose
-sidelobes pass the noise threshold at THR_MULT = 0x10, and two of whose
-peaks have an energy of exactly 64 x 4,096.
+The model writes these cases beside revision A's, with an expected report
+for each build. The first six floor cases share one snapshot of six code
+peaks whose sidelobes pass the noise threshold at THR_MULT = 0x10, and two
+of whose peaks have an energy of exactly 64 x 4,096. The two floor compare
+cases add a constant sample on antenna 1, which lifts the noise mean
+without adding a local maximum. The mid-profile merge cases place the
+listed path at list position 0, 8 or 14 when the stronger candidate
+arrives. Position 15 is left out. It holds a path only in a full list,
+and there a scan candidate removes or keeps the last path alike with and
+without the merge, so the report is the same.
+All cases run on all three builds, and all are one-symbol windows except
+revb_floor_high.
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - builds
      - THR_MULT, THR_FLOOR
      - what it shows
    * - revb_floor_above
-     - B, B-floor
      - 0x10, 16
      - floor above the noise threshold (6,899) cuts every sidelobe and
        keeps the six peaks
    * - revb_floor_path
-     - B, B-floor
      - 0x10, 64
      - two peaks equal to the floor are not candidates
    * - revb_floor_at
-     - B, B-floor
-     - 19, 2
+     - 0x13, 2
      - floor equal to the noise threshold (8,192)
    * - revb_floor_below
-     - B, B-floor
      - 0x40, 5
      - floor below the noise threshold (27,596) changes nothing
    * - revb_floor0
-     - B, B-floor
      - 0x40, 0
      - the same report as revision A
    * - revb_floor255
-     - B, B-floor
      - 0x10, 255
      - threshold 1,044,480, two peaks left
+   * - revb_floor_bits
+     - 0x14, 2
+     - noise threshold 8,623, bits 19:12 equal to the floor; two
+       sidelobes at 8,224 and 8,596 stay below it
+   * - revb_floor_high
+     - 0x20, 255
+     - ten symbols, noise threshold 1,367,644 (bits 31:20 not zero, bits
+       19:12 below the floor); a peak of 1,239,888 stays below it
    * - revb_merge23, revb_merge24
-     - B
      - 0x40, 0
      - a stronger candidate 23 or 24 units from a listed path replaces it
    * - revb_merge25
-     - B
      - 0x40, 0
      - 25 units apart both paths stay (revision A merges them)
    * - revb_tie24
-     - B
      - 0x40, 0
      - equal energy 24 units apart, the listed path with the smaller delay
        stays (revision A keeps the candidate)
    * - revb_tie25
-     - B
      - 0x40, 0
      - equal energy 25 units apart, both stay, the smaller delay first
+   * - revb_merge_mid23_p0, revb_merge_mid24_p0, revb_merge_mid25_p0
+     - 0x50, 0
+     - listed path at position 0, candidate 23, 24 or 25 units above it
+   * - revb_merge_mid24_p8, revb_merge_mid25_p8
+     - 0x50, 0
+     - the same at position 8 (this layout does not reach 23 units there)
+   * - revb_merge_mid23_p14, revb_merge_mid24_p14, revb_merge_mid25_p14
+     - 0x50, 0
+     - the same at position 14 of a full list
 
 Verification
 ------------
@@ -770,11 +843,12 @@ Verification
   ``tests/cases/``. It takes the revision as a setting (A, B, or B-floor
   for revision B without the merge rule).
 - The revision B cases are named ``revb_``. Their settings file holds a
-  seventh line, THR_FLOOR, written to 0x01C. Cases named ``revb_floor``
-  give the same report with and without the merge rule and serve both
-  builds. The others serve revision B only, and revision B without the
-  merge rule runs the revision A cases, on which the model gives it the
-  same results as revision A.
+  seventh line, THR_FLOOR, written to 0x01C, which revision A ignores.
+  ``NAME.rpt.hex`` holds revision B's report, ``NAME.rpt_bfloor.hex``
+  that of revision B without the merge rule and ``NAME.rpt_a.hex`` that of
+  revision A, so every build runs every case against its own report.
+  Both revision B builds also run the revision A cases, on which the model
+  gives them revision A's reports.
 - The self-checking testbench drives the ports only. Its runs are listed
   in the testbench notes.
 - The sign-off command checks the bench on RTL and netlists, coverage,
