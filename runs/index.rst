@@ -88,6 +88,17 @@ from the placement. A dash means the stage was not reached.
      - 0
      - 788,504
      - 45.68% (frozen outline)
+   * - R07
+     - 9b3aacc and a trial clock-tree script
+     - 24
+     - routed, SRAM clock branches
+     - 0.000 (slack +1.186 A, +0.723 trial)
+     - 0.000
+     - +0.072 at SRAM inputs (A)
+     - 0
+     - 0
+     - 788,504 A, 793,287 trial
+     - 45.68%
 
 Records
 -------
@@ -103,5 +114,5 @@ Records
   outline and the whole sign-off run.
 - ``signoff.csv``: the main figures of R06, written by the sign-off
   command's --record.
-- ``R07-sram-clock-leaves.rst``: the SRAMs' clock leaves against their
-  input registers', and a trial with the SRAMs on the register leaves.
+- ``R07-sram-clock-leaves.rst``: the SRAMs' clock branches against their
+  input registers, and a trial with the SRAMs on the register leaves.
