@@ -147,6 +147,51 @@ in the testbench notes.
        the first.
      - bench run ``test=irqreset`` (presetn swept across the delivery)
 
+Revision A implementation
+-------------------------
+
+A reading of the routed, frozen revision A against the requirements found
+the following faults in its scripts. The design itself did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - IR-1
+     - minor
+     - The clock figures read one SPEF, extracted at one RC, for all
+       three corners, so the fast and typical insertion and skew rested on
+       the slow corner's wires, and no figure showed that the 3.0 ns cap
+       reaches flops on every side of the SRAMs.
+     - Each corner is extracted with its own RC (calibrated nominal
+       rules, scaled by the kit's max/nom at slow and min/nom at fast),
+       and insertion is reported per region (west corridor, bands U and
+       L, both SRAM row edges, centre rows, east region).
+     - ``make clock-figures`` and its fault test; run R08
+   * - IR-2
+     - minor
+     - The floorplan check held the placed design to utilization,
+       keep-outs, pin sides, macro orientation and layers, but not to the
+       scan targets: a cut chain or an unbalanced one passed it.
+     - The check traces the nine chains from the DEF (through hold and
+       clock-tree cells), and holds their clocks, balance, south-edge
+       ports and last stages.
+     - ``make floorplan-fault`` (cut, unbalanced and first-stage
+       chains), on the placed and the routed DEF
+   * - IR-3
+     - minor
+     - ``make signoff`` ran the sign-off command alone, so the clock
+       figures, the scan shift test on the final netlist, the four-state
+       run and the routed floorplan check could fail unseen.
+     - ``make signoff`` runs all of them after the sign-off command and
+       fails on any, or on a verdict other than SIGNOFF PASS.
+     - run R08 from a clean checkout
+
 Revision B plan
 ---------------
 
