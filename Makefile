@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: all signoff signoff-run revb-sources revb-synth scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
+.PHONY: all signoff signoff-run revb-sources revb-synth revb-eq-synth scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
 	model-check bench four-state floorplan-fault floorplan-fault-routed shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault \
 	views check-views views-fault pin-table
@@ -126,6 +126,9 @@ REVB_RTL = $(sort $(wildcard $(REVB)/src/rtl/*.sv))
 
 revb-synth: revb-sources
 	$(MAKE) synth BUILD=$(REVB) RTL="$(REVB_RTL)"
+
+revb-eq-synth: revb-synth
+	$(MAKE) eq-synth BUILD=$(REVB) RTL="$(REVB_RTL)"
 
 # EQUIVALENCE
 
