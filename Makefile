@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: all signoff signoff-run revb-sources scan-shift-final check-floorplan-routed synth floorplan place picture check-floorplan eq eq-synth early ci-flow versions ci tools-present \
+.PHONY: all signoff signoff-run revb-sources bench-revb tb-revb tb-revb-floor scan-shift-final check-floorplan-routed synth floorplan place picture check-floorplan eq eq-synth early ci-flow versions ci tools-present \
 	model-check bench four-state floorplan-fault shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault
 
@@ -104,17 +104,41 @@ check-floorplan-routed: final
 # Revision B is revision A's RTL and testbench with the ECO patches applied in order. The floor
 # patch comes first, so that the merge-rule patch can be left out (REVB_ECOS=floor).
 REVB_ECOS ?= floor merge
-REVB := $(BUILD)/revb
+REVB_NAME ?= revb
+REVB := $(BUILD)/$(REVB_NAME)
 REVB_PATCHES := $(foreach eco,$(REVB_ECOS),$(wildcard eco/$(eco)_rtl.patch eco/$(eco)_tb.patch))
 
 revb-sources:
-	$(call stage,revb/src,$(RTL) $(wildcard tb/*.sv tb/*.sh) $(REVB_PATCHES),REVB_ECOS=$(REVB_ECOS),\
+	$(call stage,$(REVB_NAME)/src,$(RTL) $(wildcard tb/*.sv tb/*.sh) $(REVB_PATCHES),REVB_ECOS=$(REVB_ECOS),\
 		rm -rf $(REVB)/src/rtl $(REVB)/src/tb; \
 		cp -r rtl tb $(REVB)/src/; \
 		for patch in $(REVB_PATCHES); do \
 			echo "applying $$patch"; \
 			patch -d $(REVB)/src -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 		done)
+
+# REVISION B BENCH
+# The sign-off command's function checks on revision B. tb-revb runs the same bench in Verilator and
+# in the simulator, and tb-revb-floor runs revision B without the merge rule (its own copy in
+# build/revb_floor), which must give revision A's reports on revision A's cases.
+REVB_BENCH_ENV = TB_ROOT=$(CURDIR) TB_DESIGN=designs/srch_revb.json TB_JOBS=$(THREADS)
+REVB_FLOOR := $(BUILD)/revb_floor/src
+REVB_FLOOR_RUNS := "+test=workload" "+test=frame" "+test=ties" "+test=full" "+test=edges" "+test=apb" \
+	"+test=midcommit" "+test=slots" "+test=irqreset" "+test=resets +seed=1" "+test=floor" \
+	"+test=resetmin +reset=pclk,core,both +case=revb_floor_above"
+
+bench-revb: revb-sources
+	signoff run signoff/srch_revb.toml --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revb
+
+tb-revb: revb-sources
+	$(REVB_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb/tb bash $(REVB)/src/tb/run_bench.sh all
+
+tb-revb-floor:
+	$(MAKE) revb-sources REVB_ECOS=floor REVB_NAME=revb_floor
+	$(REVB_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb_floor/tb \
+		TB_RTL="$(patsubst rtl/%,$(REVB_FLOOR)/rtl/%,$(RTL))" \
+		TB_BENCH="$(REVB_FLOOR)/tb/srch_tb_pkg.sv $(REVB_FLOOR)/tb/srch_tb.sv" \
+		bash $(REVB_FLOOR)/tb/run_bench.sh verilator $(REVB_FLOOR_RUNS)
 
 # EQUIVALENCE
 
@@ -219,6 +243,7 @@ early: place
 
 model-check:
 	python3 model/test_model.py
+	python3 model/gen_revb_reports.py --check
 
 # The sign-off command's function checks on the RTL and the testbench.
 bench:
