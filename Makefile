@@ -128,7 +128,7 @@ REVB_FLOOR_RUNS := "+test=workload" "+test=frame" "+test=ties" "+test=full" "+te
 	"+test=resetmin +reset=pclk,core,both +case=revb_floor_above"
 
 bench-revb: revb-sources
-	signoff run signoff/srch_revb.toml --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revb
+	signoff run signoff/srch_revb.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revb
 
 tb-revb: revb-sources
 	$(REVB_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb/tb bash $(REVB)/src/tb/run_bench.sh all
