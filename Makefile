@@ -314,7 +314,7 @@ floorplan-fault-routed: final
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
 
-CI_STEPS := tools-present model-check bench four-state ci-flow floorplan-fault scan-shift
+CI_STEPS := tools-present model-check bench bench-revb four-state ci-flow floorplan-fault scan-shift
 
 tools-present:
 	@$(TOOLS_PRESENT)

@@ -75,10 +75,32 @@ Clocks
   as its clock tree paths, and ``make views`` prints them (the
   ``clock tree`` lines of ``build/views/REVISION/reports/check.log``).
 
-**For the integrator, to be filled in per revision:** clk_core insertion
-delay and skew at slow, typical and fast, from the sign-off record of the
-revision that is handed over. These figures are not written here, because
-they depend on the extraction that the views are built with.
+Revision A's clk_core figures (run R08, ``make clock-figures``, each corner
+with its own extracted RC, over 6,247 flops and 13 SRAM clock pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion, latest (ns)
+     - insertion, earliest (ns)
+     - skew (ns)
+   * - slow
+     - 1.941
+     - 1.636
+     - 0.305
+   * - typical
+     - 1.205
+     - 1.019
+     - 0.185
+   * - fast
+     - 0.799
+     - 0.665
+     - 0.134
+
+The sign-off command's own clocks check gives 1.790 ns latency and
+0.130 ns skew at the slow corner for the same layout. pclk's insertion is
+about 0.5 ns at the slow corner (the sign-off report's clock arrival).
 
 Port budgets
 ------------

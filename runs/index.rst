@@ -99,6 +99,17 @@ from the placement. A dash means the stage was not reached.
      - 0
      - 788,504 A, 793,287 trial
      - 45.68%
+   * - R08
+     - 9b3aacc (clean checkout)
+     - 24
+     - routed, whole sign-off PASS
+     - 0.000 (slack +1.208)
+     - 0.000
+     - +0.066
+     - 0
+     - 0
+     - 788,504
+     - 45.68%
 
 Records
 -------
@@ -112,7 +123,9 @@ Records
   the frozen outline.
 - ``R06-signoff-frozen-outline.rst``: the routed design on the frozen
   outline and the whole sign-off run.
-- ``signoff.csv``: the main figures of R06, written by the sign-off
-  command's --record.
+- ``signoff.csv``: the main figures, written by the sign-off command's
+  --record (R06, renewed by R08).
 - ``R07-sram-clock-leaves.rst``: the SRAMs' clock branches against their
   input registers, and a trial with the SRAMs on the register leaves.
+- ``R08-signoff-pass-clean-checkout.rst``: ``make signoff`` from a clean
+  checkout, SIGNOFF PASS with the own scripts.

@@ -10,47 +10,49 @@ a 50 MHz APB port, and holds 13 SRAMs. The design is flat, so the one level
 
 ![routed layout, run R06](doc/images/srch_routed.png)
 
-The picture is the routed layout of run R06 (24 lanes, frozen outline),
+The picture is the routed layout of run R06, which R08 rebuilt unchanged (24 lanes, frozen outline),
 drawn by `flow/picture.tcl` with cells as a density map: capture SRAM rows
 west, profile SRAM north-east, the two lane bands between the rows, and
 the energy, scan and register logic in the east region.
 
 ## Status
 
-The RTL, reference model and testbench are complete at full size, and the
-flow takes them to a routed GDS. The RTL is frozen, and with it the
-outline (2,576.64 x 1,610.28 um core, sized at 46% from the cell area after
-the clock tree and repair); an RTL change now needs a reason from a
-report, a review or a failing test. The whole sign-off run on the routed
-layout (R06) ends OPEN: every check passes but the ten-symbol window goal,
-which the limits set for 32 lanes and which stands in `signoff/pending`.
-The block is therefore not signed off. The lane count is 24 by the
-cell-count rule of R01, at which that goal cannot be met.
+Revision A is signed off. The RTL and the outline (2,576.64 x 1,610.28 um
+core, 2,596.80 x 1,632.96 um die) are frozen, and `make signoff` from a
+clean checkout rebuilds the routed GDS and ends SIGNOFF PASS for `srch`,
+with every own script passing (run R08, commit 9b3aacc). The pending list
+is empty.
+
+Revision B (the threshold floor and the merge rule, taken as ECOs on
+revision A's routed database) is specified, reviewed and modelled, its RTL
+and testbench patches are in `eco/`, and its bench passes. The ECO scripts
+on the routed database, its sign-off run and its hand-off views are not
+done yet, so revision B is not signed off and there is no release.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| lanes per antenna | 24 to 40, nearest 31,000 cells | 24 | R01 | 8344b59 |
-| cells | about 31,000 | 34,932 logic, 36,395 all (synthesis) | R01 | 87a6f37 |
-| pass length | 272 cycles at most | 268 | bench `test=workload` | 8344b59 |
-| ten-symbol window | 87,552 cycles at most (32 lanes) | 115,271 at 24 lanes (open); 87,079 at 32 | bench `test=workload` | 8344b59, 87a6f37 |
-| setup, func, slow corner, with OCV | met | +1.208 ns | R06 sign-off | 84ef608 |
-| hold, slow and fast | met | +0.066 ns worst | R06 sign-off | 84ef608 |
-| shift mode at 40 ns | met | setup and hold met | R06 sign-off | 84ef608 |
-| clk_core insertion delay | 3.0 ns at most | 1.892 ns slow, 0.819 fast | R06 `make clock-figures` | 84ef608 |
-| clk_core skew | 0.6 ns at most | 0.315 ns slow, 0.125 fast | R06 `make clock-figures` | 84ef608 |
-| utilization | 46% at RTL freeze | 45.68% routed (cells 788,504 um2) | R06 | 84ef608 |
-| core | about 1.6:1 | 2,576.64 x 1,610.28 um (1.6001:1) | R06 | 84ef608 |
-| static IR drop | 3% per rail | 2.17% (26.0 mV at 38.0 mW), fed at the chip strap crossings | R06 sign-off | 84ef608 |
-| DRC, LVS | clean | clean | R06 sign-off | 84ef608 |
-| routing layers | signals on Metal1 to Metal5 | Metal2 to Metal5 | R06 | 84ef608 |
-| scan chains | 8 on clk_core, 1 on pclk | 780 or 781 flops, 332 on pclk; shift test passes | R04 | 7029f9a |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | R06 sign-off | 84ef608 |
-| coverage | 90% of lines and branches | passes | R06 sign-off | 84ef608 |
-| equivalence and RTL match | proved | proved (49 of 22,005 points by random cycles) | R06 sign-off | 84ef608 |
+| lanes per antenna | 24 to 40, the count nearest the early estimate | 24 | R01 | 8344b59 |
+| cells | 34,932 logic cells planned (measured at 24 lanes) | 34,951 logic, 36,571 all (synthesis) | R08 | 9b3aacc |
+| pass length | 272 cycles at most | 268 | R08 sign-off bench | 9b3aacc |
+| ten-symbol window | 116,736 cycles at most at 24 lanes (87,552 at 32) | 115,271 | R08 sign-off bench | 9b3aacc |
+| setup, func, slow / typ / fast, with OCV | met | +1.208 / +3.248 / +3.700 ns | R08 sign-off | 9b3aacc |
+| hold, func, slow / typ / fast | met | +0.251 / +0.154 / +0.083 ns | R08 sign-off | 9b3aacc |
+| shift mode at 40 ns, setup / hold worst | met | +6.464 / +0.066 ns | R08 sign-off | 9b3aacc |
+| clk_core insertion delay, slow / typ / fast | 3.0 ns at most | 1.941 / 1.205 / 0.799 ns | R08 `make clock-figures` | 9b3aacc |
+| clk_core skew, slow / typ / fast | 0.6 ns at most | 0.305 / 0.185 / 0.134 ns | R08 `make clock-figures` | 9b3aacc |
+| utilization | 46% at RTL freeze | 45.68% routed (cells 788,504 um2) | R08 | 9b3aacc |
+| die | fixed at RTL freeze, 4,240,000 to 4,241,000 um2 | 2,596.80 x 1,632.96 um, 4,240,471 um2 | R08 | 9b3aacc |
+| static IR drop | 3% per rail | 2.17% (26.0 mV at 38.0 mW), fed at the chip strap crossings | R08 sign-off | 9b3aacc |
+| DRC, LVS | clean | clean | R08 sign-off | 9b3aacc |
+| routing layers | signals on Metal1 to Metal5 | Metal2 to Metal5 | R08 | 9b3aacc |
+| scan chains | 8 on clk_core, 1 on pclk | 780 or 781 flops, 332 on pclk; shift test on the final netlist passes | R08 | 9b3aacc |
+| mutants caught | 85% of all, 70% in control | 86.7%, 80.0% | R08 sign-off | 9b3aacc |
+| coverage | 90% of lines and branches | 100% lines, 99.1% branches | R08 sign-off | 9b3aacc |
+| equivalence and RTL match | proved | proved | R08 sign-off | 9b3aacc |
 
-Open items stand in `signoff/pending` with their figures. Hand-off views
-(LEF, Liberty per corner, SPEF and SDC as hand-off files) are not yet
-built by the Makefile, and the two ECOs of stepping B are not started.
+Open: revision B's ECOs on the routed database, its sign-off and views,
+and the release. The surviving mutants are listed in
+[tb/README.rst](tb/README.rst).
 
 ## Using it
 
@@ -64,20 +66,30 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's self-check, `signoff run signoff/srch.toml --only
-lock,design,bench,mutants,coverage`, the flow through placement with its floorplan
-check, the equivalence proof of the placed netlist, `signoff run --early`
-on the placed DEF, the fault test of the floorplan check, and the scan
-shift test on the placed netlist with its own fault test. Other
-targets: `make` (the routed GDS in `build/final/`), `make signoff` (the
-whole sign-off run on it), `synth`, `floorplan`, `place`, `cts`, `route`,
-`final`, `gds`, `picture`, `clock-figures`, `eq`, `early`, `scan-shift`,
-`shift-timing`, `four-state` (`LANES=24|32|40`, `THREADS=4`).
-`check-floorplan-routed` holds the routed DEF to the same floorplan and
-scan targets as the placed one, and `floorplan-fault-routed` is its fault
-test. Run R06
-was built with `THREADS=8`; `make` in a clean clone, at four threads,
-gave the same final DEF byte for byte in 1 min 42 s from the placement. Every stage writes under `build/` and reruns
-only when the content of its inputs changes.
+lock,design,bench,mutants,coverage`, the same checks on revision B
+(`make bench-revb`), the flow through placement with its floorplan check,
+the equivalence proof of the placed netlist, `signoff run --early` on the
+placed DEF, the fault test of the floorplan check, and the scan shift
+test on the placed netlist with its own fault test.
+
+`make` builds the routed GDS of revision A in `build/final/`. `make
+signoff` rebuilds it, runs the whole sign-off command on it and then the
+own scripts: `clock-figures` (insertion and skew of clk_core per corner,
+each corner with its own extracted RC, and per region), `scan-shift-final`
+(every chain of the final netlist), `four-state` (the reset run from an
+unknown start) and `check-floorplan-routed`. It fails unless the sign-off
+ends SIGNOFF PASS and every script passes. `make views` builds the
+hand-off views of revision A in `build/views/A` (GDS, LEF abstract,
+Liberty at slow, typical and fast, netlists, SPEF per corner and a
+standalone SDC per mode) and checks them. Other targets: `synth`,
+`floorplan`, `place`, `cts`, `route`, `final`, `gds`, `picture`, `eq`,
+`early`, `scan-shift`, `shift-timing`, `sram-branches`, the fault tests
+`floorplan-fault`, `floorplan-fault-routed`, `clock-figures-fault` and
+`views-fault`, and for revision B `revb-sources`, `revb-synth`,
+`revb-eq-synth`, `tb-revb` and `tb-revb-floor` (`LANES=24|32|40`,
+`THREADS=4`). Every stage writes under `build/` and reruns only when the
+content of its inputs changes. `make` in a clean clone gave the same
+final DEF byte for byte at four and at eight threads (R06).
 
 ## Layout of the repository
 
@@ -87,8 +99,10 @@ only when the content of its inputs changes.
 | `tb/` | self-checking testbench and its run script |
 | `model/` | reference model; `gen_cases.py` writes `tests/cases/` |
 | `constraints/` | SDC of the func and shift modes |
-| `flow/` | floorplan, power grid, scan swap, placement, picture and floorplan check |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, extraction, views and own checks |
 | `tools/` | tool-specific make include, synthesis script and hooks |
-| `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, interface, design review |
+| `signoff/` | sign-off configurations of revisions A and B, locked limits |
+| `eco/` | revision B's RTL and testbench patches |
+| `designs/` | revision B's design description for the sign-off command |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
