@@ -134,10 +134,11 @@ revb-eq-synth: revb-synth
 # REVISION B BENCH
 # The sign-off command's function checks on revision B. tb-revb runs the same bench in Verilator and
 # in the simulator, and tb-revb-floor runs revision B without the merge rule (its own copy in
-# build/revb_floor), which must give revision A's reports on revision A's cases.
+# build/revb_floor), which must give revision A's reports on revision A's cases and its own
+# reports (.rpt_bfloor.hex) on the revb_ cases.
 REVB_BENCH_ENV = TB_ROOT=$(CURDIR) TB_DESIGN=designs/srch_revb.json TB_JOBS=$(THREADS)
 REVB_FLOOR := $(BUILD)/revb_floor/src
-REVB_FLOOR_RUNS := "+test=workload" "+test=frame" "+test=ties" "+test=full" "+test=edges" "+test=apb" \
+REVB_FLOOR_RUNS := "+test=workload" "+test=frame" "+test=merge" "+test=full" "+test=edges" "+test=apb" \
 	"+test=midcommit" "+test=slots" "+test=irqreset" "+test=resets +seed=1" "+test=floor" \
 	"+test=resetmin +reset=pclk,core,both +case=revb_floor_above"
 
