@@ -197,9 +197,9 @@ Revision B plan
 
 The revision B plan got the same review, from the requirements and the
 plan alone, before any revision B design work. Every finding changed the
-plan as stated. Bench runs named here belong to the revision B bench, and
-model cases are named by their files in ``tests/cases/``. The table says
-what covers each finding, not that it has passed.
+plan as stated. Bench runs are named by their plusargs in the revision B
+bench, and model cases by their files in ``tests/cases/``. The table says
+what covers each finding. The testbench notes give the results.
 
 .. list-table::
    :header-rows: 1
@@ -221,8 +221,11 @@ what covers each finding, not that it has passed.
        copies. The sequencer stays busy until N's scan has taken its last
        candidate, so N+1 starts no earlier than the next cycle, and every
        scan uses its own window's floor. Written into both documents.
-     - revision B bench ``+test=floor`` (back-to-back windows, floors 0
-       then 255 and 255 then 0, second commit waiting)
+     - ``+test=floor``, windows A and B back to back
+       (``revb_floor_above`` with floor 16, then ``revb_floor_path`` with
+       floor 64 committed while A correlates, which would cut A's report
+       from six paths to four), and window C (``revb_floor255``) committed
+       during B's peak scan
    * - RB-2
      - serious
      - Revision A's bench expects 0x01C to read 0, so it fails on B, and
@@ -231,8 +234,12 @@ what covers each finding, not that it has passed.
        floor.
      - A revision B bench as a patch in ``eco/``, run on the RTL and on
        both ECO netlists.
-     - revision B bench ``+test=floorreg``, ``+test=floorcommit``,
-       ``+test=floorresets``
+     - ``+test=apb`` (floor register, its refusal while COMMIT_BUSY,
+       rst_core_n with a commit waiting); ``+test=floor`` (floor commits,
+       each reset with a floor commit waiting); ``+test=resetmin
+       +reset=pclk,core,both +case=revb_floor_above`` (each reset at 80 ns
+       across a commit of floor 16). Run on the RTL, not on the
+       netlists.
    * - RB-3
      - minor
      - No case told a floor compare that ignores bits 11:0 (N = 8,623,
@@ -240,8 +247,10 @@ what covers each finding, not that it has passed.
        31:20 (N of 2^20 or more) from the correct one.
      - Two cases added. The model checks that each fault changes exactly
        its own case's report.
-     - ``revb_floor_bits``, ``revb_floor_high``; model check
-       ``floor_compare_faults``
+     - ``+test=floor``, cases ``revb_floor_bits`` and
+       ``revb_floor_high``; model check ``floor_compare_faults``. A
+       compare that skips bits 31:20 but keeps them from the noise
+       threshold is not covered (testbench notes).
    * - RB-4
      - minor
      - Merge and tie cases ran on B only, and every merge pair sat at one
@@ -251,9 +260,10 @@ what covers each finding, not that it has passed.
      - Every ``revb_`` case carries a report for A, B without the merge rule
        and B. Mid-profile cases put the listed path at positions 0, 8 and
        14. Both B builds run revision A's cases against A's reports.
-     - ``revb_merge_mid*``; model check ``entry_distance_faults``;
-       revision B bench ``+test=merge``, ``+test=tie`` and revision A's
-       runs on B
+     - ``+test=merge`` on both B builds, each against its own reports
+       (``ties``, ``revb_merge23`` to ``revb_tie25``, the eight
+       ``revb_merge_mid*`` cases); revision A's cases in the other runs of
+       both builds; model check ``entry_distance_faults``
    * - RB-5
      - minor
      - The plan placed new flops on leaf buffers but not on scan chains,
@@ -277,8 +287,9 @@ what covers each finding, not that it has passed.
        that the commit is discarded.
      - That outcome is stated in the interface, for revision A's settings
        too.
-     - revision B bench ``+test=floorresets`` (presetn at each clk_core
-       offset from -3 to +3 around a window start)
+     - ``+test=floor``, presetn sweep on ``revb_floor_above`` (presetn in
+       each clk_core cycle from 3 before to 12 after the edge that takes
+       the last sample, with a commit waiting)
    * - RB-8
      - note
      - The maximum was placed after saturation, adding five to seven
@@ -292,7 +303,8 @@ what covers each finding, not that it has passed.
      - The case table gave THR_MULT of revb_floor_at as 19 while the
        other rows used hex. Read as 0x19, N is 10,779, not 8,192.
      - Written as 0x13, and every THR_MULT in the tables in hex.
-     - ``revb_floor_at`` (the model asserts N = 8,192)
+     - ``+test=floor``, case ``revb_floor_at`` (the model asserts N =
+       8,192)
    * - RB-10
      - note
      - The detection write leaves THR_FLOOR non-zero, so the next commit
@@ -301,5 +313,6 @@ what covers each finding, not that it has passed.
      - Firmware writes THR_FLOOR back to 0 after detection. The interface
        states that the two B builds cannot be told apart at the register
        port. No register is added.
-     - revision B bench ``+test=floorreg`` (detection, then a commit
-       whose report equals floor 0)
+     - ``+test=apb`` (floor 128 read back and 0 written back, then a
+       commit of the six revision A settings whose ``short`` report holds
+       for floor 0 only)
