@@ -90,3 +90,13 @@ VIEWS = rm -rf $(2) && mkdir -p $(2)/logs; \
 			echo "srch_$$mode.sdc: warnings on reading it back"; exit 1; \
 		fi; \
 	done
+
+# ECO PATCHES
+
+# Small patch modules of a functional ECO, built for area from the cells that
+# general synthesis may use. The ECO scripts fill in {top}, {source} and {netlist}.
+ECO_DONT_USE := sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold sg13g2_dlygate4sd* \
+	sg13g2_sdfrbp* sg13g2_sdfbbp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
+	sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1
+export SRCH_ECO_SYNTHESIS := gatesyn --top {top} --lib $(word 1,$(SLOW_LIBS)) --goal area --effort 4 \
+	$(foreach cell,$(ECO_DONT_USE),--dont-use '$(cell)') -o {netlist} {source}
