@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: all signoff signoff-run revb-sources revb-synth revb-eq-synth scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
+.PHONY: all signoff signoff-run revb-sources revb-synth revb-eq-synth eco-merge-A eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
 	model-check bench four-state floorplan-fault floorplan-fault-routed shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault sram-branches \
 	views check-views views-fault pin-table
@@ -129,6 +129,27 @@ revb-synth: revb-sources
 
 revb-eq-synth: revb-synth
 	$(MAKE) eq-synth BUILD=$(REVB) RTL="$(REVB_RTL)"
+
+# FUNCTIONAL ECOS
+# An ECO is computed on the routed netlist that it starts from, against the synthesized netlist of
+# its target RTL, and is written as edits of the routed database (edits.tcl) with a report and the
+# patched netlist. The patched netlist is then proved equal to the target RTL. The routed netlist
+# is read as it stands, so these targets do not rebuild the layout.
+ECO := $(BUILD)/eco
+ECO_MERGE = python3 flow/eco_merge_points.py $(addprefix --lib ,$(SLOW_LIBS)) --vectors 8192 --seed 1
+
+# Merge rule alone on revision A
+eco-merge-A:
+	@test -s $(BUILD)/final/srch.v || { echo "$(BUILD)/final/srch.v is missing"; exit 1; }
+	$(MAKE) revb-synth REVB_ECOS=merge BUILD=$(ECO)/merge_A
+	$(ECO_MERGE) --start $(BUILD)/final/srch.v --new $(ECO)/merge_A/revb/synth/srch.v --out $(ECO)/merge_A
+	$(MAKE) eco-equivalence BUILD=$(ECO)/merge_A/revb RTL="$$(echo $(ECO)/merge_A/revb/src/rtl/*.sv)" \
+		ECO_NETLIST=$(ECO)/merge_A/srch.v ECO_PROOF=$(ECO)/merge_A/eq
+
+# Called with BUILD set to the target's folder, so that its synthesis stages serve as hints.
+eco-equivalence:
+	@mkdir -p $(ECO_PROOF)
+	$(call EQUIVALENCE,$(ECO_PROOF),$(ECO_NETLIST))
 
 # EQUIVALENCE
 
