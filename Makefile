@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: all signoff signoff-run revb-sources revb-synth revb-eq-synth eco-merge-A eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
+.PHONY: all signoff signoff-run revb-sources revb-synth revb-eq-synth eco-merge-A eco-merge-fault eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
 	model-check bench four-state floorplan-fault floorplan-fault-routed shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault sram-branches \
 	views check-views views-fault pin-table
@@ -145,6 +145,15 @@ eco-merge-A:
 	$(ECO_MERGE) --start $(BUILD)/final/srch.v --new $(ECO)/merge_A/revb/synth/srch.v --out $(ECO)/merge_A
 	$(MAKE) eco-equivalence BUILD=$(ECO)/merge_A/revb RTL="$$(echo $(ECO)/merge_A/revb/src/rtl/*.sv)" \
 		ECO_NETLIST=$(ECO)/merge_A/srch.v ECO_PROOF=$(ECO)/merge_A/eq
+
+# The signature check must find the routed netlist unpatched to differ from the merge rule's.
+eco-merge-fault:
+	@test -s $(ECO)/merge_A/revb/synth/srch.v || { echo "run make eco-merge-A first"; exit 1; }
+	@if $(ECO_MERGE) --unpatched --start $(BUILD)/final/srch.v --new $(ECO)/merge_A/revb/synth/srch.v \
+		--out $(ECO)/merge_fault > /dev/null; then \
+		echo "eco-merge-fault: the unpatched netlist passed the signature check"; exit 1; \
+	fi
+	@grep 'compare points differ' $(ECO)/merge_fault/report.txt
 
 # Called with BUILD set to the target's folder, so that its synthesis stages serve as hints.
 eco-equivalence:

@@ -175,6 +175,7 @@ def main():
     parser.add_argument('--prefix', default='eco_merge')
     parser.add_argument('--vectors', type=int, default=4096)
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--unpatched', action='store_true', help='check the start netlist without a patch')
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     patches = os.path.join(arguments.out, 'patches')
@@ -185,6 +186,9 @@ def main():
     eco.blocked = set()
     reference = Reference(eco)
     log.append(f'start netlist: {len(eco.start.cells)} cells')
+    if arguments.unpatched:
+        finish(eco, arguments, log)
+        return
 
     # NEAR
     # The distance test without valid_q is rectified too where a net carries it, because synthesis
