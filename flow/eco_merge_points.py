@@ -6,7 +6,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_rectify import (Eco, Model, check, load_library, read_verilog, signature, synthesize,
-                         write_edits, write_verilog)
+                         word_of, write_edits, write_verilog)
 
 ENTRIES = 16
 DISTANCE_A = 32
@@ -45,7 +45,6 @@ class Reference:
         self.energy = [eco.word(f'{LIST}.energy_q\\[{i}\\]', 32) for i in range(ENTRIES)]
 
     def has(self, word):
-        from eco_rectify import word_of
         return any(word_of(name)[0] == word for name in self.eco.model.boundary)
 
     def near(self, i, distance):

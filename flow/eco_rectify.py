@@ -1,8 +1,6 @@
 #!/usr/bin/env python3
-import argparse
 import random
 import re
-import sys
 from collections import defaultdict
 
 # LIBERTY
