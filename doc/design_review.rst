@@ -270,7 +270,7 @@ what covers each finding. The testbench notes give the results.
        although about 24 are added and chain lengths change.
      - 8 pclk flops join chain 8, 16 clk_core flops go two to each of
        chains 0 to 7. Planned lengths 783, 782 and 340 stated.
-     - ECO runs (R08 and later): scan shift simulation through every
+     - ECO runs (R09 and later): scan shift simulation through every
        chain, floorplan check of the chains
    * - RB-6
      - note
@@ -278,7 +278,7 @@ what covers each finding. The testbench notes give the results.
        taken from the 31,000 estimate.
      - Budget of 452 cells per ECO, 1% of the 45,208 cells of R06 after
        routing without fill; logic that ECO 1 leaves unused is removed.
-     - ECO runs (R08 and later), ECO sign-off configuration
+     - ECO runs (R09 and later), ECO sign-off configuration
    * - RB-7
      - minor
      - presetn falling within the cycles before clk_core sees it, as a
@@ -297,7 +297,7 @@ what covers each finding. The testbench notes give the results.
        measured slack.
      - The select may be formed in parallel with the saturation mux.
        Stage and loop figures for A and B come from the ECO runs.
-     - ECO runs (R08 and later), slow-corner timing before and after
+     - ECO runs (R09 and later), slow-corner timing before and after
    * - RB-9
      - note
      - The case table gave THR_MULT of revb_floor_at as 19 while the

@@ -129,3 +129,6 @@ Records
   input registers, and a trial with the SRAMs on the register leaves.
 - ``R08-signoff-pass-clean-checkout.rst``: ``make signoff`` from a clean
   checkout, SIGNOFF PASS with the own scripts.
+- ``R09-eco-merge-rule.rst``: the merge-rule ECO computed on revision A's
+  routed netlist, 237 cells, proved equal to the patched RTL (not yet
+  placed or routed).
