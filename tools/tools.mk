@@ -62,3 +62,25 @@ SCAN_NETLIST = export SRCH_IN=$(BUILD)/place/srch.odb SRCH_OUT=$(BUILD)/scan_shi
 
 # The netlist is simulated from X without timing, with the top given.
 SCAN_SIMULATOR = poppy sim -nospecify --timescale 1ns/1ps --top scan_shift_tb
+
+# ECO
+# $(1): stage folder, $(2): RTL files. Synthesis as in make synth, into the stage folder.
+ECO_SYNTHESIZE = mkdir -p $(1)/synth; rm -rf $(1)/synth/stages; \
+	SRCH_OUT=$(1)/synth SRCH_LANES=$(LANES) gatesyn tools/synth.tcl $(2) > $(1)/synth/synth.log 2>&1 \
+		|| { tail -n 25 $(1)/synth/synth.log; exit 1; }; \
+	if grep -q 'SDC-002' $(1)/synth/synth.log; then echo "synthesis skipped SDC lines"; exit 1; fi; \
+	cat $(1)/synth/cells.txt
+
+# $(1): stage folder, $(2): netlist to prove, $(3): RTL files. As EQUIVALENCE, against the
+# patched RTL and with the hints of its own synthesis.
+ECO_EQUIVALENCE = rm -rf $(1)/eq/in && mkdir -p $(1)/eq/in; \
+	python3 tools/strip_ports.py $(2) $(1)/eq/in/srch.v srch scan_out; \
+	gatesyn ref --top srch $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$(LANES) --remove-port scan_out \
+		--findings $(1)/eq/in/ref.findings -o $(1)/eq/in/ref.v $(3) > $(1)/eq/ref.log 2>&1 \
+		|| { tail -n 25 $(1)/eq/ref.log; exit 1; }; \
+	cp -r $(1)/synth/stages $(1)/eq/in/stages; \
+	sed -e 's|@KIT@|$(KIT)|g' -e 's|@THREADS@|$(THREADS)|' tools/eq_job.yaml > $(1)/eq/in/job.yaml; \
+	status=0; \
+	(cd $$(realpath $(1)/eq) && eqcheck --config in/job.yaml > eqcheck.out 2>&1) || status=$$?; \
+	grep -E 'Verdict' $(1)/eq/eqcheck.out || tail -5 $(1)/eq/eqcheck.out; \
+	if [ $$status -ne 0 ]; then echo "equivalence failed ($$status), see $(1)/eq/eqcheck.out"; exit 1; fi
