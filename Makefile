@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: all signoff synth floorplan place picture check-floorplan eq eq-synth early ci-flow versions ci tools-present \
+.PHONY: eco all signoff synth floorplan place picture check-floorplan eq eq-synth early ci-flow versions ci tools-present \
 	model-check bench four-state floorplan-fault shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault
 
@@ -212,3 +212,45 @@ ci-flow:
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# ECO STAGES
+# Revision B takes two ECOs on the routed database: the threshold floor first, then the merge rule,
+# which can be left out. Each stage patches a copy of the RTL, synthesizes it, computes the functional
+# patch against the netlist of the stage before it, applies that on its database and counts the
+# changed cells against 1% of the cells it started from. ECO_FILES_<stage> names files that are copied
+# over the patched RTL, for a change whose patch has not landed yet.
+
+ECO_PATCHES_eco_floor := eco/floor.patch
+ECO_PATCHES_eco_merge := eco/floor.patch eco/merge.patch
+ECO_FROM_eco_floor ?= final
+ECO_FROM_eco_merge ?= eco_floor
+ECO_SCRIPTS := flow/setup.tcl flow/eco_apply.tcl flow/eco_patch.py flow/eco_count.py
+ECO_VECTORS ?= 2048
+
+.PHONY: eco-floor eco-merge
+eco-floor: final
+	$(MAKE) eco STAGE=eco_floor
+eco-merge:
+	$(MAKE) eco STAGE=eco_merge
+
+eco:
+	@test -n "$(STAGE)" || { echo "eco needs STAGE"; exit 1; }
+	$(call stage,$(STAGE),$(ECO_SCRIPTS) $(RTL) $(wildcard $(ECO_PATCHES_$(STAGE))) $(ECO_FILES_$(STAGE)) $(BUILD)/$(ECO_FROM_$(STAGE))/srch.odb,THREADS=$(THREADS) LANES=$(LANES) VECTORS=$(ECO_VECTORS),\
+		rm -rf $(BUILD)/$(STAGE)/rtl && mkdir -p $(BUILD)/$(STAGE)/rtl && cp $(RTL) $(BUILD)/$(STAGE)/rtl/; \
+		for file in $(ECO_PATCHES_$(STAGE)); do \
+			if [ -f $$file ]; then patch -s -p1 -d $(BUILD)/$(STAGE) < $$file; \
+			elif [ -z "$(ECO_FILES_$(STAGE))" ]; then echo "missing $$file"; exit 1; fi; \
+		done; \
+		for file in $(ECO_FILES_$(STAGE)); do cp $$file $(BUILD)/$(STAGE)/rtl/; done; \
+		$(call ECO_SYNTHESIZE,$(BUILD)/$(STAGE),$$(ls $(BUILD)/$(STAGE)/rtl/*.sv)); \
+		python3 flow/eco_patch.py --old $(BUILD)/$(ECO_FROM_$(STAGE))/srch.v --new $(BUILD)/$(STAGE)/synth/srch.v \
+			$(addprefix --lib ,$(SLOW_LIBS)) --prefix $(STAGE) --vectors $(ECO_VECTORS) \
+			--out $(BUILD)/$(STAGE)/edits.tcl --report $(BUILD)/$(STAGE)/patch.rpt; \
+		python3 flow/eco_count.py --predict $(BUILD)/$(STAGE)/edits.tcl $(BUILD)/$(ECO_FROM_$(STAGE))/srch.def; \
+		export SRCH_IN=$(BUILD)/$(ECO_FROM_$(STAGE))/srch.odb SRCH_OUT=$(BUILD)/$(STAGE) SRCH_EDITS=$(BUILD)/$(STAGE)/edits.tcl; \
+		$(call RUN_LAYOUT,$(BUILD)/$(STAGE)/eco.log,flow/eco_apply.tcl); \
+		python3 flow/eco_count.py $(BUILD)/$(ECO_FROM_$(STAGE))/srch.def $(BUILD)/$(STAGE)/srch.def \
+			--list $(BUILD)/$(STAGE)/changed_cells.txt; \
+		$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/$(STAGE)/srch.def $(BUILD)/$(STAGE)/srch.gds > $(BUILD)/$(STAGE)/gds.log 2>&1 \
+			|| { tail -n 25 $(BUILD)/$(STAGE)/gds.log; exit 1; }; \
+		$(call ECO_EQUIVALENCE,$(BUILD)/$(STAGE),$(BUILD)/$(STAGE)/srch.v,$$(ls $(BUILD)/$(STAGE)/rtl/*.sv)))
