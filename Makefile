@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: eco all signoff signoff-run revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
+.PHONY: all signoff signoff-run revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
 	model-check bench four-state floorplan-fault floorplan-fault-routed shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault sram-branches \
 	views check-views views-fault pin-table
@@ -349,43 +349,112 @@ sram-branches: clock-figures
 	@cat $(BUILD)/sram_branches/sram_branches.rpt
 
 # ECO STAGES
-# Revision B takes two ECOs on the routed database: the threshold floor first, then the merge rule,
-# which can be left out. Each stage patches a copy of the RTL, synthesizes it, computes the functional
-# patch against the netlist of the stage before it, applies that on its database and counts the
-# changed cells against 1% of the cells it started from. ECO_FILES_<stage> names files that are copied
-# over the patched RTL, for a change whose patch has not landed yet.
+# Revision B takes two ECOs on revision A's routed database: the threshold floor first, then the
+# merge rule, which can be left out. A stage applies an edits file (the functional patch against the
+# netlist of the database it starts from) on that database, routes the changed nets, extracts each
+# corner and times both modes. eco-merge starts from eco_floor, or from final with ECO_FROM=final,
+# which gives the merge rule alone. The start must have been built beforehand (make gds, then
+# make eco-floor), because a rebuild of revision A would take hours.
+ECO_EDITS_eco_floor ?= $(BUILD)/eco/floor/edits.tcl
+ECO_EDITS_eco_merge ?= $(BUILD)/eco/merge/edits.tcl
+ECO_EDITS_eco_test := tests/cases/eco_mechanics.tcl
+ECO_FROM ?= eco_floor
+ECO_LAST ?= eco_merge
+ECO_SCRIPTS := flow/setup.tcl flow/eco_apply.tcl flow/eco_timing.tcl flow/extract.tcl flow/corner_spef.py flow/gds.py
+ECO_MODES = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 
-ECO_PATCHES_eco_floor := eco/floor.patch
-ECO_PATCHES_eco_merge := eco/floor.patch eco/merge.patch
-ECO_FROM_eco_floor ?= final
-ECO_FROM_eco_merge ?= eco_floor
-ECO_SCRIPTS := flow/setup.tcl flow/eco_apply.tcl flow/eco_patch.py flow/eco_count.py
-ECO_VECTORS ?= 2048
+# The chain record of each start: revision A's from the stitch, an ECO stage's from that stage.
+chains_of = $(if $(filter final,$(1)),$(BUILD)/place/scan_chains.txt,$(BUILD)/$(1)/scan_chains.txt)
 
-.PHONY: eco-floor eco-merge
-eco-floor: final
-	$(MAKE) eco STAGE=eco_floor
+.PHONY: eco-floor eco-merge eco-test eco-stage eco-checks eco-faults revb-final signoff-revb eco-eq eco-eq-run
+
+eco-floor:
+	$(MAKE) eco-stage STAGE=eco_floor FROM=final
+
 eco-merge:
-	$(MAKE) eco STAGE=eco_merge
+	$(MAKE) eco-stage STAGE=eco_merge FROM=$(ECO_FROM)
 
-eco:
-	@test -n "$(STAGE)" || { echo "eco needs STAGE"; exit 1; }
-	$(call stage,$(STAGE),$(ECO_SCRIPTS) $(RTL) $(wildcard $(ECO_PATCHES_$(STAGE))) $(ECO_FILES_$(STAGE)) $(BUILD)/$(ECO_FROM_$(STAGE))/srch.odb,THREADS=$(THREADS) LANES=$(LANES) VECTORS=$(ECO_VECTORS),\
-		rm -rf $(BUILD)/$(STAGE)/rtl && mkdir -p $(BUILD)/$(STAGE)/rtl && cp $(RTL) $(BUILD)/$(STAGE)/rtl/; \
-		for file in $(ECO_PATCHES_$(STAGE)); do \
-			if [ -f $$file ]; then patch -s -p1 -d $(BUILD)/$(STAGE) < $$file; \
-			elif [ -z "$(ECO_FILES_$(STAGE))" ]; then echo "missing $$file"; exit 1; fi; \
-		done; \
-		for file in $(ECO_FILES_$(STAGE)); do cp $$file $(BUILD)/$(STAGE)/rtl/; done; \
-		$(call ECO_SYNTHESIZE,$(BUILD)/$(STAGE),$$(ls $(BUILD)/$(STAGE)/rtl/*.sv)); \
-		python3 flow/eco_patch.py --old $(BUILD)/$(ECO_FROM_$(STAGE))/srch.v --new $(BUILD)/$(STAGE)/synth/srch.v \
-			$(addprefix --lib ,$(SLOW_LIBS)) --prefix $(STAGE) --vectors $(ECO_VECTORS) \
-			--out $(BUILD)/$(STAGE)/edits.tcl --report $(BUILD)/$(STAGE)/patch.rpt; \
-		python3 flow/eco_count.py --predict $(BUILD)/$(STAGE)/edits.tcl $(BUILD)/$(ECO_FROM_$(STAGE))/srch.def; \
-		export SRCH_IN=$(BUILD)/$(ECO_FROM_$(STAGE))/srch.odb SRCH_OUT=$(BUILD)/$(STAGE) SRCH_EDITS=$(BUILD)/$(STAGE)/edits.tcl; \
+# The synthetic edits of tests/cases exercise the stage's mechanics on revision A: clock leaves,
+# scan chains, placement, routing and counting. They are not a change of function.
+eco-test:
+	$(MAKE) eco-stage STAGE=eco_test FROM=final
+
+eco-stage:
+	@test -n "$(STAGE)" -a -n "$(FROM)" || { echo "eco-stage needs STAGE and FROM"; exit 1; }
+	@for file in $(BUILD)/$(FROM)/srch.odb $(BUILD)/$(FROM)/srch.def $(call chains_of,$(FROM)) $(ECO_EDITS_$(STAGE)); do \
+		test -s $$file || { echo "$(STAGE): $$file is missing"; exit 1; }; \
+	done
+	$(call stage,$(STAGE),$(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(ECO_EDITS_$(STAGE)) $(BUILD)/$(FROM)/srch.odb $(call chains_of,$(FROM)),THREADS=$(THREADS) FROM=$(FROM),\
+		python3 flow/eco_count.py --predict $(ECO_EDITS_$(STAGE)) $(BUILD)/$(FROM)/srch.def; \
+		export SRCH_IN=$(BUILD)/$(FROM)/srch.odb SRCH_OUT=$(BUILD)/$(STAGE) SRCH_EDITS=$(ECO_EDITS_$(STAGE)) \
+			SRCH_CHAINS=$(call chains_of,$(FROM)); \
 		$(call RUN_LAYOUT,$(BUILD)/$(STAGE)/eco.log,flow/eco_apply.tcl); \
-		python3 flow/eco_count.py $(BUILD)/$(ECO_FROM_$(STAGE))/srch.def $(BUILD)/$(STAGE)/srch.def \
-			--list $(BUILD)/$(STAGE)/changed_cells.txt; \
+		export SRCH_IN=$(BUILD)/$(STAGE)/srch.odb; \
+		$(call RUN_LAYOUT,$(BUILD)/$(STAGE)/extract.log,flow/extract.tcl); \
+		for pair in $(ECO_MODES); do \
+			SRCH_MODE=$${pair%%:*} SRCH_SDC=$${pair#*:} SRCH_SPEF_DIR=$(BUILD)/$(STAGE) \
+				$(call RUN_LAYOUT,$(BUILD)/$(STAGE)/timing_$${pair%%:*}.log,flow/eco_timing.tcl); \
+		done; \
 		$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/$(STAGE)/srch.def $(BUILD)/$(STAGE)/srch.gds > $(BUILD)/$(STAGE)/gds.log 2>&1 \
 			|| { tail -n 25 $(BUILD)/$(STAGE)/gds.log; exit 1; }; \
-		$(call ECO_EQUIVALENCE,$(BUILD)/$(STAGE),$(BUILD)/$(STAGE)/srch.v,$$(ls $(BUILD)/$(STAGE)/rtl/*.sv)))
+		tail -n 1 $(BUILD)/$(STAGE)/gds.log; \
+		cat $(BUILD)/$(STAGE)/eco_report.txt $(BUILD)/$(STAGE)/timing_func.txt $(BUILD)/$(STAGE)/timing_shift.txt)
+
+# ECO CHECKS
+# On a stage against its start: changed cells within 1% of the start's, macros, pins, grid and
+# clock tree as they were, the floorplan and scan targets with the stage's chain record, a shift
+# through every chain of its netlist, and the clock figures at every corner on its own extraction.
+# Each step runs even when an earlier one failed, and the last line counts them.
+ECO_CHECK_STEPS = \
+	"python3 flow/eco_count.py $(BUILD)/$(FROM)/srch.def $(BUILD)/$(STAGE)/srch.def --list $(BUILD)/$(STAGE)/changed_cells.txt" \
+	"python3 flow/eco_frozen.py $(BUILD)/$(FROM)/srch.def $(BUILD)/$(STAGE)/srch.def" \
+	"python3 flow/check_floorplan.py $(BUILD)/$(STAGE)/srch.def --chains $(BUILD)/$(STAGE)/scan_chains.txt" \
+	"python3 tests/scan_shift/scan_shift.py --netlist $(BUILD)/$(STAGE)/srch.v --chains $(BUILD)/$(STAGE)/scan_chains.txt \
+		--work $(BUILD)/$(STAGE)/scan_shift --simulator '$(SCAN_SIMULATOR)'" \
+	"SRCH_IN=$(BUILD)/$(STAGE)/srch.odb SRCH_SPEF_DIR=$(BUILD)/$(STAGE) $(LAYOUT) -log $(BUILD)/$(STAGE)/clock_figures.log \
+		flow/clock_figures.tcl > /dev/null; status=\$$?; grep -E '^(PASS|FAIL|clock figures)' $(BUILD)/$(STAGE)/clock_figures.log; exit \$$status"
+
+eco-checks:
+	@test -n "$(STAGE)" -a -n "$(FROM)" || { echo "eco-checks needs STAGE and FROM"; exit 1; }
+	@passed=0; failed=0; \
+	for step in $(ECO_CHECK_STEPS); do \
+		echo "=== $${step%% *} $$(echo $$step | cut -d' ' -f2)"; \
+		if bash -o pipefail -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$(STAGE) checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Each own check of the ECO stage must fail on a bad input: the cell count on a budget of 10 cells,
+# the frozen check on edited DEFs, and the floorplan and clock checks on their fault sets. The scan
+# shift runs its own broken netlist every time.
+eco-faults:
+	@test -n "$(STAGE)" -a -n "$(FROM)" || { echo "eco-faults needs STAGE and FROM"; exit 1; }
+	@if python3 flow/eco_count.py $(BUILD)/$(FROM)/srch.def $(BUILD)/$(STAGE)/srch.def --budget 10; then \
+		echo "MISS: the cell count passed a budget of 10"; exit 1; \
+	else echo "cell count: failed on a budget of 10 as it must"; fi
+	python3 tests/eco_frozen_fault.py $(BUILD)/$(FROM)/srch.def $(BUILD)/$(STAGE)/srch.def
+	sh tests/floorplan_fault.sh $(BUILD)/$(STAGE)/srch.def $(BUILD)/$(STAGE)/scan_chains.txt
+	sh tests/clock_figures_fault.sh "$(LAYOUT)" $(BUILD)/$(STAGE)/srch.odb $(BUILD)/$(STAGE)
+
+# REVISION B LAYOUT
+# The last ECO stage is revision B's routed layout, where its sign-off configuration and the
+# hand-off views look for it.
+revb-final:
+	@for file in srch.odb srch.def srch.gds srch.v srch.sdc srch_settings.json scan_chains.txt; do \
+		test -s $(BUILD)/$(ECO_LAST)/$$file || { echo "revb-final: $(BUILD)/$(ECO_LAST)/$$file is missing"; exit 1; }; \
+	done
+	rm -rf $(ROUTED_B) && mkdir -p $(ROUTED_B)
+	cd $(BUILD)/$(ECO_LAST) && cp srch.odb srch.def srch.gds srch.v srch.sdc srch_settings.json scan_chains.txt $(CURDIR)/$(ROUTED_B)/
+
+signoff-revb: revb-final revb-synth
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/srch_revb.toml -j $(THREADS) --out $(BUILD)/signoff/srch_revb 2>&1 | tee $(BUILD)/signoff/srch_revb.log
+	@tail -n 1 $(BUILD)/signoff/srch_revb.log | grep -q '^SIGNOFF PASS' || { echo "sign-off of srch_revb did not pass"; exit 1; }
+
+# The routed netlist of the last stage against revision B's RTL, with the hints of its synthesis.
+eco-eq: revb-synth
+	$(MAKE) eco-eq-run BUILD=$(REVB) RTL="$(REVB_RTL)" ECO_NETLIST=$(CURDIR)/$(BUILD)/$(ECO_LAST)/srch.v
+
+eco-eq-run:
+	@mkdir -p $(BUILD)/eq_eco
+	$(call EQUIVALENCE,$(BUILD)/eq_eco,$(ECO_NETLIST))
