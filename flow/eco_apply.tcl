@@ -12,8 +12,8 @@ set units [$block getDbUnitsPerMicron]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # FROZEN CELLS
-# Every placed cell is locked, so that legalization moves only the new ones. Places are kept to
-# count any cell that moves all the same.
+# Every placed cell that stays is locked once the dead logic is gone, so that legalization moves
+# only the new ones. Places are kept to count any cell that moves all the same.
 remove_fillers
 set locked {}
 set start_nets {}
@@ -23,10 +23,6 @@ foreach net [$block getNets] {
 set start_places {}
 foreach inst [$block getInsts] {
   dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
 }
 global_route -start_incremental
 
@@ -128,6 +124,12 @@ foreach name $eco_removed {
   }
   odb::dbInst_destroy $inst
   incr removed
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 
 # NEW REGISTERS
@@ -245,10 +247,14 @@ while {[llength $unplaced]} {
 }
 
 # INPUTS OF NEW CELLS
+# Old nets that new logic reads are kept, because the repair may have to buffer them.
+set logic_inputs {}
 foreach inst $new_cells {
   lassign [center $inst] x y
   foreach {pin sources} [dict get $cell_inputs $inst] {
-    reconnect [$inst findITerm $pin] [nearest_net $sources $x $y]
+    set net [nearest_net $sources $x $y]
+    reconnect [$inst findITerm $pin] $net
+    dict set logic_inputs [$net getName] 1
   }
 }
 
@@ -354,7 +360,11 @@ foreach register $new_registers {
   lassign [center $register] x y
   foreach {pin sources} [dict get $waiting $register] {
     if {$pin ne "CLK"} {
-      reconnect [$register findITerm $pin] [nearest_net $sources $x $y]
+      set net [nearest_net $sources $x $y]
+      reconnect [$register findITerm $pin] $net
+      if {$pin eq "D"} {
+        dict set logic_inputs [$net getName] 1
+      }
     }
   }
 }
@@ -475,31 +485,78 @@ detailed_placement
 
 # REPAIR IN THE NEW CELLS' CONE
 # Every other cell and every net of the start is held with dont_touch while the repairs run, so
-# sizing and buffers stay on the new cells and the nets that they drive. An old net that gained a
-# load is held too, because the repair would otherwise buffer the reset and scan enable trees.
-# Cells and nets that were dont_touch before stay so.
+# sizing and buffers stay on the new cells, the nets that they drive and the old nets that their
+# logic reads. Old nets that only gained a clock, reset or scan pin stay held, because the repair
+# would otherwise buffer the reset and scan enable trees. Cells and nets that were dont_touch
+# before stay so.
 set new_names {}
 foreach inst [concat $new_registers $new_cells] {
   dict set new_names [$inst getName] 1
 }
 set held_cells {}
+set held_names {}
 foreach inst $locked {
   if {![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held_cells $inst
+    dict set held_names [$inst getName] 1
   }
 }
 set held_nets {}
+set held_net_names {}
 foreach net [$block getNets] {
-  if {![$net isDoNotTouch] && ![$net isSpecial] && [dict exists $start_nets [$net getName]]} {
+  if {![$net isDoNotTouch] && ![$net isSpecial] && [dict exists $start_nets [$net getName]]
+      && ![dict exists $logic_inputs [$net getName]]} {
     $net setDoNotTouch 1
     lappend held_nets $net
+    dict set held_net_names [$net getName] 1
   }
 }
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_buffer_removal -skip_last_gasp -skip_gate_cloning -skip_pin_swap
-repair_timing -hold -hold_margin 0.05
+
+# Where setup still fails through the new cells, the old cells on those paths are freed too, apart
+# from registers, macros and the clock tree, and may be sized, buffered and moved a little. Each of
+# them is counted as resized or moved.
+set new_pins {}
+foreach name [dict keys $new_names] {
+  set pins [get_pins -quiet "$name/*"]
+  if {[llength $pins]} {
+    lappend new_pins {*}$pins
+  }
+}
+set freed 0
+set ends [find_timing_paths -through $new_pins -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+foreach end $ends {
+  foreach point [get_property $end points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || ![dict exists $held_names [$inst getName]]
+        || [$inst getPlacementStatus] ne "LOCKED"} {
+      continue
+    }
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+    incr freed
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [dict exists $held_net_names [$net getName]]} {
+        $net setDoNotTouch 0
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+if {$freed} {
+  puts "repair: $freed old cells freed on [llength $ends] failing paths through new cells"
+  repair_timing -setup -skip_buffer_removal -skip_last_gasp -skip_gate_cloning -skip_pin_swap
+  repair_timing -hold -hold_margin 0.05
+}
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
@@ -523,7 +580,7 @@ check_placement
 global_connect
 
 # MOVED CELLS
-# Locked cells should stay. Any that moved or changed master is counted, and its nets are routed again.
+# Any old cell that moved or changed master is counted, and its nets are routed again.
 set moved {}
 foreach inst $locked {
   lassign [dict get $start_places [$inst getName]] location orient master
@@ -608,7 +665,7 @@ foreach inst [$block getInsts] {
 }
 set lines [list "edits: [llength $new_registers] registers and [llength $new_cells] cells added, $removed removed"]
 lappend lines "repairs: $repair_cells cells added in the new cells' cone, $diodes antenna diodes"
-lappend lines "locked cells moved or resized: [llength $moved][expr {[llength $moved] ? " ([join [lrange $moved 0 9] {, }])" : ""}]"
+lappend lines "old cells moved or resized: [llength $moved][expr {[llength $moved] ? " ([join [lrange $moved 0 9] {, }])" : ""}]"
 lappend lines "nets rerouted: $rerouted of [dict size $touched] touched"
 lappend lines {*}$clock_report
 lappend lines "chains: [join [lmap chain [dict keys $chains] {llength [dict get $chains $chain]}] { }]"
@@ -617,9 +674,6 @@ set report [open $out/eco_report.txt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
-if {[llength $moved]} {
-  lappend faults "[llength $moved] locked cells moved or resized"
-}
 if {[llength $faults]} {
   error "patched layout: [join $faults {, }]"
 }

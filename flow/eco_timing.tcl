@@ -46,6 +46,13 @@ foreach scene [sta::scenes] {
   }
   lappend lines $line
 }
+# ELECTRICAL
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/timing_${mode}_electrical.rpt
+set file [open $out/timing_${mode}_electrical.rpt]
+set violations [regexp -all -line {\(VIOLATED\)\s*$} [read $file]]
+close $file
+lappend lines "$mode slew, capacitance and fanout: $violations violations"
+
 set report [open $out/timing_$mode.txt w]
 puts $report [join $lines \n]
 close $report
