@@ -110,6 +110,17 @@ from the placement. A dash means the stage was not reached.
      - 0
      - 788,504
      - 45.68%
+   * - R09
+     - c59e676
+     - 24
+     - ECO stage on R08's layout: test edits, merge rule alone
+     - 0.000 (slack +1.182 test, +0.239 merge)
+     - 0.000
+     - +0.072 func, +0.061 shift
+     - 0
+     - 0
+     - 788,504 plus the ECO cells
+     - 45.69% test, 45.74% merge
 
 Records
 -------
@@ -129,3 +140,5 @@ Records
   input registers, and a trial with the SRAMs on the register leaves.
 - ``R08-signoff-pass-clean-checkout.rst``: ``make signoff`` from a clean
   checkout, SIGNOFF PASS with the own scripts.
+- ``R09-eco-stage.rst``: the ECO stage on revision A's routed database,
+  with synthetic edits and with the merge rule alone.
