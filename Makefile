@@ -354,11 +354,12 @@ sram-branches: clock-figures
 # netlist of the database it starts from) on that database, routes the changed nets, extracts each
 # corner and times both modes. eco-merge starts from eco_floor, or from final with ECO_FROM=final,
 # which gives the merge rule alone. The start must have been built beforehand (make gds, then
-# make eco-floor), because a rebuild of revision A would take hours.
-ECO_EDITS_eco_floor ?= $(BUILD)/eco/floor/edits.tcl
-ECO_EDITS_eco_merge ?= $(BUILD)/eco/merge/edits.tcl
-ECO_EDITS_eco_test := tests/cases/eco_mechanics.tcl
+# make eco-floor): the stages do not depend on it, so that an edit of this file does not rebuild
+# revision A. Each edits file must be computed against the netlist of its stage's start.
 ECO_FROM ?= eco_floor
+ECO_EDITS_eco_floor ?= $(BUILD)/eco/floor/edits.tcl
+ECO_EDITS_eco_merge ?= $(if $(filter final,$(ECO_FROM)),$(BUILD)/eco/merge_A/edits.tcl,$(BUILD)/eco/merge/edits.tcl)
+ECO_EDITS_eco_test := tests/cases/eco_mechanics.tcl
 ECO_LAST ?= eco_merge
 ECO_SCRIPTS := flow/setup.tcl flow/eco_apply.tcl flow/eco_timing.tcl flow/extract.tcl flow/corner_spef.py flow/gds.py
 ECO_MODES = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
