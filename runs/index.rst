@@ -110,6 +110,17 @@ from the placement. A dash means the stage was not reached.
      - 0
      - 788,504
      - 45.68%
+   * - R10
+     - c59e676
+     - 24
+     - ECO stage on R08's layout: test edits, merge rule alone
+     - 0.000 (slack +1.182 test, +0.239 merge)
+     - 0.000
+     - +0.072 func, +0.061 shift
+     - 0
+     - 0
+     - 788,504 plus the ECO cells
+     - 45.69% test, 45.74% merge
 
 Records
 -------
@@ -132,3 +143,5 @@ Records
 - ``R09-eco-merge-rule.rst``: the merge-rule ECO computed on revision A's
   routed netlist, 237 cells, proved equal to the patched RTL (not yet
   placed or routed).
+- ``R10-eco-stage.rst``: the ECO stage on revision A's routed database,
+  with synthetic edits and with the merge rule alone.
