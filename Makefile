@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: all signoff signoff-run revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor eco-merge-A eco-merge-fault eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
+.PHONY: all signoff signoff-run four-state-revb revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor eco-merge-A eco-merge-fault eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
 	model-check bench four-state floorplan-fault floorplan-fault-routed shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault sram-branches \
 	views check-views views-fault pin-table
@@ -335,6 +335,9 @@ BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 # fails on any unknown control output once a reset has been released.
 four-state:
 	TB_WORK=$(BUILD)/four_state bash tb/run_bench.sh team "+test=resets +seed=1"
+
+four-state-revb: revb-sources
+	$(REVB_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb/four_state bash $(REVB)/src/tb/run_bench.sh team "+test=resets +seed=1"
 
 floorplan-fault: place
 	sh tests/floorplan_fault.sh $(BUILD)/place/srch.def
