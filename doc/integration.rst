@@ -265,11 +265,46 @@ Notes on the views:
   match those of the mode's own file.
 - The SPEF and the models rest on the extraction of ``flow/extract.tcl``.
 
-**For the integrator, to be filled in:** the differences between
-revisions A and B at the ports and in timing. Both revisions keep the
-outline, pins, power grid and clock tree. Revision B adds one APB register
-(THR_FLOOR) and changes the merge rule, so its models and netlist differ
-from revision A's.
+Revisions A and B
+-----------------
+
+Revision B is revision A with two ECOs taken on its routed database: the
+threshold floor (ECO 2) and the merge rule (ECO 1). Both revisions have
+the same outline, pins and pin order, power grid, SRAM placement and
+clock tree, so one floorplan slot, one set of chip straps and one clock
+balance serve both. A build of revision B without the merge rule (ECO 2
+alone) is possible and has the same ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - register 0x01C
+     - THR_FLOOR reserved: reads 0, writes ignored, no error
+     - THR_FLOOR, RW, [7:0], reset 0; refused with pslverr while
+       COMMIT_BUSY, like the other settings
+   * - threshold
+     - noise threshold
+     - the larger of the noise threshold and THR_FLOOR x 4,096
+   * - merge distance
+     - one chip (32 units of 1/32 chip)
+     - three-quarters of a chip (24 units)
+   * - equal energy in a merge
+     - the candidate is kept
+     - the path that sorts first (smaller delay) is kept
+   * - scan chains
+     - 8 x 780 or 781 flops on clk_core, 332 on pclk
+     - the ECOs' new flops join the existing chains (lengths in the
+       revision B run record)
+   * - views
+     - ``build/views/A``
+     - ``build/views/B``
+
+Firmware that must tell the revisions apart can write THR_FLOOR and read
+it back (0 on revision A), and must then write it back to 0. The two
+builds of revision B cannot be told apart at the register port.
 
 Pin positions
 -------------
