@@ -217,9 +217,19 @@ proc pull_points {inst inputs} {
     if {$pin in {CLK RESET_B SET_B SCD SCE}} {
       continue
     }
-    set driver [driver_of [find_net [lindex $sources 0]]]
+    set net [find_net [lindex $sources 0]]
+    set driver [driver_of $net]
     if {$driver ne "NULL" && [$driver getPlacementStatus] ne "NONE"} {
       lappend drivers [center $driver]
+      continue
+    }
+
+    # A net driven by a port has no driving cell: its placed readers stand in.
+    foreach reader [$net getITerms] {
+      set other [$reader getInst]
+      if {$other ne $inst && [$other getPlacementStatus] ni {NONE}} {
+        lappend drivers [center $other]
+      }
     }
   }
   return $drivers
