@@ -14,6 +14,19 @@ gds = "build/revb/final/srch.gds"
 start = "build/final/srch.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 
+# ECO BUDGET
+# Each ECO adds or moves at most 1% of the cells of the design that it starts from: 452 of
+# revision A's 45,208 for the threshold floor, and 453 of the 45,376 after it for the merge
+# rule. Both stages lock every old cell, so none may move. make eco-checks holds each stage to
+# its own budget.
+[[goal]]
+figure = "cells_added"
+max = 905
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # MODES
 
 [[mode]]
