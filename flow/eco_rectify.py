@@ -358,19 +358,30 @@ class Stimulus:
     """Biased random values: words lie close to a shared base value in each vector, so that
     comparators between registers see equal and nearly equal operands."""
 
-    def __init__(self, width, seed):
+    def __init__(self, width, seed, favour=None, small=0.0):
         self.width = width
         self.mask = (1 << width) - 1
         self.random = random.Random(seed)
         self.base = [self.random.getrandbits(32) for _ in range(width)]
         self.words = {}
+        self.favour = favour or {}
+        self.small = small
 
+    # A change that acts only on one address or on small values is seen by uniform words in a few
+    # vectors at most, so a word may be given values to favour, and any word may come small
+    # (below 2^k, k up to 24) in a share of the vectors. Both are off by default, which keeps the
+    # draws of earlier runs.
     def word(self, name):
         if name not in self.words:
+            favoured = self.favour.get(name)
             values = []
             for vector in range(self.width):
                 draw = self.random.random()
-                if draw < 0.3:
+                if favoured and self.random.random() < 0.5:
+                    value = self.random.choice(favoured)
+                elif self.small and self.random.random() < self.small:
+                    value = self.random.getrandbits(self.random.randint(0, 24))
+                elif draw < 0.3:
                     value = self.base[vector]
                 elif draw < 0.7:
                     value = self.base[vector] + self.random.randint(-40, 40)
@@ -480,13 +491,14 @@ class Eco:
     """A netlist under edit. New cells, rewired pins and new registers are kept apart from the
     start netlist, so that they can be written as edits of the routed database."""
 
-    def __init__(self, path, library, prefix, vectors=4096, seed=1):
+    def __init__(self, path, library, prefix, vectors=4096, seed=1, favour=None, small=0.0):
         self.library = library
         self.prefix = prefix
         self.start = read_verilog(path, library)
         self.vectors = vectors
         self.seed = seed
-        self.stimulus = Stimulus(vectors, seed)
+        self.stimulus_options = {'favour': favour, 'small': small}
+        self.stimulus = Stimulus(vectors, seed, **self.stimulus_options)
         self.mask = self.stimulus.mask
         self.new_cells = {}
         self.registers = {}
@@ -741,7 +753,7 @@ def synthesize(folder, top, text, library):
 
 def check(eco, new, vectors, seed):
     """Compare points of the patched netlist against the new netlist on vectors of another seed."""
-    stimulus = Stimulus(vectors, seed)
+    stimulus = Stimulus(vectors, seed, **eco.stimulus_options)
     checked = Model(eco.patched(), eco.library)
     values = simulate(checked, stimulus)
     new_values = simulate(new, stimulus)
