@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: all signoff signoff-run revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor eco-merge-A eco-merge-fault eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
+.PHONY: all signoff signoff-run revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor eco-merge-A eco-merge-fault eco-floor-edits eco-floor-fault eco-merge-edits eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
 	model-check bench four-state floorplan-fault floorplan-fault-routed shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault sram-branches \
 	views check-views views-fault pin-table
@@ -179,6 +179,36 @@ eco-merge-fault:
 		echo "eco-merge-fault: the unpatched netlist passed the signature check"; exit 1; \
 	fi
 	@grep 'compare points differ' $(ECO)/merge_fault/report.txt
+
+# Threshold floor on revision A, against revision B without the merge rule
+ECO_FLOOR = python3 flow/eco_floor_points.py $(addprefix --lib ,$(SLOW_LIBS)) --vectors 8192 --seed 1
+
+eco-floor-edits:
+	@test -s $(BUILD)/final/srch.v || { echo "$(BUILD)/final/srch.v is missing"; exit 1; }
+	$(MAKE) revb-synth REVB_ECOS=floor BUILD=$(ECO)/floor
+	$(ECO_FLOOR) --start $(BUILD)/final/srch.v --new $(ECO)/floor/revb/synth/srch.v --out $(ECO)/floor
+	$(MAKE) eco-equivalence BUILD=$(ECO)/floor/revb RTL="$$(echo $(ECO)/floor/revb/src/rtl/*.sv)" \
+		ECO_NETLIST=$(ECO)/floor/srch.v ECO_PROOF=$(ECO)/floor/eq
+
+# The signature check must fail on the routed netlist unpatched, and with the read-back and error
+# registers or the threshold register left as they were.
+eco-floor-fault:
+	@test -s $(ECO)/floor/revb/synth/srch.v || { echo "run make eco-floor-edits first"; exit 1; }
+	@for run in unpatched:--unpatched apb:--leave=apb threshold:--leave=threshold; do \
+		name=$${run%%:*}; \
+		if $(ECO_FLOOR) $${run#*:} --start $(BUILD)/final/srch.v --new $(ECO)/floor/revb/synth/srch.v \
+			--out $(ECO)/floor_fault/$$name > /dev/null; then \
+			echo "eco-floor-fault: the $$name netlist passed the signature check"; exit 1; \
+		fi; \
+		echo "$$name: $$(grep 'compare points differ' $(ECO)/floor_fault/$$name/report.txt)"; \
+	done
+
+# Merge rule on the floor-patched netlist, against revision B with both patches
+eco-merge-edits: eco-floor-edits
+	$(MAKE) revb-synth BUILD=$(ECO)/merge
+	$(ECO_MERGE) --start $(ECO)/floor/srch.v --new $(ECO)/merge/revb/synth/srch.v --out $(ECO)/merge
+	$(MAKE) eco-equivalence BUILD=$(ECO)/merge/revb RTL="$$(echo $(ECO)/merge/revb/src/rtl/*.sv)" \
+		ECO_NETLIST=$(ECO)/merge/srch.v ECO_PROOF=$(ECO)/merge/eq
 
 # Called with BUILD set to the target's folder, so that its synthesis stages serve as hints.
 eco-equivalence:
