@@ -132,3 +132,6 @@ Records
 - ``R09-eco-merge-rule.rst``: the merge-rule ECO computed on revision A's
   routed netlist, 237 cells, proved equal to the patched RTL (not yet
   placed or routed).
+- ``R10-eco-floor.rst``: the threshold-floor ECO on revision A (32
+  registers and 125 cells), and the merge rule on top of it (237 cells),
+  each proved equal to its patched RTL (not yet placed or routed).
