@@ -95,12 +95,9 @@ Results
      - 146 s
 
 The merge-rule edits on the floor-patched netlist are line for line those
-of R09, because the floor touches no net of the path list. The
-equivalence runs report the same line for both::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
-  of mode replace, with registers free (not paired one to one), assuming
-  inputs held at constants: scan_en=0
+of R09, because the floor touches no net of the path list. Both proofs
+ran with scan_en held at 0, registers free rather than paired, and the
+13 SRAMs compared at their pins, as in R09.
 
 Each synthesis of revision B took 5 to 6 s, and the whole of ``make
 eco-merge-edits``, floor included, 4 min 27 s.
