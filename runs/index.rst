@@ -145,3 +145,6 @@ Records
   placed or routed).
 - ``R10-eco-stage.rst``: the ECO stage on revision A's routed database,
   with synthetic edits and with the merge rule alone.
+- ``R11-eco-floor.rst``: the threshold-floor ECO on revision A (32
+  registers and 125 cells), and the merge rule on top of it (237 cells),
+  each proved equal to its patched RTL.
