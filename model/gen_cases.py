@@ -450,13 +450,20 @@ def case_revb_floor255():
     return settings, snapshot, result
 
 
-def floor_fault_threshold(noise_threshold, thr_floor, low_bits=True, high_bits=True):
-    """Threshold of a floor compare that skips the test of bits 11:0 or of bits 31:20."""
+def floor_fault_threshold(noise_threshold, thr_floor, low_bits=True, high_bits=True, keep_top=False):
+    """Threshold of a floor compare that skips the test of bits 11:0 or of bits 31:20.
+
+    With keep_top the floor replaces only bits 19:0, and bits 31:20 stay
+    those of the noise threshold, as the merged threshold register holds them.
+    """
     above = high_bits and noise_threshold >> 20
     below = (noise_threshold >> 12) & 0xFF < thr_floor
     if not low_bits:
         below = (noise_threshold >> 12) & 0xFF <= thr_floor
-    return noise_threshold if above or not below else thr_floor * FLOOR_UNIT
+    if above or not below:
+        return noise_threshold
+    top = noise_threshold >> 20 << 20 if keep_top else 0
+    return top | thr_floor * FLOOR_UNIT
 
 
 def floor_fault_report(result, threshold):
@@ -504,6 +511,32 @@ def case_revb_floor_high():
     assert fault == 255 * FLOOR_UNIT
     weak = [c for c in find_candidates(result.profile, fault) if c.energy <= noise_threshold]
     assert [c.h for c in weak] == [450] and weak[0].energy > fault
+    assert floor_fault_report(result, fault) != report_words(result.paths)
+    return settings, snapshot, result
+
+
+def case_revb_floor_high2():
+    # One symbol of a constant -8 - 8j on antenna 1 under this code lifts the
+    # noise threshold past 2^20 with bits 19:12 below the floor. The copy at
+    # 700 lies between the noise threshold and 2,093,056, where a floor
+    # compare that skipped bits 31:20 but kept them in the threshold would
+    # put it.
+    code_number = 16 * 120
+    chip = 20480
+    copies = [(300, 3, 0, 1, 256), (700, 2 + 1j, 0, 1, 256)]
+    snapshot = level_snapshot(code_number, chip, 1, -8 - 8j, copies)
+    settings = Settings.for_code(code_number, chip, symbols=1, thr_mult=0xA0, thr_floor=255)
+    result = search(snapshot, settings, revision="B")
+    noise_threshold = result.noise_threshold
+    assert noise_threshold >> 20 == 1 and (noise_threshold >> 12) & 0xFF < 255
+    assert result.threshold == noise_threshold > 255 * FLOOR_UNIT
+    assert [c.h for c in result.candidates] == [300, 700]
+
+    fault = floor_fault_threshold(noise_threshold, 255, high_bits=False, keep_top=True)
+    assert fault == 2093056
+    weak = [c for c in result.candidates if c.energy <= fault]
+    assert [c.h for c in weak] == [700]
+    assert [c.h for c in find_candidates(result.profile, fault)] == [300]
     assert floor_fault_report(result, fault) != report_words(result.paths)
     return settings, snapshot, result
 
@@ -664,6 +697,7 @@ REVB_CASE_BUILDERS = {
     "revb_floor255": case_revb_floor255,
     "revb_floor_bits": case_revb_floor_bits,
     "revb_floor_high": case_revb_floor_high,
+    "revb_floor_high2": case_revb_floor_high2,
     "revb_merge23": case_revb_merge23,
     "revb_merge24": case_revb_merge24,
     "revb_merge25": case_revb_merge25,

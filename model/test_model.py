@@ -407,9 +407,11 @@ def floor_cases():
 
 @check
 def floor_compare_faults():
-    # Each fault of the floor compare is caught by exactly its own new case,
-    # and by none of the cases that came before it.
-    faults = {"revb_floor_bits": dict(low_bits=False), "revb_floor_high": dict(high_bits=False)}
+    # Each fault of the floor compare is caught by exactly its own new case.
+    # The keep_top form passes revb_floor_high, whose threshold it raises
+    # from 1,367,644 to 2,093,056 with no path in between.
+    faults = {"revb_floor_bits": dict(low_bits=False), "revb_floor_high": dict(high_bits=False),
+              "revb_floor_high2": dict(high_bits=False, keep_top=True)}
     caught = {name: [] for name in faults}
     for name, settings, result in floor_cases():
         words = model.report_words(result.paths)
@@ -417,7 +419,8 @@ def floor_compare_faults():
             threshold = gen_cases.floor_fault_threshold(result.noise_threshold, settings.thr_floor, **fault)
             if gen_cases.floor_fault_report(result, threshold) != words:
                 caught[case].append(name)
-    assert caught == {name: [name] for name in faults}, caught
+    assert caught == {"revb_floor_bits": ["revb_floor_bits"], "revb_floor_high": ["revb_floor_high"],
+                      "revb_floor_high2": ["revb_floor_high2"]}, caught
 
 
 def list_with_entry_distance(candidates, position, distance):
