@@ -245,12 +245,12 @@ what covers each finding. The testbench notes give the results.
      - No case told a floor compare that ignores bits 11:0 (N = 8,623,
        bits 19:12 equal to the floor) or one that skips the test of bits
        31:20 (N of 2^20 or more) from the correct one.
-     - Two cases added. The model checks that each fault changes exactly
+     - Three cases added. The model checks that each fault changes exactly
        its own case's report.
-     - ``+test=floor``, cases ``revb_floor_bits`` and
-       ``revb_floor_high``; model check ``floor_compare_faults``. A
-       compare that skips bits 31:20 but keeps them from the noise
-       threshold is not covered (testbench notes).
+     - ``+test=floor``, cases ``revb_floor_bits``, ``revb_floor_high``
+       and ``revb_floor_high2`` (a compare that skips bits 31:20 but keeps
+       them from the noise threshold); model check
+       ``floor_compare_faults``.
    * - RB-4
      - minor
      - Merge and tie cases ran on B only, and every merge pair sat at one

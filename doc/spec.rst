@@ -769,9 +769,9 @@ Revision B cases
 The model writes these cases beside revision A's, with an expected report
 for each build. The first six floor cases share one snapshot of six code
 peaks whose sidelobes pass the noise threshold at THR_MULT = 0x10, and two
-of whose peaks have an energy of exactly 64 x 4,096. The two floor compare
-cases add a constant sample on antenna 1, which lifts the noise mean
-without adding a local maximum. The mid-profile merge cases place the
+of whose peaks have an energy of exactly 64 x 4,096. The three floor
+compare cases add a constant sample on antenna 1, which lifts the noise
+mean without adding a local maximum. The mid-profile merge cases place the
 listed path at list position 0, 8 or 14 when the stronger candidate
 arrives. Position 15 is left out. It holds a path only in a full list,
 and there a scan candidate removes or keeps the last path alike with and
@@ -812,6 +812,11 @@ revb_floor_high.
      - 0x20, 255
      - ten symbols, noise threshold 1,367,644 (bits 31:20 not zero, bits
        19:12 below the floor); a peak of 1,239,888 stays below it
+   * - revb_floor_high2
+     - 0xA0, 255
+     - noise threshold 1,309,840 (bits 31:20 not zero, bits 19:12 below
+       the floor); a peak of 1,572,072 lies above it and below 2,093,056,
+       which is bits 31:20 of the noise threshold with the floor below them
    * - revb_merge23, revb_merge24
      - 0x40, 0
      - a stronger candidate 23 or 24 units from a listed path replaces it
