@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: all revb signoff signoff-run four-state-revb revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor eco-merge-A eco-merge-fault eco-floor-edits eco-floor-fault eco-merge-edits eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
+.PHONY: all revb eco-checks-floor eco-checks-merge signoff signoff-run four-state-revb revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor eco-merge-A eco-merge-fault eco-floor-edits eco-floor-fault eco-merge-edits eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
 	model-check bench four-state floorplan-fault floorplan-fault-routed shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault sram-branches \
 	views check-views views-fault pin-table
@@ -47,7 +47,8 @@ all: gds
 
 # Each step runs even when an earlier one failed, and the last line counts them. The block is
 # signed off only when the sign-off command ends SIGNOFF PASS and every own script passes.
-SIGNOFF_STEPS := signoff-run clock-figures scan-shift-final four-state check-floorplan-routed
+SIGNOFF_STEPS := signoff-run clock-figures scan-shift-final four-state check-floorplan-routed views-A \
+	revb eco-checks-floor eco-checks-merge eco-eq signoff-revb four-state-revb views-B
 
 signoff: gds
 	@passed=0; failed=0; \
@@ -512,6 +513,12 @@ revb: gds
 	$(MAKE) eco-merge-edits
 	$(MAKE) eco-merge
 	$(MAKE) revb-final
+
+eco-checks-floor:
+	$(MAKE) eco-checks STAGE=eco_floor FROM=final
+
+eco-checks-merge:
+	$(MAKE) eco-checks STAGE=eco_merge FROM=eco_floor
 
 # REVISION B LAYOUT
 # The last ECO stage is revision B's routed layout, where its sign-off configuration and the
