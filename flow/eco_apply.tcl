@@ -72,11 +72,38 @@ proc reconnect {iterm net} {
 
 # Of the nets that carry the wanted function, the one nearest to (x y), by the middle of its pins,
 # among those that still have room under the fanout limit of 8.
+# An input port feeds its logic through one buffer, which the sign-off checks expect, so new logic
+# reads the buffer's output rather than the port's own net.
+proc behind_port_buffer {net} {
+  if {![llength [$net getBTerms]]} {
+    return $net
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return $net
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    return $net
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return $net
+}
+
 proc nearest_net {names x y} {
   set best NULL
   set best_cost {}
   foreach name $names {
-    set net [find_net $name]
+    set net [behind_port_buffer [find_net $name]]
     set cost [expr {[loads_of $net] >= 8 ? 1e12 : 0}]
     lassign [net_middle $net] u v
     set cost [expr {$cost + abs($u - $x) + abs($v - $y)}]

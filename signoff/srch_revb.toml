@@ -13,6 +13,44 @@ gds = "build/revb/final/srch.gds"
 [frozen]
 start = "build/final/srch.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
+# The threshold floor's 32 new flops (the THR_FLOOR register, eight more bits at each end of the
+# settings handshake and the window's working copy) join existing leaf clock nets. No clock
+# buffer or gate is added or moved.
+reason = "the threshold floor's new flops join existing leaf clock nets; the tree's cells and places are unchanged"
+except = [
+  "u_apb.thr_floor[0]$_DFFE_PP0P_",
+  "u_apb.thr_floor[1]$_DFFE_PP0P_",
+  "u_apb.thr_floor[2]$_DFFE_PP0P_",
+  "u_apb.thr_floor[3]$_DFFE_PP0P_",
+  "u_apb.thr_floor[4]$_DFFE_PP0P_",
+  "u_apb.thr_floor[5]$_DFFE_PP0P_",
+  "u_apb.thr_floor[6]$_DFFE_PP0P_",
+  "u_apb.thr_floor[7]$_DFFE_PP0P_",
+  "u_settings_xfer.hold_data[82]$_DFFE_PP0P_",
+  "u_settings_xfer.hold_data[83]$_DFFE_PP0P_",
+  "u_settings_xfer.hold_data[84]$_DFFE_PP0P_",
+  "u_settings_xfer.hold_data[85]$_DFFE_PP0P_",
+  "u_settings_xfer.hold_data[86]$_DFFE_PP0P_",
+  "u_settings_xfer.hold_data[87]$_DFFE_PP0P_",
+  "u_settings_xfer.hold_data[88]$_DFFE_PP0P_",
+  "u_settings_xfer.hold_data[89]$_DFFE_PP0P_",
+  "u_settings_xfer.dst_data[82]$_DFFE_PP0P_",
+  "u_settings_xfer.dst_data[83]$_DFFE_PP0P_",
+  "u_settings_xfer.dst_data[84]$_DFFE_PP0P_",
+  "u_settings_xfer.dst_data[85]$_DFFE_PP0P_",
+  "u_settings_xfer.dst_data[86]$_DFFE_PP0P_",
+  "u_settings_xfer.dst_data[87]$_DFFE_PP0P_",
+  "u_settings_xfer.dst_data[88]$_DFFE_PP0P_",
+  "u_settings_xfer.dst_data[89]$_DFFE_PP0P_",
+  "u_ctrl.thr_floor[0]$_DFFE_PP0P_",
+  "u_ctrl.thr_floor[1]$_DFFE_PP0P_",
+  "u_ctrl.thr_floor[2]$_DFFE_PP0P_",
+  "u_ctrl.thr_floor[3]$_DFFE_PP0P_",
+  "u_ctrl.thr_floor[4]$_DFFE_PP0P_",
+  "u_ctrl.thr_floor[5]$_DFFE_PP0P_",
+  "u_ctrl.thr_floor[6]$_DFFE_PP0P_",
+  "u_ctrl.thr_floor[7]$_DFFE_PP0P_",
+]
 
 # ECO BUDGET
 # Each ECO adds or moves at most 1% of the cells of the design that it starts from: 452 of
