@@ -14,3 +14,18 @@ srch,setup_slack_ns,1.20819
 srch,synth_cells,36571
 srch,timed_endpoints,40883
 srch,wire_length_um,2.24529e+06
+srch_revb,bench_pass_cycles,268
+srch_revb,bench_window_cycles,115271
+srch_revb,cell_area_um2,794433
+srch_revb,core_area_um2,4.14911e+06
+srch_revb,die_area_um2,4.24047e+06
+srch_revb,excepted_endpoints,670
+srch_revb,exceptions,12
+srch_revb,hold_slack_ns,0.066652
+srch_revb,max_delays_ns,8.68
+srch_revb,period_ns,8.68
+srch_revb,power_mw,38.1534
+srch_revb,setup_slack_ns,0.586922
+srch_revb,synth_cells,36605
+srch_revb,timed_endpoints,41075
+srch_revb,wire_length_um,2.29191e+06
