@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: all revb eco-checks-floor eco-checks-merge signoff signoff-run four-state-revb revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor eco-merge-A eco-merge-fault eco-floor-edits eco-floor-fault eco-merge-edits eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
+.PHONY: all revb revb-picture eco-checks-floor eco-checks-merge signoff signoff-run four-state-revb revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor eco-merge-A eco-merge-fault eco-floor-edits eco-floor-fault eco-merge-edits eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
 	model-check bench four-state floorplan-fault floorplan-fault-routed shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault sram-branches \
 	views check-views views-fault pin-table
@@ -291,6 +291,12 @@ routed-picture: final
 		export SRCH_IN=$(BUILD)/final/srch.def SRCH_OUT=$(BUILD)/final QT_QPA_PLATFORM=offscreen; \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/routed_picture/picture.log 2>&1 \
 			|| { tail -n 25 $(BUILD)/routed_picture/picture.log; exit 1; })
+
+revb-picture:
+	@mkdir -p $(BUILD)/revb/picture
+	export SRCH_IN=$(ROUTED_B)/srch.def SRCH_OUT=$(BUILD)/revb/picture QT_QPA_PLATFORM=offscreen; \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/revb/picture/picture.log 2>&1 \
+			|| { tail -n 25 $(BUILD)/revb/picture/picture.log; exit 1; }
 
 # Insertion delay and skew of clk_core at each corner and in each region of the floorplan, with
 # each corner's own extracted RC. The cts stage prints the same figures from the placement estimate.

@@ -122,6 +122,18 @@ from the placement. A dash means the stage was not reached.
      - 788,504 plus the ECO cells
      - 45.69% test, 45.74% merge
 
+   * - R12
+     - see its record
+     - 24
+     - revision B, both ECOs routed
+     - 0.000 (slack +0.238 stage, +0.587 sign-off)
+     - 0.000
+     - +0.067 (sign-off)
+     - 0
+     - 0
+     - 794,433
+     - 45.82%
+
 Records
 -------
 
@@ -148,3 +160,5 @@ Records
 - ``R11-eco-floor.rst``: the threshold-floor ECO on revision A (32
   registers and 125 cells), and the merge rule on top of it (237 cells),
   each proved equal to its patched RTL.
+- ``R12-revb-eco-layout.rst``: revision B from both ECOs on revision A's
+  routed database.
