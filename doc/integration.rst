@@ -98,6 +98,11 @@ with its own extracted RC, over 6,247 flops and 13 SRAM clock pins):
      - 0.665
      - 0.134
 
+Revision B's figures (run R12, ``make eco-checks-merge``, 6,263 flops and
+13 SRAM clock pins) are the same to within 1 ps: 1.942, 1.205 and 0.799 ns
+insertion, 0.305, 0.185 and 0.134 ns skew. Its new flops joined existing
+leaf nets, so the chip balances both revisions alike.
+
 The sign-off command's own clocks check gives 1.790 ns latency and
 0.130 ns skew at the slow corner for the same layout. pclk's insertion is
 about 0.5 ns at the slow corner (the sign-off report's clock arrival).

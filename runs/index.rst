@@ -123,7 +123,7 @@ from the placement. A dash means the stage was not reached.
      - 45.69% test, 45.74% merge
 
    * - R12
-     - see its record
+     - c4bf7fe
      - 24
      - revision B, both ECOs routed
      - 0.000 (slack +0.238 stage, +0.587 sign-off)
