@@ -134,6 +134,18 @@ from the placement. A dash means the stage was not reached.
      - 794,433
      - 45.82%
 
+   * - R13
+     - c4bf7fe (clean checkout)
+     - 24
+     - both revisions, whole sign-off PASS
+     - 0.000 (slack +1.208 A, +0.587 B)
+     - 0.000
+     - +0.066 A, +0.067 B
+     - 0
+     - 0
+     - 788,504 A, 794,433 B
+     - 45.68% A, 45.82% B
+
 Records
 -------
 
@@ -162,3 +174,5 @@ Records
   each proved equal to its patched RTL.
 - ``R12-revb-eco-layout.rst``: revision B from both ECOs on revision A's
   routed database.
+- ``R13-signoff-both-revisions.rst``: ``make signoff`` from a clean
+  checkout, both revisions SIGNOFF PASS with every own script.

@@ -17,17 +17,32 @@ the energy, scan and register logic in the east region.
 
 ## Status
 
-Revision A is signed off. The RTL and the outline (2,576.64 x 1,610.28 um
-core, 2,596.80 x 1,632.96 um die) are frozen, and `make signoff` from a
-clean checkout rebuilds the routed GDS and ends SIGNOFF PASS for `srch`,
-with every own script passing (run R08, commit 9b3aacc). The pending list
-is empty.
+Both revisions are signed off. `make signoff` from a clean checkout
+(run R13, commit c4bf7fe) rebuilds revision A to GDS, takes both ECOs on
+its routed database to give revision B, and ends SIGNOFF PASS for `srch`
+and for `srch_revb`, with every own script passing (13 of 13 steps). The
+pending lists are empty. The RTL and the outline (2,576.64 x 1,610.28 um
+core, 2,596.80 x 1,632.96 um die) are frozen, and revision B keeps the
+outline, pins, power grid and clock tree.
 
-Revision B (the threshold floor and the merge rule, taken as ECOs on
-revision A's routed database) is specified, reviewed and modelled, its RTL
-and testbench patches are in `eco/`, and its bench passes. The ECO scripts
-on the routed database, its sign-off run and its hand-off views are not
-done yet, so revision B is not signed off and there is no release.
+Revision B adds the threshold floor (ECO 2, THR_FLOOR at 0x01C) and the
+merge rule (ECO 1, merge distance 24, smaller delay kept on equal energy).
+Its RTL and testbench changes are patches in `eco/`, the ECO scripts
+compute each minimal patch on the routed netlist and apply it on the
+routed database (R09 to R12). Revision B without the merge rule is the
+floor stage's layout; it passed the stage checks but had no whole sign-off
+run of its own.
+
+Release 1.0 is commit c4bf7fe: the clean-checkout run R13 ends SIGNOFF
+PASS for both revisions there, and `signoff run signoff/srch.toml
+--release` on the same build ended `SIGNOFF PASS srch: 30 passed`. Later
+commits change only documents and records.
+
+![revision B, run R12](doc/images/srch_revb_routed.png)
+
+The second picture is revision B's routed layout (R12), drawn by
+`flow/picture.tcl` (`make revb-picture`); the ECO cells sit in the east
+region and among the path-list logic.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -50,9 +65,30 @@ done yet, so revision B is not signed off and there is no release.
 | coverage | 90% of lines and branches | 100% lines, 99.1% branches | R08 sign-off | 9b3aacc |
 | equivalence and RTL match | proved | proved | R08 sign-off | 9b3aacc |
 
-Open: revision B's ECOs on the routed database, its sign-off and views,
-and the release. The surviving mutants are listed in
-[tb/README.rst](tb/README.rst).
+Revision B, from the same run:
+
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| cells added per ECO | 1% of the start | floor 170 of 452, merge rule 276 of 453 (38 removed), none moved | R13 `eco-checks-*` | c4bf7fe |
+| setup, func, slow / typ / fast | met | +0.587 / +3.247 / +3.699 ns | R13 sign-off | c4bf7fe |
+| hold, func, slow / typ / fast | met | +0.251 / +0.154 / +0.083 ns | R13 sign-off | c4bf7fe |
+| shift mode, setup / hold worst | met | +6.445 / +0.067 ns | R13 sign-off | c4bf7fe |
+| clk_core insertion, slow / typ / fast | 3.0 ns at most | 1.942 / 1.205 / 0.799 ns | R13 `eco-checks-merge` | c4bf7fe |
+| clk_core skew, slow / typ / fast | 0.6 ns at most | 0.305 / 0.185 / 0.134 ns | R13 `eco-checks-merge` | c4bf7fe |
+| outline, pins, clock tree | as revision A | unchanged (frozen check) | R13 sign-off | c4bf7fe |
+| static IR drop | 3% per rail | 2.17% (26.0 mV at 38.2 mW) | R13 sign-off | c4bf7fe |
+| utilization | - | 45.82% (cells 794,433 um2) | R13 sign-off | c4bf7fe |
+| DRC, LVS | clean | clean | R13 sign-off | c4bf7fe |
+| mutants caught | 85% of all, 70% in control | 86.7%, 85.0% | R13 sign-off | c4bf7fe |
+| equivalence, routed netlist to revision B's RTL | proved | proved | R13 `eco-eq` | c4bf7fe |
+
+Revision A's figures are R08's; R13 rebuilt the same layout and gave the
+same sign-off figures.
+
+Open: a whole sign-off of revision B without the merge
+rule; the merge rule halves the list loop's slack (+0.587 ns); the
+surviving mutants listed in [tb/README.rst](tb/README.rst); scan detours
+of up to 2.3 mm for the floor's clk_core flops (R12).
 
 ## Using it
 
@@ -77,11 +113,16 @@ signoff` rebuilds it, runs the whole sign-off command on it and then the
 own scripts: `clock-figures` (insertion and skew of clk_core per corner,
 each corner with its own extracted RC, and per region), `scan-shift-final`
 (every chain of the final netlist), `four-state` (the reset run from an
-unknown start) and `check-floorplan-routed`. It fails unless the sign-off
-ends SIGNOFF PASS and every script passes. `make views` builds the
-hand-off views of revision A in `build/views/A` (GDS, LEF abstract,
-Liberty at slow, typical and fast, netlists, SPEF per corner and a
-standalone SDC per mode) and checks them. Other targets: `synth`,
+unknown start), `check-floorplan-routed` and `views-A`. It then builds
+revision B with `make revb` (both ECOs in order on the routed database:
+`eco-floor-edits`, `eco-floor`, `eco-merge-edits`, `eco-merge`,
+`revb-final`), runs `eco-checks-floor` and `eco-checks-merge` (cell budget,
+frozen macros, pins, grid and clock tree, floorplan and scan targets,
+shift test, clock figures), `eco-eq`, the sign-off of
+`signoff/srch_revb.toml`, `four-state-revb` and `views-B`. It fails
+unless both sign-offs end SIGNOFF PASS and every script passes. The views
+(`build/views/A` and `B`) are GDS, LEF abstract, Liberty at slow, typical
+and fast, netlists, SPEF per corner and a standalone SDC per mode. Other targets: `synth`,
 `floorplan`, `place`, `cts`, `route`, `final`, `gds`, `picture`, `eq`,
 `early`, `scan-shift`, `shift-timing`, `sram-branches`, the fault tests
 `floorplan-fault`, `floorplan-fault-routed`, `clock-figures-fault` and
