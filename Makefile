@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: all revb revb-picture eco-checks-floor eco-checks-merge signoff signoff-run four-state-revb revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor eco-merge-A eco-merge-fault eco-floor-edits eco-floor-fault eco-merge-edits eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
+.PHONY: all compare-views-doc bench-revb-floor layouts signoff-runs release revb-floor-sources revb-floor-synth revb-floor-final signoff-revb-floor eco-eq-floor four-state-revb-floor eq-routed revb-unchanged release-hashes compare-views compare-views-fault revb revb-picture eco-checks-floor eco-checks-merge signoff signoff-run four-state-revb revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor eco-merge-A eco-merge-fault eco-floor-edits eco-floor-fault eco-merge-edits eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
 	model-check bench four-state floorplan-fault floorplan-fault-routed shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault sram-branches \
 	views check-views views-fault pin-table
@@ -46,11 +46,15 @@ endef
 all: gds
 
 # Each step runs even when an earlier one failed, and the last line counts them. The block is
-# signed off only when the sign-off command ends SIGNOFF PASS and every own script passes.
-SIGNOFF_STEPS := signoff-run clock-figures scan-shift-final four-state check-floorplan-routed views-A \
-	revb eco-checks-floor eco-checks-merge eco-eq signoff-revb four-state-revb views-B
+# signed off only when the sign-off command ends SIGNOFF PASS on all three revisions and every own
+# script passes. All three layouts are built first; their sign-off runs then go side by side.
+SIGNOFF_STEPS := signoff-runs \
+	clock-figures scan-shift-final four-state check-floorplan-routed eq-routed views-A \
+	eco-checks-floor eco-eq-floor four-state-revb-floor views-B-floor \
+	eco-checks-merge eco-eq four-state-revb views-B \
+	revb-unchanged compare-views
 
-signoff: gds
+signoff: layouts
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "=== $$step"; \
@@ -58,6 +62,39 @@ signoff: gds
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Revision A's routed layout, then both ECO stages on it, and the synthesized netlists that the
+# sign-off configurations of revisions B name.
+layouts: gds
+	$(MAKE) revb
+	$(MAKE) revb-synth
+	$(MAKE) revb-floor-final
+	$(MAKE) revb-floor-synth
+
+# The three revisions' sign-off runs, side by side, each on SIGNOFF_JOBS cores and in its own
+# folder. RELEASE=1 applies the release bars, with folders of their own.
+SIGNOFF_JOBS ?= 5
+SIGNOFF_CONFIGS := srch:signoff/srch.toml srch_revb_floor:signoff/srch_revb_floor.toml srch_revb:signoff/srch_revb.toml
+SIGNOFF_PREFIX := $(if $(RELEASE),release_,)
+
+signoff-runs:
+	@mkdir -p $(BUILD)/signoff
+	@for pair in $(SIGNOFF_CONFIGS); do \
+		name=$(SIGNOFF_PREFIX)$${pair%%:*}; \
+		signoff run $${pair#*:} -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release,) --out $(BUILD)/signoff/$$name \
+			> $(BUILD)/signoff/$$name.log 2>&1 & \
+	done; \
+	wait; \
+	failed=0; \
+	for pair in $(SIGNOFF_CONFIGS); do \
+		name=$(SIGNOFF_PREFIX)$${pair%%:*}; \
+		tail -n 1 $(BUILD)/signoff/$$name.log; \
+		tail -n 1 $(BUILD)/signoff/$$name.log | grep -q '^SIGNOFF PASS' || { echo "sign-off of $$name did not pass"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+release:
+	$(MAKE) signoff-runs RELEASE=1
 
 signoff-run: gds
 	@mkdir -p $(BUILD)/signoff
@@ -133,28 +170,33 @@ revb-eq-synth: revb-synth
 	$(MAKE) eq-synth BUILD=$(REVB) RTL="$(REVB_RTL)"
 
 # REVISION B BENCH
-# The sign-off command's function checks on revision B. tb-revb runs the same bench in Verilator and
-# in the simulator, and tb-revb-floor runs revision B without the merge rule (its own copy in
-# build/revb_floor), which must give revision A's reports on revision A's cases and its own
-# reports (.rpt_bfloor.hex) on the revb_ cases.
+# The sign-off command's function checks on revision B and on revision B without the merge rule,
+# each with its own design description. tb-revb and tb-revb-floor run the same benches in
+# Verilator and in the simulator. The floor-only build (its own copy in build/revb_floor) must give
+# revision A's reports on revision A's cases and its own reports (.rpt_bfloor.hex) on the revb_
+# cases.
 REVB_BENCH_ENV = TB_ROOT=$(CURDIR) TB_DESIGN=designs/srch_revb.json TB_JOBS=$(THREADS)
+REVB_FLOOR_BENCH_ENV = TB_ROOT=$(CURDIR) TB_DESIGN=designs/srch_revb_floor.json TB_JOBS=$(THREADS)
 REVB_FLOOR := $(BUILD)/revb_floor/src
-REVB_FLOOR_RUNS := "+test=workload" "+test=frame" "+test=merge" "+test=full" "+test=edges" "+test=apb" \
-	"+test=midcommit" "+test=slots" "+test=irqreset" "+test=resets +seed=1" "+test=floor" \
-	"+test=resetmin +reset=pclk,core,both +case=revb_floor_above"
 
 bench-revb: revb-sources
 	signoff run signoff/srch_revb.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revb
 
+bench-revb-floor: revb-floor-sources
+	signoff run signoff/srch_revb_floor.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revb_floor
+
 tb-revb: revb-sources
 	$(REVB_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb/tb bash $(REVB)/src/tb/run_bench.sh all
 
-tb-revb-floor:
+tb-revb-floor: revb-floor-sources
+	$(REVB_FLOOR_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb_floor/tb bash $(REVB_FLOOR)/tb/run_bench.sh all
+
+# Revision A's RTL and testbench with the floor patch alone.
+revb-floor-sources:
 	$(MAKE) revb-sources REVB_ECOS=floor REVB_NAME=revb_floor
-	$(REVB_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb_floor/tb \
-		TB_RTL="$(patsubst rtl/%,$(REVB_FLOOR)/rtl/%,$(RTL))" \
-		TB_BENCH="$(REVB_FLOOR)/tb/srch_tb_pkg.sv $(REVB_FLOOR)/tb/srch_tb.sv" \
-		bash $(REVB_FLOOR)/tb/run_bench.sh verilator $(REVB_FLOOR_RUNS)
+
+revb-floor-synth:
+	$(MAKE) revb-synth REVB_ECOS=floor REVB_NAME=revb_floor
 
 # FUNCTIONAL ECOS
 # An ECO is computed on the routed netlist that it starts from, against the synthesized netlist of
@@ -319,13 +361,16 @@ clock-figures-fault: clock-figures
 
 # HAND-OFF VIEWS
 # A revision's views are built from its routed folder into build/views/REVISION: A from the frozen
-# layout, B from the layout with both ECOs. make views-B needs ROUTED_DEPENDS_B set to the target that
-# builds that folder, or the folder built beforehand.
+# layout, B-floor from the floor stage alone (revision B without the merge rule), B from the layout
+# with both ECOs. make views-B and views-B-floor need ROUTED_DEPENDS_B or ROUTED_DEPENDS_B-floor set
+# to the target that builds that folder, or the folder built beforehand (make layouts).
 
 ROUTED_A := $(BUILD)/final
 ROUTED_B := $(BUILD)/revb/final
+ROUTED_B-floor := $(BUILD)/revb_floor/final
 ROUTED_DEPENDS_A ?= gds
 ROUTED_DEPENDS_B ?=
+ROUTED_DEPENDS_B-floor ?=
 VIEW_SCRIPTS := flow/views.tcl flow/extract.tcl flow/corner_spef.py $(FUNC_SDC) $(SHIFT_SDC)
 
 views: views-A
@@ -347,6 +392,22 @@ check-views-%:
 
 views-fault:
 	sh tests/views_fault.sh $(BUILD)/views/A
+
+# The three revisions' abstracts and slow models side by side. It fails when an abstract differs
+# from revision A's in size, pins or obstructions. doc/views_compare.rst is a copy of its report
+# from the clean-checkout run that the README names (make compare-views-doc).
+COMPARE_VIEWS := $(BUILD)/views/compare
+compare-views:
+	@mkdir -p $(COMPARE_VIEWS)
+	python3 flow/compare_views.py --rev A=$(BUILD)/views/A --rev B-floor=$(BUILD)/views/B-floor \
+		--rev B=$(BUILD)/views/B --corner slow --out $(COMPARE_VIEWS)/views_compare.rst \
+		--title "Hand-off views of the three revisions compared"
+
+compare-views-doc: compare-views
+	cp $(COMPARE_VIEWS)/views_compare.rst doc/views_compare.rst
+
+compare-views-fault:
+	sh tests/compare_views_fault.sh $(BUILD)/views/A
 
 # Generated from the routed DEF into the integration notes.
 pin-table:
@@ -545,6 +606,50 @@ signoff-revb: revb-final revb-synth
 eco-eq: revb-synth
 	$(MAKE) eco-eq-run BUILD=$(REVB) RTL="$(REVB_RTL)" ECO_NETLIST=$(CURDIR)/$(BUILD)/$(ECO_LAST)/srch.v
 
+EQ_DIR ?= $(BUILD)/eq_eco
 eco-eq-run:
-	@mkdir -p $(BUILD)/eq_eco
-	$(call EQUIVALENCE,$(BUILD)/eq_eco,$(ECO_NETLIST))
+	@mkdir -p $(EQ_DIR)
+	$(call EQUIVALENCE,$(EQ_DIR),$(ECO_NETLIST))
+
+# REVISION B WITHOUT THE MERGE RULE
+# Its layout is the floor stage as make revb builds it, the database that the merge stage starts
+# from. The stage already ends with fill, antenna repair, the GDS, the routed netlist and the chain
+# record, so the revision's folder is a copy of it, and the merge stage's start is not touched.
+ROUTED_B_FLOOR := $(BUILD)/revb_floor/final
+
+revb-floor-final:
+	@for file in srch.odb srch.def srch.gds srch.v srch.sdc srch_settings.json scan_chains.txt; do \
+		test -s $(BUILD)/eco_floor/$$file || { echo "revb-floor-final: $(BUILD)/eco_floor/$$file is missing"; exit 1; }; \
+	done
+	rm -rf $(ROUTED_B_FLOOR) && mkdir -p $(ROUTED_B_FLOOR)
+	cd $(BUILD)/eco_floor && cp srch.odb srch.def srch.gds srch.v srch.sdc srch_settings.json scan_chains.txt $(CURDIR)/$(ROUTED_B_FLOOR)/
+
+signoff-revb-floor: revb-floor-final revb-floor-synth
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/srch_revb_floor.toml -j $(THREADS) --out $(BUILD)/signoff/srch_revb_floor 2>&1 | tee $(BUILD)/signoff/srch_revb_floor.log
+	@tail -n 1 $(BUILD)/signoff/srch_revb_floor.log | grep -q '^SIGNOFF PASS' || { echo "sign-off of srch_revb_floor did not pass"; exit 1; }
+
+# The floor stage's routed netlist against the RTL with the floor patch alone.
+eco-eq-floor: revb-floor-synth
+	$(MAKE) eco-eq-run BUILD=$(BUILD)/revb_floor RTL="$$(echo $(REVB_FLOOR)/rtl/*.sv)" \
+		ECO_NETLIST=$(CURDIR)/$(BUILD)/eco_floor/srch.v
+
+four-state-revb-floor: revb-floor-sources
+	$(REVB_FLOOR_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb_floor/four_state bash $(REVB_FLOOR)/tb/run_bench.sh team "+test=resets +seed=1"
+
+# Revision A's routed netlist against its RTL (the eq stage proves the placed one).
+eq-routed: final synth
+	$(MAKE) eco-eq-run EQ_DIR=$(BUILD)/eq_routed ECO_NETLIST=$(CURDIR)/$(BUILD)/final/srch.v
+
+# RELEASE 1.0 LAYOUTS
+# Revision B's routed DEF and netlist, and those of the floor stage that it starts from, must stay
+# byte for byte those of release 1.0 at THREADS=8. runs/release-1.0.sha256 was written by
+# make release-hashes on the build of that release.
+RELEASE_FILES := eco_floor/srch.def eco_floor/srch.v revb/final/srch.def revb/final/srch.v
+
+revb-unchanged:
+	@test "$(THREADS)" = 8 || { echo "revb-unchanged: release 1.0 was built at THREADS=8, not $(THREADS)"; exit 1; }
+	cd $(BUILD) && sha256sum -c $(CURDIR)/runs/release-1.0.sha256
+
+release-hashes:
+	cd $(BUILD) && sha256sum $(RELEASE_FILES) > $(CURDIR)/runs/release-1.0.sha256

@@ -197,6 +197,21 @@ def main():
         used = obstructions | set().union(*(pin["layers"] for pin in pins.values())) if pins else obstructions
         if CHIP_LAYER in used:
             faults.append(f"the abstract takes {CHIP_LAYER}, which belongs to the chip")
+        body = read(view_path("srch.lef"))
+        size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, re.M)
+        if not size:
+            faults.append("the abstract has no SIZE")
+        else:
+            width, height = float(size.group(1)), float(size.group(2))
+            covered = set()
+            for block in re.findall(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M):
+                for layer, rects in re.findall(r"^\s*LAYER (\S+) ;(.*?)(?=^\s*LAYER |\Z)", block, re.S | re.M):
+                    for rect in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", rects):
+                        x1, y1, x2, y2 = (float(v) for v in rect)
+                        if x1 <= 0 and y1 <= 0 and x2 >= width and y2 >= height:
+                            covered.add(layer)
+            if expected - covered:
+                faults.append(f"obstructions leave part of the outline free on {' '.join(sorted(expected - covered))}")
         record("LEF obstructions", faults)
     else:
         record("LEF pins", ["no LEF or no netlist ports to compare"])

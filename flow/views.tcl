@@ -87,7 +87,10 @@ switch $view {
   layout {
     # ABSTRACT AND NETLISTS
     # The supply pins are the TopMetal1 straps, which the grid already marks as pins of VDD and VSS.
-    write_abstract_lef $out/srch.lef
+    # Each layer that the block uses is obstructed over the whole outline, so that the chip routes
+    # over the block on TopMetal2 alone, and the abstracts of all revisions are the same whatever
+    # their ECOs routed inside.
+    write_abstract_lef -bloat_occupied_layers $out/srch.lef
     write_verilog -remove_cells $fill_cells $out/srch.v
     write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/srch_power.v
   }

@@ -42,6 +42,10 @@ replace lef_pin srch.lef '^  PIN rpt_valid$.*?^  END rpt_valid\n' ''
 make_folder lef_supply
 replace lef_supply srch.lef '(^  PIN VDD$.*?LAYER )TopMetal1' '\1Metal5'
 
+# An abstract with a hole in one layer's obstruction, as one written from the routed shapes alone.
+make_folder lef_obs
+replace lef_obs srch.lef '(^    LAYER Metal4 ;\n\s*RECT\s+)0 0 ' '\g<1>0 20 '
+
 make_folder lib_port
 replace lib_port srch_slow.lib '^\s*pin\("paddr\[3\]"\) \{' '    pin("paddr_3") {'
 
@@ -87,6 +91,7 @@ expect() {
 expect empty "every view present"
 expect lef_pin "LEF pins"
 expect lef_supply "LEF supply pins"
+expect lef_obs "LEF obstructions"
 expect lib_port "Liberty slow ports"
 expect corners "clock-to-output by corner"
 expect sdc_source "SDC func"
