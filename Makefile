@@ -52,7 +52,7 @@ SIGNOFF_STEPS := signoff-runs \
 	clock-figures scan-shift-final four-state check-floorplan-routed eq-routed views-A \
 	eco-checks-floor eco-eq-floor four-state-revb-floor views-B-floor \
 	eco-checks-merge eco-eq four-state-revb views-B \
-	revb-unchanged compare-views
+	revb-unchanged compare-views views-fault compare-views-fault
 
 signoff: layouts
 	@passed=0; failed=0; \
@@ -448,7 +448,7 @@ floorplan-fault-routed: final
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
 
-CI_STEPS := tools-present model-check bench bench-revb four-state ci-flow floorplan-fault scan-shift
+CI_STEPS := tools-present model-check bench bench-revb tb-revb-floor four-state ci-flow floorplan-fault scan-shift
 
 tools-present:
 	@$(TOOLS_PRESENT)

@@ -29,3 +29,18 @@ srch_revb,setup_slack_ns,0.586922
 srch_revb,synth_cells,36605
 srch_revb,timed_endpoints,41075
 srch_revb,wire_length_um,2.29191e+06
+srch_revb_floor,bench_pass_cycles,268
+srch_revb_floor,bench_window_cycles,115271
+srch_revb_floor,cell_area_um2,791944
+srch_revb_floor,core_area_um2,4.14911e+06
+srch_revb_floor,die_area_um2,4.24047e+06
+srch_revb_floor,excepted_endpoints,670
+srch_revb_floor,exceptions,12
+srch_revb_floor,hold_slack_ns,0.066652
+srch_revb_floor,max_delays_ns,8.68
+srch_revb_floor,period_ns,8.68
+srch_revb_floor,power_mw,38.1517
+srch_revb_floor,setup_slack_ns,1.20818
+srch_revb_floor,synth_cells,36682
+srch_revb_floor,timed_endpoints,41075
+srch_revb_floor,wire_length_um,2.27856e+06
