@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: all compare-views-doc bench-revb-floor layouts signoff-runs release revb-floor-sources revb-floor-synth revb-floor-final signoff-revb-floor eco-eq-floor four-state-revb-floor eq-routed revb-unchanged release-hashes compare-views compare-views-fault revb revb-picture eco-checks-floor eco-checks-merge signoff signoff-run four-state-revb revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor eco-merge-A eco-merge-fault eco-floor-edits eco-floor-fault eco-merge-edits eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
+.PHONY: all floor-faults compare-views-doc bench-revb-floor layouts signoff-runs release revb-floor-sources revb-floor-synth revb-floor-final signoff-revb-floor eco-eq-floor four-state-revb-floor eq-routed revb-unchanged release-hashes compare-views compare-views-fault revb revb-picture eco-checks-floor eco-checks-merge signoff signoff-run four-state-revb revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor eco-merge-A eco-merge-fault eco-floor-edits eco-floor-fault eco-merge-edits eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
 	model-check bench four-state floorplan-fault floorplan-fault-routed shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault sram-branches \
 	views check-views views-fault pin-table
@@ -50,7 +50,7 @@ all: gds
 # script passes. All three layouts are built first; their sign-off runs then go side by side.
 SIGNOFF_STEPS := signoff-runs \
 	clock-figures scan-shift-final four-state check-floorplan-routed eq-routed views-A \
-	eco-checks-floor eco-eq-floor four-state-revb-floor views-B-floor \
+	eco-checks-floor eco-eq-floor four-state-revb-floor floor-faults views-B-floor \
 	eco-checks-merge eco-eq four-state-revb views-B \
 	revb-unchanged compare-views views-fault compare-views-fault
 
@@ -190,6 +190,11 @@ tb-revb: revb-sources
 
 tb-revb-floor: revb-floor-sources
 	$(REVB_FLOOR_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb_floor/tb bash $(REVB_FLOOR)/tb/run_bench.sh all
+
+# Faults planted in the floor logic of the floor-only build, each run through its floor, apb and
+# resetmin runs in the simulator; every fault must be caught (tests/floor_faults.py).
+floor-faults: revb-floor-sources
+	python3 tests/floor_faults.py --source $(REVB_FLOOR) --work $(BUILD)/revb_floor/floor_faults --jobs $(THREADS)
 
 # Revision A's RTL and testbench with the floor patch alone.
 revb-floor-sources:
@@ -448,7 +453,7 @@ floorplan-fault-routed: final
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
 
-CI_STEPS := tools-present model-check bench bench-revb tb-revb-floor four-state ci-flow floorplan-fault scan-shift
+CI_STEPS := tools-present model-check bench bench-revb tb-revb-floor floor-faults four-state ci-flow floorplan-fault scan-shift
 
 tools-present:
 	@$(TOOLS_PRESENT)

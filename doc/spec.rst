@@ -817,6 +817,11 @@ revb_floor_high.
      - noise threshold 1,309,840 (bits 31:20 not zero, bits 19:12 below
        the floor); a peak of 1,572,072 lies above it and below 2,093,056,
        which is bits 31:20 of the noise threshold with the floor below them
+   * - revb_floor_low
+     - 0x1C, 3
+     - noise threshold 12,092 (bits 19:12 below the floor, bits 11:0 of
+       3,900); the floor gives 12,288, and a peak of 13,204 lies above it
+       and below 16,188, the floor with those bits kept
    * - revb_merge23, revb_merge24
      - 0x40, 0
      - a stronger candidate 23 or 24 units from a listed path replaces it

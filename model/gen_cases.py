@@ -450,11 +450,14 @@ def case_revb_floor255():
     return settings, snapshot, result
 
 
-def floor_fault_threshold(noise_threshold, thr_floor, low_bits=True, high_bits=True, keep_top=False):
+def floor_fault_threshold(noise_threshold, thr_floor, low_bits=True, high_bits=True, keep_top=False,
+                          keep_low=False):
     """Threshold of a floor compare that skips the test of bits 11:0 or of bits 31:20.
 
     With keep_top the floor replaces only bits 19:0, and bits 31:20 stay
     those of the noise threshold, as the merged threshold register holds them.
+    With keep_low the floor replaces only bits 19:12, and bits 11:0 stay those
+    of the noise threshold.
     """
     above = high_bits and noise_threshold >> 20
     below = (noise_threshold >> 12) & 0xFF < thr_floor
@@ -463,7 +466,8 @@ def floor_fault_threshold(noise_threshold, thr_floor, low_bits=True, high_bits=T
     if above or not below:
         return noise_threshold
     top = noise_threshold >> 20 << 20 if keep_top else 0
-    return top | thr_floor * FLOOR_UNIT
+    low = noise_threshold & (FLOOR_UNIT - 1) if keep_low else 0
+    return top | thr_floor * FLOOR_UNIT | low
 
 
 def floor_fault_report(result, threshold):
@@ -538,6 +542,33 @@ def case_revb_floor_high2():
     assert [c.h for c in weak] == [700]
     assert [c.h for c in find_candidates(result.profile, fault)] == [300]
     assert floor_fault_report(result, fault) != report_words(result.paths)
+    return settings, snapshot, result
+
+
+def case_revb_floor_low():
+    # The floor wins over a noise threshold of 12,092, whose bits 11:0 are
+    # 3,900. The copy at 600 (energy 13,204) lies between the floor (12,288)
+    # and the floor with those bits kept (16,188), where a threshold that
+    # replaced only bits 19:12 would put it.
+    code_number = 16 * 120
+    chip = 4096
+    copies = [(150, 1, 0, 1, 58), (600, 1, 0, 1, 42), (800, 1, 0, 1, 21)]
+    snapshot = level_snapshot(code_number, chip, 1, 4 + 2j, copies)
+    settings = Settings.for_code(code_number, chip, symbols=1, thr_mult=0x1C, thr_floor=3)
+    result = search(snapshot, settings, revision="B")
+    noise_threshold = result.noise_threshold
+    assert noise_threshold == 12092 and noise_threshold >> 12 == 2
+    assert result.threshold == 3 * FLOOR_UNIT
+    assert [c.h for c in result.candidates] == [150, 600]
+
+    fault = floor_fault_threshold(noise_threshold, 3, keep_low=True)
+    assert fault == 16188
+    assert [c.h for c in find_candidates(result.profile, fault)] == [150]
+    assert floor_fault_report(result, fault) != report_words(result.paths)
+
+    # the case serves revision B with and without the merge rule
+    plain = search(snapshot, settings, revision="B-floor")
+    assert report_words(plain.paths) == report_words(result.paths)
     return settings, snapshot, result
 
 
@@ -698,6 +729,7 @@ REVB_CASE_BUILDERS = {
     "revb_floor_bits": case_revb_floor_bits,
     "revb_floor_high": case_revb_floor_high,
     "revb_floor_high2": case_revb_floor_high2,
+    "revb_floor_low": case_revb_floor_low,
     "revb_merge23": case_revb_merge23,
     "revb_merge24": case_revb_merge24,
     "revb_merge25": case_revb_merge25,

@@ -411,7 +411,8 @@ def floor_compare_faults():
     # The keep_top form passes revb_floor_high, whose threshold it raises
     # from 1,367,644 to 2,093,056 with no path in between.
     faults = {"revb_floor_bits": dict(low_bits=False), "revb_floor_high": dict(high_bits=False),
-              "revb_floor_high2": dict(high_bits=False, keep_top=True)}
+              "revb_floor_high2": dict(high_bits=False, keep_top=True),
+              "revb_floor_low": dict(keep_low=True)}
     caught = {name: [] for name in faults}
     for name, settings, result in floor_cases():
         words = model.report_words(result.paths)
@@ -420,7 +421,7 @@ def floor_compare_faults():
             if gen_cases.floor_fault_report(result, threshold) != words:
                 caught[case].append(name)
     assert caught == {"revb_floor_bits": ["revb_floor_bits"], "revb_floor_high": ["revb_floor_high"],
-                      "revb_floor_high2": ["revb_floor_high2"]}, caught
+                      "revb_floor_high2": ["revb_floor_high2"], "revb_floor_low": ["revb_floor_low"]}, caught
 
 
 def list_with_entry_distance(candidates, position, distance):
