@@ -37,13 +37,42 @@ Keep-outs
 ---------
 
 - The LEF abstract obstructs Metal1 to Metal5 and TopMetal1 over the
-  block. Its obstructions also cover the TopMetal1 supply straps, so the
-  chip joins them from TopMetal2 with vias only (a macro grid with
-  add_pdn_connect), never with TopMetal1 wires.
+  whole outline, not only where the block has shapes: the chip puts no
+  wire of its own on those layers inside the outline. Its obstructions
+  also cover the TopMetal1 supply straps, so the chip joins them from
+  TopMetal2 with vias only (a macro grid with add_pdn_connect), never
+  with TopMetal1 wires. Release 1.0's abstracts obstructed only the
+  routed shapes, which left free areas that differed between revisions;
+  from release 1.1 all three revisions have the same abstract apart from
+  the pins' antenna figures (Views, below).
 - TopMetal2 carries no shape of the block and is free for the chip's
   straps and routing.
 - Chip wires reach the signal pins from outside the outline, on the pin's
   own layer. The pins are 0.2 um wide and 0.8 um deep.
+
+Metal density and fill
+----------------------
+
+- No revision has been checked against the kit's density rules. The
+  sign-off command's DRC check runs the kit's deck without them and says
+  so ("density was not checked"), and the project runs no density deck of
+  its own. The DRC figures of every revision (clean) cover the other
+  rules only.
+- The block carries filler cells in its rows but no metal or active
+  fill: its GDS has no shape on a filler datatype (Metal1.filler is 8/22,
+  and so on). Its density on Activ, GatPoly, Metal1 to Metal5 and
+  TopMetal1 is whatever its cells and wires give, and has not been
+  measured.
+- The LEF abstract obstructs Metal1 to Metal5 and TopMetal1 over the
+  whole outline, so a chip fill step that reads the abstract puts nothing
+  on those layers over the block. It may fill TopMetal2 there, which the
+  block leaves free. Fill of the lower layers inside the outline must be
+  drawn against the block's own shapes, on the merged GDS, and the chip's
+  density run then covers the block too. The block's GDS has no
+  fill-blockage shape (no nofill datatype, such as Metal1.nofill 8/23), so
+  such a fill step may fill anywhere inside the outline where the rules
+  allow. Fill added there is not in the block's extracted parasitics, so
+  the chip's timing run with fill should extract the block as merged.
 
 Power
 -----
@@ -270,46 +299,83 @@ Notes on the views:
   match those of the mode's own file.
 - The SPEF and the models rest on the extraction of ``flow/extract.tcl``.
 
-Revisions A and B
------------------
+Revisions
+---------
 
-Revision B is revision A with two ECOs taken on its routed database: the
-threshold floor (ECO 2) and the merge rule (ECO 1). Both revisions have
-the same outline, pins and pin order, power grid, SRAM placement and
-clock tree, so one floorplan slot, one set of chip straps and one clock
-balance serve both. A build of revision B without the merge rule (ECO 2
-alone) is possible and has the same ports.
+Three revisions share one floorplan slot: revision A, revision B without
+the merge rule (the threshold floor, ECO 2, alone) and revision B (the
+threshold floor and the merge rule, ECO 1). Both revisions B are ECOs on
+revision A's routed database. All three have the same outline, pins and
+pin order, power grid, SRAM placement and clock tree, and, from release
+1.1, the same LEF abstract apart from the pins' antenna figures (see
+Hand-off views of the three revisions compared), so one floorplan slot,
+one set of chip straps and one clock balance serve all three.
+
+Which revision is integrated when:
+
+- Revision A is the first tape-out's block and the fallback of both
+  revisions B.
+- Revision B is integrated once the module customer's field trial has
+  approved the merge rule.
+- Revision B without the merge rule is integrated for the stepping if
+  that approval is refused or has not come when the chip's netlist
+  freezes. It takes the same slot and the same chip straps, and chip
+  integration swaps the block's views only.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - revision A
+     - revision B without the merge rule
      - revision B
    * - register 0x01C
      - THR_FLOOR reserved: reads 0, writes ignored, no error
      - THR_FLOOR, RW, [7:0], reset 0; refused with pslverr while
        COMMIT_BUSY, like the other settings
+     - as revision B without the merge rule
    * - threshold
      - noise threshold
      - the larger of the noise threshold and THR_FLOOR x 4,096
+     - as revision B without the merge rule
    * - merge distance
      - one chip (32 units of 1/32 chip)
+     - one chip (32 units), as revision A
      - three-quarters of a chip (24 units)
    * - equal energy in a merge
      - the candidate is kept
+     - the candidate is kept, as revision A
      - the path that sorts first (smaller delay) is kept
+   * - ports
+     - as listed under Pin positions
+     - the same ports
+     - the same ports
    * - scan chains
      - 8 x 780 or 781 flops on clk_core, 332 on pclk
-     - the ECOs' new flops join the existing chains (lengths in the
-       revision B run record)
+     - the floor's 32 new flops join the existing chains
+     - the same chains as revision B without the merge rule; the merge
+       rule adds no flop
+   * - sign-off configuration
+     - ``signoff/srch.toml``
+     - ``signoff/srch_revb_floor.toml``
+     - ``signoff/srch_revb.toml``
+   * - routed layout
+     - ``build/final``
+     - ``build/revb_floor/final`` (the floor stage, ``build/eco_floor``)
+     - ``build/revb/final`` (the merge stage, ``build/eco_merge``)
    * - views
      - ``build/views/A``
+     - ``build/views/B-floor``
      - ``build/views/B``
 
-Firmware that must tell the revisions apart can write THR_FLOOR and read
-it back (0 on revision A), and must then write it back to 0. The two
-builds of revision B cannot be told apart at the register port.
+At the register port the two revisions B differ in nothing: firmware can
+tell revision A from both by writing THR_FLOOR and reading it back (0 on
+revision A), and must then write it back to 0. Only the reports tell the
+two revisions B apart: windows that hold two candidates 25 to 32 units
+apart, or of equal energy within 32 units, report differently (Searcher
+interface, Revision B).
+
+@CLOCKS@
 
 Pin positions
 -------------

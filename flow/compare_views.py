@@ -351,8 +351,12 @@ SHORT = {"input_net_transition": "slew", "total_output_net_capacitance": "load",
          "related_pin_transition": "clock slew", "constrained_pin_transition": "data slew"}
 
 def arc_name(key):
+    """Arc, type, early or late, table. Constraint tables have no early and late groups."""
     pin, related, ttype, sense, early, table = key
-    return f"{related or '-'} -> {pin}", f"{ttype}{(' ' + sense) if sense else ''}", early, table
+    kind = f"{ttype}{(' ' + sense) if sense else ''}"
+    if early == "late" and (table.endswith("_constraint") or ttype.startswith(("setup", "hold", "min"))):
+        return f"{related or '-'} -> {pin}", kind, "", table
+    return f"{related or '-'} -> {pin}", kind, early, table
 
 
 def main():
@@ -437,7 +441,7 @@ def main():
         out.append("")
         for key, absent in missing:
             arc, kind, early, table = arc_name(key)
-            out.append(f"- {arc}, {kind}, {early}, {table}: not in {', '.join(absent)}")
+            out.append(f"- {arc}, {kind}{', ' + early if early else ''}, {table}: not in {', '.join(absent)}")
         out.append("")
     if listed:
         out.append(".. list-table::")
@@ -453,7 +457,7 @@ def main():
         for key, (spread, x, y, figures), variables in listed:
             arc, kind, early, table = arc_name(key)
             out.append(f"   * - {arc}")
-            out.append(f"     - {kind}, {early}")
+            out.append(f"     - {kind}{', ' + early if early else ''}")
             out.append(f"     - {table}")
             point = ", ".join(f"{SHORT.get(v, v)} {p:g}" for v, p in zip(variables, (x, y)) if p is not None) or "-"
             out.append(f"     - {point}")
