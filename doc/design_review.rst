@@ -316,3 +316,69 @@ what covers each finding. The testbench notes give the results.
      - ``+test=apb`` (floor 128 read back and 0 written back, then a
        commit of the six revision A settings whose ``short`` report holds
        for floor 0 only)
+
+Release 1.0 reading
+-------------------
+
+A reading of release 1.0 (both revisions signed off) found the following,
+and the work for release 1.1 found RL-4 and RL-5. None changed the RTL or
+a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RL-1
+     - minor
+     - The README gave "equivalence and RTL match: proved", while the
+       sign-off RTL check rests 49 of its compare points on 20,000 random
+       cycles, and the own proof of revision A took the placed netlist
+       only.
+     - Revision A's routed netlist gets its own proof as the revisions
+       B had. The README states what each proof covers: the own proofs
+       end EQUIVALENT on every output and SRAM pin with registers
+       unpaired, so the 49 points are proved through what they reach,
+       not one to one.
+     - ``make eq-routed``, ``eco-eq-floor``, ``eco-eq``; run R14
+   * - RL-2
+     - minor
+     - "DRC clean" in the README and the integration notes did not say
+       that the sign-off DRC check ran without the density rules, or that
+       the block has no metal fill.
+     - Both say so for every revision, and the integration notes say
+       what the abstract lets the chip's fill do over the block. The
+       density rules are still not run.
+     - README, integration notes (Metal density and fill)
+   * - RL-3
+     - minor
+     - Revision B without the merge rule, the fallback of revision B,
+       had no sign-off of its own, no views and no integration notes.
+     - Its own sign-off configuration and design description, its
+       layout folder (the floor stage, unchanged), proofs, reset run,
+       views and notes.
+     - ``make signoff``; run R14
+   * - RL-4
+     - minor
+     - The LEF abstract obstructed only the routed shapes, so it left
+       free areas on Metal1 to Metal5 inside the outline, and revision
+       B's obstructed 42,424 um2 of Metal4 and 39,004 um2 of Metal5 that
+       revision A's left free. A chip routed into those areas over
+       revision A could not take revision B.
+     - Each used layer is obstructed over the whole outline, and the
+       views check fails on an abstract that leaves part of a layer free.
+       The three abstracts are now the same.
+     - ``make compare-views``, ``views-fault`` (case ``lef_obs``); run
+       R14
+   * - RL-5
+     - minor
+     - No case told the floor from a floor that keeps bits 11:0 of the
+       noise threshold, and the sign-off mutant draw on the floor-only
+       build held no mutant of the floor logic.
+     - Nine faults planted in the floor logic of that build by script;
+       the case ``revb_floor_low`` added for the one that survived.
+     - ``make floor-faults``; model check ``floor_compare_faults``

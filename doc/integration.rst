@@ -104,36 +104,39 @@ Clocks
   as its clock tree paths, and ``make views`` prints them (the
   ``clock tree`` lines of ``build/views/REVISION/reports/check.log``).
 
-Revision A's clk_core figures (run R08, ``make clock-figures``, each corner
-with its own extracted RC, over 6,247 flops and 13 SRAM clock pins):
+clk_core figures of the three revisions (run R14: ``make clock-figures``
+for revision A, ``make eco-checks-floor`` and ``eco-checks-merge`` for the
+two revisions B; each corner with its own extracted RC, over every clk_core
+flop and the 13 SRAM clock pins; insertion latest / earliest and skew, in
+ns):
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - insertion, latest (ns)
-     - insertion, earliest (ns)
-     - skew (ns)
+     - revision A (6,247 flops)
+     - B without the merge rule (6,263 flops)
+     - revision B (6,263 flops)
    * - slow
-     - 1.941
-     - 1.636
-     - 0.305
+     - 1.941 / 1.636, skew 0.305
+     - 1.942 / 1.637, skew 0.305
+     - 1.942 / 1.637, skew 0.305
    * - typical
-     - 1.205
-     - 1.019
-     - 0.185
+     - 1.205 / 1.019, skew 0.185
+     - 1.205 / 1.020, skew 0.185
+     - 1.205 / 1.020, skew 0.185
    * - fast
-     - 0.799
-     - 0.665
-     - 0.134
+     - 0.799 / 0.665, skew 0.134
+     - 0.799 / 0.665, skew 0.134
+     - 0.799 / 0.665, skew 0.134
 
-Revision B's figures (run R12, ``make eco-checks-merge``, 6,263 flops and
-13 SRAM clock pins) are the same to within 1 ps: 1.942, 1.205 and 0.799 ns
-insertion, 0.305, 0.185 and 0.134 ns skew. Its new flops joined existing
-leaf nets, so the chip balances both revisions alike.
+The floor's 16 new clk_core flops joined existing leaf nets and the merge
+rule adds none, so the figures of the three revisions agree to within
+1 ps and the chip balances all three alike.
 
 The sign-off command's own clocks check gives 1.790 ns latency and
-0.130 ns skew at the slow corner for the same layout. pclk's insertion is
+0.130 ns skew at the slow corner for revision A, and 1.791 ns and 0.130 ns
+for both revisions B (R14). pclk's insertion is
 about 0.5 ns at the slow corner (the sign-off report's clock arrival).
 
 Port budgets
@@ -260,9 +263,11 @@ Views
 -----
 
 ``make views`` builds revision A from ``build/final`` into
-``build/views/A``, and ``make views-B`` builds revision B from
-``build/revb/final`` into ``build/views/B``. Each folder holds the files
-below, and ``make check-views-A`` (or ``-B``) checks them again.
+``build/views/A``, ``make views-B-floor`` builds revision B without the
+merge rule from ``build/revb_floor/final`` into ``build/views/B-floor``,
+and ``make views-B`` builds revision B from ``build/revb/final`` into
+``build/views/B``. Each folder holds the files below, and ``make
+check-views-A`` (or ``-B-floor``, ``-B``) checks them again.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +278,8 @@ below, and ``make check-views-A`` (or ``-B``) checks them again.
      - merged GDS, a copy of the routed revision's
    * - srch.lef
      - abstract: signal pins on Metal2 and Metal3, VDD and VSS on
-       TopMetal1, obstructions on Metal1 to Metal5 and TopMetal1
+       TopMetal1, Metal1 to Metal5 and TopMetal1 obstructed over the whole
+       outline
    * - srch_slow.lib, srch_typ.lib, srch_fast.lib
      - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C (the
        SRAMs' -55 C view at fast, since they have none at -40 C)
@@ -299,6 +305,24 @@ Notes on the views:
   match those of the mode's own file.
 - The SPEF and the models rest on the extraction of ``flow/extract.tcl``.
 
+The three revisions' views side by side (``make compare-views``, run R14;
+the whole report is in Hand-off views of the three revisions compared):
+
+- The LEF abstracts are the same file in all three revisions: size, pins
+  with their layers, positions and antenna figures, and obstructions.
+  The chip swaps one revision's abstract for another's without touching
+  its floorplan, its straps or its routing to the block.
+- At the slow corner 82 of the 962 timing tables of the models differ by
+  more than 10 ps between two revisions. The floor's register and its
+  settings transfer change the setup and hold of the APB inputs (paddr,
+  psel, penable, pwrite, pwdata, by up to 297 ps) and of scan_in[8] (the
+  pclk chain, 12 to 14 ps), the same in both revisions B to within 1 ps,
+  and pclk's minimum period (4.945 to 5.337 ns). The merge rule changes
+  clk_core's minimum period (7.498 to 8.442 ns, against the 8.68 ns
+  clock) and rpt_data[60]'s clock-to-output (by 14 to 15 ps). Every other
+  arc, clk_core's clock tree paths among them, is within 10 ps. The chip
+  must time the block with the views of the revision that it integrates.
+
 Revisions
 ---------
 
@@ -313,12 +337,11 @@ one set of chip straps and one clock balance serve all three.
 
 Which revision is integrated when:
 
-- Revision A is the first tape-out's block and the fallback of both
-  revisions B.
-- Revision B is integrated once the module customer's field trial has
-  approved the merge rule.
-- Revision B without the merge rule is integrated for the stepping if
-  that approval is refused or has not come when the chip's netlist
+- Revision A is stepping A's block, which ships without the ECOs.
+- Revision B is stepping B's block once the module customer's field
+  trial has approved the merge rule.
+- Revision B without the merge rule is stepping B's block if that
+  approval is refused or has not come when stepping B's netlist
   freezes. It takes the same slot and the same chip straps, and chip
   integration swaps the block's views only.
 
@@ -374,8 +397,6 @@ revision A), and must then write it back to 0. Only the reports tell the
 two revisions B apart: windows that hold two candidates 25 to 32 units
 apart, or of equal energy within 32 units, report differently (Searcher
 interface, Revision B).
-
-@CLOCKS@
 
 Pin positions
 -------------

@@ -146,6 +146,18 @@ from the placement. A dash means the stage was not reached.
      - 788,504 A, 794,433 B
      - 45.68% A, 45.82% B
 
+   * - R14
+     - 82637db (clean checkout)
+     - 24
+     - three revisions, whole sign-off PASS, release 1.1
+     - 0.000 (slack +1.208 A, +1.208 B without the merge rule, +0.587 B)
+     - 0.000
+     - +0.066 A, +0.067 both B
+     - 0
+     - 0
+     - 788,504 A, 791,944 B without the merge rule, 794,433 B
+     - 45.68%, 45.76%, 45.82%
+
 Records
 -------
 
@@ -159,7 +171,7 @@ Records
 - ``R06-signoff-frozen-outline.rst``: the routed design on the frozen
   outline and the whole sign-off run.
 - ``signoff.csv``: the main figures, written by the sign-off command's
-  --record (R06, renewed by R08).
+  --record (R06, renewed by R08; srch_revb and srch_revb_floor rows from their own --record runs).
 - ``R07-sram-clock-leaves.rst``: the SRAMs' clock branches against their
   input registers, and a trial with the SRAMs on the register leaves.
 - ``R08-signoff-pass-clean-checkout.rst``: ``make signoff`` from a clean
@@ -176,3 +188,9 @@ Records
   routed database.
 - ``R13-signoff-both-revisions.rst``: ``make signoff`` from a clean
   checkout, both revisions SIGNOFF PASS with every own script.
+- ``R14-release-1.1-three-revisions.rst``: ``make signoff`` from a clean
+  checkout, revision A, revision B without the merge rule and revision B
+  SIGNOFF PASS with every own script, the three release runs, and the
+  three revisions' views compared.
+- ``release-1.0.sha256``: revision B's and the floor stage's final DEF and
+  netlist of release 1.0 (R13's build), written by ``make release-hashes``.

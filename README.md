@@ -17,26 +17,37 @@ the energy, scan and register logic in the east region.
 
 ## Status
 
-Both revisions are signed off. `make signoff` from a clean checkout
-(run R13, commit c4bf7fe) rebuilds revision A to GDS, takes both ECOs on
-its routed database to give revision B, and ends SIGNOFF PASS for `srch`
-and for `srch_revb`, with every own script passing (13 of 13 steps). The
-pending lists are empty. The RTL and the outline (2,576.64 x 1,610.28 um
-core, 2,596.80 x 1,632.96 um die) are frozen, and revision B keeps the
-outline, pins, power grid and clock tree.
+All three revisions are signed off. `make signoff` from a clean checkout
+(run R14, commit 82637db, 8 threads) rebuilds revision A to GDS, takes
+both ECOs on its routed database, runs the three sign-offs side by side
+and every own script of each revision, and ends SIGNOFF PASS for `srch`,
+`srch_revb_floor` and `srch_revb` (20 of 20 steps). The pending lists are
+empty. The RTL and the outline (2,576.64 x 1,610.28 um core,
+2,596.80 x 1,632.96 um die) are frozen, and both revisions B keep
+revision A's outline, pins, pin order, power grid and clock tree.
+
+| revision | sign-off configuration | layout | views | when it is integrated |
+|---|---|---|---|---|
+| A | `signoff/srch.toml` | `build/final` | `build/views/A` | stepping A |
+| B without the merge rule | `signoff/srch_revb_floor.toml` | `build/revb_floor/final` (the floor stage) | `build/views/B-floor` | stepping B, if the merge rule's field-trial approval is refused or late |
+| B | `signoff/srch_revb.toml` | `build/revb/final` | `build/views/B` | stepping B, once the merge rule is approved |
 
 Revision B adds the threshold floor (ECO 2, THR_FLOOR at 0x01C) and the
-merge rule (ECO 1, merge distance 24, smaller delay kept on equal energy).
-Its RTL and testbench changes are patches in `eco/`, the ECO scripts
-compute each minimal patch on the routed netlist and apply it on the
-routed database (R09 to R12). Revision B without the merge rule is the
-floor stage's layout; it passed the stage checks but had no whole sign-off
-run of its own.
+merge rule (ECO 1, merge distance 24, smaller delay kept on equal energy);
+revision B without the merge rule adds the floor alone. Their RTL and
+testbench changes are patches in `eco/`; the ECO scripts compute each
+minimal patch on the routed netlist and apply it on the routed database
+(R09 to R12). Revision B without the merge rule is the floor stage's
+database as `make revb` builds it, the same one that the merge stage starts
+from, so revision B's final DEF and netlist are byte for byte those of
+release 1.0 at 8 threads (`make revb-unchanged`, R14).
 
-Release 1.0 is commit c4bf7fe: the clean-checkout run R13 ends SIGNOFF
-PASS for both revisions there, and `signoff run signoff/srch.toml
---release` on the same build ended `SIGNOFF PASS srch: 30 passed`. Later
-commits change only documents and records.
+Release 1.1 is commit 82637db: the clean-checkout run R14 ends SIGNOFF
+PASS for all three revisions there, and `make release` (`signoff run
+--release` on each configuration, side by side, on the same build) ends
+SIGNOFF PASS for each (R14). Release 1.0 was commit c4bf7fe (R13), with
+revisions A and B. Later commits change only documents, records and the
+script that wrote R14's table (`flow/signoff_summary.py`).
 
 ![revision B, run R12](doc/images/srch_revb_routed.png)
 
@@ -44,51 +55,61 @@ The second picture is revision B's routed layout (R12), drawn by
 `flow/picture.tcl` (`make revb-picture`); the ECO cells sit in the east
 region and among the path-list logic.
 
-| target | specification | measured | run | commit |
-|---|---|---|---|---|
-| lanes per antenna | 24 to 40, the count nearest the early estimate | 24 | R01 | 8344b59 |
-| cells | 34,932 logic cells planned (measured at 24 lanes) | 34,951 logic, 36,571 all (synthesis) | R08 | 9b3aacc |
-| pass length | 272 cycles at most | 268 | R08 sign-off bench | 9b3aacc |
-| ten-symbol window | 116,736 cycles at most at 24 lanes (87,552 at 32) | 115,271 | R08 sign-off bench | 9b3aacc |
-| setup, func, slow / typ / fast, with OCV | met | +1.208 / +3.248 / +3.700 ns | R08 sign-off | 9b3aacc |
-| hold, func, slow / typ / fast | met | +0.251 / +0.154 / +0.083 ns | R08 sign-off | 9b3aacc |
-| shift mode at 40 ns, setup / hold worst | met | +6.464 / +0.066 ns | R08 sign-off | 9b3aacc |
-| clk_core insertion delay, slow / typ / fast | 3.0 ns at most | 1.941 / 1.205 / 0.799 ns | R08 `make clock-figures` | 9b3aacc |
-| clk_core skew, slow / typ / fast | 0.6 ns at most | 0.305 / 0.185 / 0.134 ns | R08 `make clock-figures` | 9b3aacc |
-| utilization | 46% at RTL freeze | 45.68% routed (cells 788,504 um2) | R08 | 9b3aacc |
-| die | fixed at RTL freeze, 4,240,000 to 4,241,000 um2 | 2,596.80 x 1,632.96 um, 4,240,471 um2 | R08 | 9b3aacc |
-| static IR drop | 3% per rail | 2.17% (26.0 mV at 38.0 mW), fed at the chip strap crossings | R08 sign-off | 9b3aacc |
-| DRC, LVS | clean | clean | R08 sign-off | 9b3aacc |
-| routing layers | signals on Metal1 to Metal5 | Metal2 to Metal5 | R08 | 9b3aacc |
-| scan chains | 8 on clk_core, 1 on pclk | 780 or 781 flops, 332 on pclk; shift test on the final netlist passes | R08 | 9b3aacc |
-| mutants caught | 85% of all, 70% in control | 86.7%, 80.0% | R08 sign-off | 9b3aacc |
-| coverage | 90% of lines and branches | 100% lines, 99.1% branches | R08 sign-off | 9b3aacc |
-| equivalence and RTL match | proved | proved | R08 sign-off | 9b3aacc |
+Figures of all three revisions from the clean-checkout run R14 (commit
+82637db); revision A's are those of R08 and R13 again. "Own" marks the
+project's scripts, the rest is the sign-off command's.
 
-Revision B, from the same run:
+| target | specification | revision A | B without the merge rule | revision B | run, commit |
+|---|---|---|---|---|---|
+| lanes per antenna | 24 to 40, the count nearest the early estimate | 24 | 24 | 24 | R01, 8344b59 |
+| cells | 34,932 logic cells planned (measured at 24 lanes) | 36,571 synthesized (sign-off count) | 36,682 | 36,605 | R14 sign-off |
+| pass length | 272 cycles at most | 268 | 268 | 268 | R14 sign-off bench |
+| ten-symbol window | 116,736 cycles at most at 24 lanes (87,552 at 32) | 115,271 | 115,271 | 115,271 | R14 sign-off bench |
+| setup, func, slow / typ / fast, with OCV | met | +1.208 / +3.248 / +3.700 ns | +1.208 / +3.248 / +3.700 ns | +0.587 / +3.247 / +3.699 ns | R14 sign-off |
+| hold, func, slow / typ / fast | met | +0.251 / +0.154 / +0.083 ns | +0.251 / +0.154 / +0.083 ns | +0.251 / +0.154 / +0.083 ns | R14 sign-off |
+| setup, shift (40 ns), slow / typ / fast | met | +6.464 / +7.329 / +7.819 ns | +6.445 / +7.320 / +7.814 ns | +6.445 / +7.320 / +7.814 ns | R14 sign-off |
+| hold, shift, slow / typ / fast | met | +0.251 / +0.130 / +0.066 ns | +0.251 / +0.131 / +0.067 ns | +0.251 / +0.131 / +0.067 ns | R14 sign-off |
+| clk_core insertion, slow / typ / fast | 3.0 ns at most | 1.941 / 1.205 / 0.799 ns | 1.942 / 1.205 / 0.799 ns | 1.942 / 1.205 / 0.799 ns | R14 own `clock-figures`, `eco-checks-*` |
+| clk_core skew, slow / typ / fast | 0.6 ns at most | 0.305 / 0.185 / 0.134 ns | 0.305 / 0.185 / 0.134 ns | 0.305 / 0.185 / 0.134 ns | R14 own, as above |
+| static IR drop, worst rail | 3% per rail | 2.17% (26.0 mV) at 38.0 mW | 2.17% (26.0 mV) at 38.2 mW | 2.17% (26.0 mV) at 38.2 mW | R14 sign-off |
+| utilization | 46% at RTL freeze | 45.68% (788,504 um2) | 45.76% (791,944 um2) | 45.82% (794,433 um2) | R14 sign-off |
+| cells added / removed / moved against A | 1% of the start per ECO | - | 170 / 0 / 0 (budget 452) | 446 / 38 / 0 (floor 170 of 452, merge rule 276 of 453) | R14 sign-off, own `eco-checks-*` |
+| outline, pins, pin order, clock tree | as revision A | frozen | unchanged | unchanged | R14 sign-off (frozen) |
+| die | fixed at RTL freeze, 4,240,000 to 4,241,000 um2 | 4,240,471 um2 | the same | the same | R14 sign-off |
+| DRC | clean | clean; density not checked, no metal fill | the same | the same | R14 sign-off |
+| LVS | clean | clean | clean | clean | R14 sign-off |
+| scan chains | 8 on clk_core, 1 on pclk | 780 or 781 flops, 332 on pclk | 782 or 783, 348 on pclk | as B without the merge rule | R14 own `scan-shift-final`, `eco-checks-*` |
+| mutants caught, all / control | 85% / 70% | 86.7% / 80.0% | 90.0% / 85.0%, and 9 of 9 planted floor faults | 86.7% / 85.0% | R14 sign-off, own `floor-faults` |
+| coverage, lines / branches | 90% | 100% / 99.1% | 100% / 99.1% | 100% / 99.1% | R14 sign-off |
+| routed netlist equal to the RTL | proved | own proof of the routed netlist; sign-off RTL match (see below) | the same | the same | R14 own `eq-routed`, `eco-eq-floor`, `eco-eq` |
 
-| target | specification | measured | run | commit |
-|---|---|---|---|---|
-| cells added per ECO | 1% of the start | floor 170 of 452, merge rule 276 of 453 (38 removed), none moved | R13 `eco-checks-*` | c4bf7fe |
-| setup, func, slow / typ / fast | met | +0.587 / +3.247 / +3.699 ns | R13 sign-off | c4bf7fe |
-| hold, func, slow / typ / fast | met | +0.251 / +0.154 / +0.083 ns | R13 sign-off | c4bf7fe |
-| shift mode, setup / hold worst | met | +6.445 / +0.067 ns | R13 sign-off | c4bf7fe |
-| clk_core insertion, slow / typ / fast | 3.0 ns at most | 1.942 / 1.205 / 0.799 ns | R13 `eco-checks-merge` | c4bf7fe |
-| clk_core skew, slow / typ / fast | 0.6 ns at most | 0.305 / 0.185 / 0.134 ns | R13 `eco-checks-merge` | c4bf7fe |
-| outline, pins, clock tree | as revision A | unchanged (frozen check) | R13 sign-off | c4bf7fe |
-| static IR drop | 3% per rail | 2.17% (26.0 mV at 38.2 mW) | R13 sign-off | c4bf7fe |
-| utilization | - | 45.82% (cells 794,433 um2) | R13 sign-off | c4bf7fe |
-| DRC, LVS | clean | clean | R13 sign-off | c4bf7fe |
-| mutants caught | 85% of all, 70% in control | 86.7%, 85.0% | R13 sign-off | c4bf7fe |
-| equivalence, routed netlist to revision B's RTL | proved | proved | R13 `eco-eq` | c4bf7fe |
+Equivalence and RTL match. The sign-off command's RTL check compares each
+revision's synthesized netlist with its RTL, and the equivalence check its
+final netlist with the synthesized one. The RTL check rests 49 of its
+compare points (22,005 in revision A, 22,101 in both revisions B:
+u_report.paths_found[1], u_energy.square[87], u_energy.square[88] and 46
+more) on 20,000 random cycles only, so by itself it is not a full proof. For each revision the project's own proof
+(`eq-routed` for revision A, `eco-eq-floor` and `eco-eq` for the two
+revisions B, R14) takes the final routed netlist against the RTL and ends
+EQUIVALENT, with a checked certificate, for all 100 outputs and every pin
+of the 13 SRAMs, with scan_en held at 0. It leaves registers unpaired, so
+it covers those 49 registers through everything that they reach at the
+outputs and SRAM pins, from a start state matched to the RTL's; it does
+not prove them one to one. Before release 1.1 revision A's own proof took
+the placed netlist only.
 
-Revision A's figures are R08's; R13 rebuilt the same layout and gave the
-same sign-off figures.
+Metal density. No revision has been run against the kit's density rules
+(the sign-off DRC check says "density was not checked"), and the block has
+filler cells but no metal or active fill. "DRC clean" above covers the
+other rules only. The integration notes say what the chip's fill may do
+over the block.
 
-Open: a whole sign-off of revision B without the merge
-rule; the merge rule halves the list loop's slack (+0.587 ns); the
-surviving mutants listed in [tb/README.rst](tb/README.rst); scan detours
-of up to 2.3 mm for the floor's clk_core flops (R12).
+Open: the merge rule halves the list loop's slack (+0.587 ns in revision B
+against +1.208 ns); the surviving mutants listed in
+[tb/README.rst](tb/README.rst) (reasoned, not proved, unreachable); scan
+detours of up to 2.3 mm for the floor's clk_core flops (R12); joined leaf
+clock nets at 8 loads, with no spare for a later ECO; density rules not run
+and no metal fill; the 49 RTL-match points proved through the outputs only.
 
 ## Using it
 
@@ -103,31 +124,56 @@ The test command, which CI runs, is
 
 It runs the model's self-check, `signoff run signoff/srch.toml --only
 lock,design,bench,mutants,coverage`, the same checks on revision B
-(`make bench-revb`), the flow through placement with its floorplan check,
-the equivalence proof of the placed netlist, `signoff run --early` on the
-placed DEF, the fault test of the floorplan check, and the scan shift
-test on the placed netlist with its own fault test.
+(`make bench-revb`), the bench of revision B without the merge rule in
+Verilator and the simulator (`make tb-revb-floor`), the planted floor
+faults on that build (`make floor-faults`), the four-state reset run, the
+flow through placement with its floorplan check, the equivalence proof of
+the placed netlist, `signoff run --early` on the placed DEF, the fault
+test of the floorplan check, and the scan shift test on the placed netlist
+with its own fault test. It took 20 minutes here.
 
 `make` builds the routed GDS of revision A in `build/final/`. `make
-signoff` rebuilds it, runs the whole sign-off command on it and then the
-own scripts: `clock-figures` (insertion and skew of clk_core per corner,
-each corner with its own extracted RC, and per region), `scan-shift-final`
-(every chain of the final netlist), `four-state` (the reset run from an
-unknown start), `check-floorplan-routed` and `views-A`. It then builds
-revision B with `make revb` (both ECOs in order on the routed database:
-`eco-floor-edits`, `eco-floor`, `eco-merge-edits`, `eco-merge`,
-`revb-final`), runs `eco-checks-floor` and `eco-checks-merge` (cell budget,
-frozen macros, pins, grid and clock tree, floorplan and scan targets,
-shift test, clock figures), `eco-eq`, the sign-off of
-`signoff/srch_revb.toml`, `four-state-revb` and `views-B`. It fails
-unless both sign-offs end SIGNOFF PASS and every script passes. The views
-(`build/views/A` and `B`) are GDS, LEF abstract, Liberty at slow, typical
-and fast, netlists, SPEF per corner and a standalone SDC per mode. Other targets: `synth`,
-`floorplan`, `place`, `cts`, `route`, `final`, `gds`, `picture`, `eq`,
-`early`, `scan-shift`, `shift-timing`, `sram-branches`, the fault tests
-`floorplan-fault`, `floorplan-fault-routed`, `clock-figures-fault` and
-`views-fault`, and for revision B `revb-sources`, `revb-synth`,
-`revb-eq-synth`, `tb-revb` and `tb-revb-floor` (`LANES=24|32|40`,
+signoff` builds all three layouts (`make layouts`: revision A to GDS, then
+`make revb`, both ECOs in order on the routed database, and the folder of
+revision B without the merge rule, `revb-floor-final`), then runs, each
+step even when an earlier one failed:
+
+- `signoff-runs`: the three sign-offs side by side, each on
+  `SIGNOFF_JOBS=5` cores, in `build/signoff/srch`, `srch_revb_floor` and
+  `srch_revb`;
+- revision A's own scripts: `clock-figures` (insertion and skew of
+  clk_core per corner, each corner with its own extracted RC, and per
+  region), `scan-shift-final` (every chain of the final netlist),
+  `four-state` (the reset run from an unknown start),
+  `check-floorplan-routed`, `eq-routed` (the routed netlist against the
+  RTL) and `views-A`;
+- revision B without the merge rule: `eco-checks-floor` (cell budget,
+  frozen macros, pins, grid and clock tree, floorplan and scan targets,
+  shift test, clock figures per corner and region on the stage's own
+  extraction), `eco-eq-floor`, `four-state-revb-floor`, `floor-faults`
+  and `views-B-floor`;
+- revision B: `eco-checks-merge`, `eco-eq`, `four-state-revb` and
+  `views-B`;
+- `revb-unchanged` (revision B's final DEF and netlist, and the floor
+  stage's, against release 1.0's hashes in `runs/release-1.0.sha256`,
+  at `THREADS=8` only), `compare-views` (the three revisions' abstracts
+  and slow models, report in `build/views/compare`), `views-fault` and
+  `compare-views-fault`.
+
+It fails unless all three sign-offs end SIGNOFF PASS and every script
+passes. From a clean checkout with `THREADS=8` it took 52 minutes (R14),
+about 15 cores while the three sign-offs run. `make release` then runs the
+three `signoff run --release` side by side on the same build. The views
+(`build/views/A`, `B-floor` and `B`) are GDS, LEF abstract, Liberty at
+slow, typical and fast, netlists, SPEF per corner and a standalone SDC per
+mode. Other targets: `synth`, `floorplan`, `place`, `cts`, `route`,
+`final`, `gds`, `picture`, `eq`, `early`, `scan-shift`, `shift-timing`,
+`sram-branches`, the single sign-off runs `signoff-run`,
+`signoff-revb-floor` and `signoff-revb`, the fault tests
+`floorplan-fault`, `floorplan-fault-routed`, `clock-figures-fault`,
+`views-fault` and `compare-views-fault`, and for the revisions B
+`revb-sources`, `revb-synth`, `revb-floor-sources`, `revb-floor-synth`,
+`bench-revb-floor`, `tb-revb` and `tb-revb-floor` (`LANES=24|32|40`,
 `THREADS=4`). Every stage writes under `build/` and reruns only when the
 content of its inputs changes. `make` in a clean clone gave the same
 final DEF byte for byte at four and at eight threads (R06).
@@ -142,8 +188,8 @@ final DEF byte for byte at four and at eight threads (R06).
 | `constraints/` | SDC of the func and shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, extraction, views and own checks |
 | `tools/` | tool-specific make include, synthesis script and hooks |
-| `signoff/` | sign-off configurations of revisions A and B, locked limits |
+| `signoff/` | sign-off configurations of the three revisions, locked limits |
 | `eco/` | revision B's RTL and testbench patches |
-| `designs/` | revision B's design description for the sign-off command |
+| `designs/` | the revisions B's design descriptions for the sign-off command |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
