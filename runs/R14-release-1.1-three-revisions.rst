@@ -124,7 +124,7 @@ Own scripts
 - ``compare-views``: the three LEF abstracts are the same (size, pins,
   positions, layers, antenna figures, obstructions); 82 of 962 slow timing
   tables differ by more than 10 ps between two revisions. The report is
-  ``doc/views_compare.rst``.
+  the document Hand-off views of the three revisions compared.
 - ``views-fault`` and ``compare-views-fault`` pass: each check fails on
   its bad inputs.
 

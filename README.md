@@ -191,5 +191,5 @@ final DEF byte for byte at four and at eight threads (R06).
 | `signoff/` | sign-off configurations of the three revisions, locked limits |
 | `eco/` | revision B's RTL and testbench patches |
 | `designs/` | the revisions B's design descriptions for the sign-off command |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, the revisions' views compared (generated) |
 | `runs/` | run table and records |
