@@ -130,7 +130,7 @@ faults on that build (`make floor-faults`), the four-state reset run, the
 flow through placement with its floorplan check, the equivalence proof of
 the placed netlist, `signoff run --early` on the placed DEF, the fault
 test of the floorplan check, and the scan shift test on the placed netlist
-with its own fault test. It took 20 minutes here.
+with its own fault test. It took 16 to 20 minutes here (at 82637db and ad2e59e).
 
 `make` builds the routed GDS of revision A in `build/final/`. `make
 signoff` builds all three layouts (`make layouts`: revision A to GDS, then
