@@ -631,6 +631,13 @@ foreach inst $locked {
   }
 }
 
+# TRIAL
+# A trial ends here and writes what it would change, for a metal-only step to map onto spare cells.
+if {[info exists ::env(SRCH_TRIAL)] && $::env(SRCH_TRIAL) ne ""} {
+  source [file dirname [info script]]/spare_trial.tcl
+  exit 0
+}
+
 # ROUTING OF THE CHANGED NETS
 set rerouted 0
 foreach name [dict keys $touched] {

@@ -16,13 +16,16 @@ foreach corner {slow typ fast} {
 }
 
 # NEW CELLS
-# The registers and gates that the edits added, where they are still in the database.
-source $::env(SRCH_EDITS)
+# The registers and gates that the edits added, where they are still in the database. A stage
+# without edits (the spare pool, the metal step) has none.
 set new_pins {}
-foreach item [concat $eco_registers $eco_cells] {
-  set pins [get_pins -quiet "[lindex $item 0]/*"]
-  if {[llength $pins]} {
-    lappend new_pins {*}$pins
+if {[info exists ::env(SRCH_EDITS)] && $::env(SRCH_EDITS) ne ""} {
+  source $::env(SRCH_EDITS)
+  foreach item [concat $eco_registers $eco_cells] {
+    set pins [get_pins -quiet "[lindex $item 0]/*"]
+    if {[llength $pins]} {
+      lappend new_pins {*}$pins
+    }
   }
 }
 
