@@ -1,8 +1,9 @@
 # SITE MAP
-# One string a row, one character a site: 1 for a site that a spare may take, 0 for one under a
-# cell other than filler, under a placement blockage, or within spacing of a signal shape on Metal1
-# or Via1. The router runs Metal1 and Via1 across filler, so such a site would short a new cell's
-# Metal1 to an old wire.
+# One string a row, one character a site: 1 for a site under filler that a spare may take, 0 for any
+# other site, and for one within spacing of a signal shape on Metal1 or Via1. Sites that hold no cell
+# at all (halos, blockages, the empty row between the centre SRAM rows) are never taken. The router
+# runs Metal1 and Via1 across filler, so a site near such a shape would short a new cell's Metal1 to
+# an old wire.
 
 # Metal1 minimum spacing of the kit (M1.b)
 set ::spare_spacing 0.18
@@ -12,8 +13,8 @@ proc spare_row_index {y} {
   return $row
 }
 
-# Marks sites [x0, x1) of the rows that [y0, y1) touches, in database units, with 0.
-proc spare_mark {x0 y0 x1 y1} {
+# Marks sites [x0, x1) of the rows that [y0, y1) touches, in database units, with 0 or 1.
+proc spare_mark {x0 y0 x1 y1 {value 0}} {
   set first_row [expr {max(0, [spare_row_index $y0])}]
   set last_row [expr {min($::row_count - 1, [spare_row_index [expr {$y1 - 1}]])}]
   set first_site [expr {max(0, int(floor(($x0 - $::site_x0) / double($::site_width))))}]
@@ -21,7 +22,7 @@ proc spare_mark {x0 y0 x1 y1} {
   if {$last_site < $first_site} {
     return
   }
-  set blank [string repeat 0 [expr {$last_site - $first_site + 1}]]
+  set blank [string repeat $value [expr {$last_site - $first_site + 1}]]
   for {set row $first_row} {$row <= $last_row} {incr row} {
     set ::site_map($row) [string replace $::site_map($row) $first_site $last_site $blank]
   }
@@ -53,15 +54,10 @@ proc spare_site_map {} {
     set ::site_count [expr {max($::site_count, $end)}]
   }
 
-  # Rows split around the SRAMs share one string, with 0 between their pieces.
+  # Rows split around the SRAMs share one string. Only sites under filler start as free.
   foreach row $rows {
     set index [spare_row_index [lindex [$row getOrigin] 1]]
-    if {![info exists ::site_map($index)]} {
-      set ::site_map($index) [string repeat 0 $::site_count]
-    }
-    set first [expr {([lindex [$row getOrigin] 0] - $::site_x0) / $::site_width}]
-    set last [expr {$first + [$row getSiteCount] - 1}]
-    set ::site_map($index) [string replace $::site_map($index) $first $last [string repeat 1 [$row getSiteCount]]]
+    set ::site_map($index) [string repeat 0 $::site_count]
     set ::row_orient($index) [$row getOrient]
   }
   set ::row_count [expr {[tcl::mathfunc::max {*}[array names ::site_map]] + 1}]
@@ -72,7 +68,13 @@ proc spare_site_map {} {
     }
   }
 
-  # CELLS AND BLOCKAGES
+  # FILLER, CELLS AND BLOCKAGES
+  foreach inst [$block getInsts] {
+    if {[spare_is_fill [$inst getMaster]] && [$inst getPlacementStatus] ne "NONE"} {
+      set box [$inst getBBox]
+      spare_mark [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1
+    }
+  }
   foreach inst [$block getInsts] {
     if {[spare_is_fill [$inst getMaster]] || [$inst getPlacementStatus] eq "NONE"} {
       continue
