@@ -172,8 +172,10 @@ foreach entry $nets {
 }
 
 # DEAD CELLS
-# A cell that the patch removes stays in place. Its output leaves any net that now has another
-# driver. A net that only dead cells drive stays with them, so that no input floats.
+# A cell that the patch removes stays in place. Its inputs leave their nets, which would otherwise
+# carry its load, and join the nearest tie net of the pool with a free load, so that none floats.
+# Its output leaves any net that now has another driver; a net that only dead cells drive stays
+# with them.
 proc drivers {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -189,15 +191,58 @@ proc drivers {net} {
   return $count
 }
 
+set tie_nets {}
+foreach net [$block getNets] {
+  if {[string match spare_tie_*_low [$net getName]]} {
+    lappend tie_nets $net
+  }
+}
+
+proc nearest_tie {x y} {
+  set best {}
+  set best_cost {}
+  foreach net $::tie_nets {
+    if {[llength [$net getITerms]] > 8} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [center [$iterm getInst]] u v
+        set cost [expr {abs($u - $x) + abs($v - $y)}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no tie net of the pool has a free load"
+  }
+  return $best
+}
+
 set dead_outputs 0
+set dead_inputs 0
 foreach name $removed {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "dead cell $name is not in the database"
   }
+  lassign [center $inst] x y
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isOutputSignal] && [drivers $net] > 1} {
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      dict set touched [$net getName] 1
+      $iterm disconnect
+      set tie [nearest_tie $x $y]
+      $iterm connect $tie
+      dict set touched [$tie getName] 1
+      incr dead_inputs
+    } elseif {[$iterm isOutputSignal] && [drivers $net] > 1} {
       $iterm disconnect
       dict set touched [$net getName] 1
       incr dead_outputs
@@ -345,7 +390,7 @@ dict for {kind insts} $free {
 set lines [list "spares used: [dict size $spare_of] of $pool_size ([format %d $other_drive] of another drive), $diodes_used diodes, $left left"]
 lappend lines [format "distance from the trial's place: mean %.1f um, largest %.1f um" \
   [expr {[dict size $spare_of] ? $distance_sum / double([dict size $spare_of]) / $units : 0}] [expr {$distance_max / double($units)}]]
-lappend lines "dead cells: [llength $removed], outputs cut: $dead_outputs, nets created: $created"
+lappend lines "dead cells: [llength $removed], inputs tied: $dead_inputs, outputs cut: $dead_outputs, nets created: $created"
 lappend lines "nets rerouted: $rerouted of [dict size $touched] touched"
 lappend lines "cells added, removed, resized or moved: [llength $changed]"
 lappend lines "routing checks: $antennas antenna, $markers DRC, $wiring wiring"
