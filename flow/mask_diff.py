@@ -106,10 +106,19 @@ def shapes(body, vias, special):
 
 
 def read(path, tech_vias):
+    """Shapes of all nets, and the shapes of each signal net by name."""
     body = sections(path)
     vias = dict(tech_vias)
     vias.update(def_vias(body['VIAS']))
-    return shapes(body['NETS'], vias, False) + shapes(body['SPECIALNETS'], vias, True)
+    nets = {}
+    for statement in body['NETS'].split(';'):
+        words = statement.split()
+        if len(words) >= 2 and words[0] == '-':
+            nets[words[1]] = shapes(statement, vias, False)
+    everything = Counter()
+    for found in nets.values():
+        everything.update(found)
+    return everything + shapes(body['SPECIALNETS'], vias, True), nets
 
 
 def main():
@@ -122,8 +131,8 @@ def main():
     tech_vias = lef_vias(TECH_LEF)
     if not tech_vias:
         sys.exit(f'{TECH_LEF}: no vias')
-    before = read(arguments.before, tech_vias)
-    after = read(arguments.after, tech_vias)
+    before, nets_before = read(arguments.before, tech_vias)
+    after, nets_after = read(arguments.after, tech_vias)
     layers = sorted({layer for layer, _ in before} | {layer for layer, _ in after})
     lines = [f'{"layer":10s} {"before":>8s} {"after":>8s} {"removed":>8s} {"added":>8s}  masks']
     changed = []
@@ -136,6 +145,10 @@ def main():
         if removed or added:
             changed.append(layer)
         lines.append(f'{layer:10s} {sum(old.values()):8d} {sum(new.values()):8d} {removed:8d} {added:8d}  {state}')
+    rerouted = [name for name in nets_before if name in nets_after and nets_before[name] != nets_after[name]]
+    new = [name for name in nets_after if name not in nets_before]
+    gone = [name for name in nets_before if name not in nets_after]
+    lines.append(f'signal nets: {len(rerouted)} old nets with changed wiring, {len(new)} new nets, {len(gone)} nets gone')
     lines.append(f'masks changed: {len(changed)} ({", ".join(changed) or "none"})')
     lines.append(f'masks unchanged: {", ".join(layer for layer in layers if layer not in changed)}')
     text = '\n'.join(lines)
