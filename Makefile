@@ -46,12 +46,14 @@ endef
 all: gds
 
 # Each step runs even when an earlier one failed, and the last line counts them. The block is
-# signed off only when the sign-off command ends SIGNOFF PASS on all three revisions and every own
-# script passes. All three layouts are built first; their sign-off runs then go side by side.
+# signed off only when the sign-off command ends SIGNOFF PASS on all five revisions and every own
+# script passes. All five layouts are built first; their sign-off runs then go side by side.
 SIGNOFF_STEPS := signoff-runs \
 	clock-figures scan-shift-final four-state check-floorplan-routed eq-routed views-A \
 	eco-checks-floor eco-eq-floor four-state-revb-floor floor-faults views-B-floor \
 	eco-checks-merge eco-eq four-state-revb views-B \
+	eco-checks-spare eco-eq-spare four-state-revb-spare spare-sites-fault views-B-spare \
+	eco-checks-metal eco-eq-metal four-state-revb-metal spare-picture views-B-metal \
 	revb-unchanged compare-views views-fault compare-views-fault
 
 signoff: layouts
@@ -63,18 +65,20 @@ signoff: layouts
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Revision A's routed layout, then both ECO stages on it, and the synthesized netlists that the
-# sign-off configurations of revisions B name.
+# Revision A's routed layout, then both ECO stages on it, the spare pool and the metal step, and the
+# synthesized netlists that the sign-off configurations of revisions B name.
 layouts: gds
 	$(MAKE) revb
 	$(MAKE) revb-synth
 	$(MAKE) revb-floor-final
 	$(MAKE) revb-floor-synth
+	$(MAKE) spare-layouts
 
-# The three revisions' sign-off runs, side by side, each on SIGNOFF_JOBS cores and in its own
+# The five revisions' sign-off runs, side by side, each on SIGNOFF_JOBS cores and in its own
 # folder. RELEASE=1 applies the release bars, with folders of their own.
-SIGNOFF_JOBS ?= 5
-SIGNOFF_CONFIGS := srch:signoff/srch.toml srch_revb_floor:signoff/srch_revb_floor.toml srch_revb:signoff/srch_revb.toml
+SIGNOFF_JOBS ?= 3
+SIGNOFF_CONFIGS := srch:signoff/srch.toml srch_revb_floor:signoff/srch_revb_floor.toml srch_revb:signoff/srch_revb.toml \
+	srch_revb_spare:signoff/srch_revb_spare.toml srch_revb_metal:signoff/srch_revb_metal.toml
 SIGNOFF_PREFIX := $(if $(RELEASE),release_,)
 
 signoff-runs:
@@ -398,15 +402,16 @@ check-views-%:
 views-fault:
 	sh tests/views_fault.sh $(BUILD)/views/A
 
-# The three revisions' abstracts and slow models side by side. It fails when an abstract differs
+# The five revisions' abstracts and slow models side by side. It fails when an abstract differs
 # from revision A's in size, pins or obstructions. doc/views_compare.rst is a copy of its report
 # from the clean-checkout run that the README names (make compare-views-doc).
 COMPARE_VIEWS := $(BUILD)/views/compare
 compare-views:
 	@mkdir -p $(COMPARE_VIEWS)
 	python3 flow/compare_views.py --rev A=$(BUILD)/views/A --rev B-floor=$(BUILD)/views/B-floor \
-		--rev B=$(BUILD)/views/B --corner slow --out $(COMPARE_VIEWS)/views_compare.rst \
-		--title "Hand-off views of the three revisions compared"
+		--rev B=$(BUILD)/views/B --rev B-spare=$(BUILD)/views/B-spare --rev B-metal=$(BUILD)/views/B-metal \
+		--corner slow --out $(COMPARE_VIEWS)/views_compare.rst \
+		--title "Hand-off views of the five revisions compared"
 
 compare-views-doc: compare-views
 	cp $(COMPARE_VIEWS)/views_compare.rst doc/views_compare.rst
@@ -546,7 +551,7 @@ eco-stage:
 # through every chain of its netlist, and the clock figures at every corner on its own extraction.
 # Each step runs even when an earlier one failed, and the last line counts them.
 ECO_CHECK_STEPS = \
-	"python3 flow/eco_count.py $(BUILD)/$(FROM)/srch.def $(BUILD)/$(STAGE)/srch.def --list $(BUILD)/$(STAGE)/changed_cells.txt" \
+	"python3 flow/eco_count.py $(BUILD)/$(FROM)/srch.def $(BUILD)/$(STAGE)/srch.def --list $(BUILD)/$(STAGE)/changed_cells.txt $(ECO_COUNT_ARGS)" \
 	"python3 flow/eco_frozen.py $(BUILD)/$(FROM)/srch.def $(BUILD)/$(STAGE)/srch.def" \
 	"python3 flow/check_floorplan.py $(BUILD)/$(STAGE)/srch.def --chains $(BUILD)/$(STAGE)/scan_chains.txt" \
 	"python3 tests/scan_shift/scan_shift.py --netlist $(BUILD)/$(STAGE)/srch.v --chains $(BUILD)/$(STAGE)/scan_chains.txt \
@@ -658,3 +663,134 @@ revb-unchanged:
 
 release-hashes:
 	cd $(BUILD) && sha256sum $(RELEASE_FILES) > $(CURDIR)/runs/release-1.0.sha256
+
+# STEPPING B WITH SPARE CELLS
+# Revision B base is the floor stage with a spare pool added (an all-layer step). Its targeted part
+# takes the masters and places of the cells that the merge stage adds on the same database, the
+# general part clusters of common gates. Revision B metal takes the merge rule on B base by metal
+# and vias alone: a trial of the merge stage on B base gives the cells and nets, and each cell is
+# mapped onto the nearest free spare of its function. Both start from stages that make revb builds
+# beforehand, and do not depend on them, so that an edit of this file does not rebuild them.
+SPARE := $(BUILD)/spare_base
+METAL := $(BUILD)/spare_metal
+SPARE_SCRIPTS := flow/setup.tcl flow/spare_sites.tcl flow/spare_pool.tcl flow/spare_plan.py flow/eco_count.py
+METAL_SCRIPTS := flow/setup.tcl flow/spare_trial_start.tcl flow/eco_apply.tcl flow/spare_trial.tcl flow/spare_metal.tcl flow/mask_diff.py
+FINISH_SCRIPTS := flow/extract.tcl flow/eco_timing.tcl flow/corner_spef.py flow/gds.py
+
+# $(1): stage folder. Extraction at each corner, timing of both modes, and the GDS.
+FINISH_STAGE = export SRCH_IN=$(1)/srch.odb SRCH_OUT=$(1) SRCH_EDITS=; \
+	$(call RUN_LAYOUT,$(1)/extract.log,flow/extract.tcl); \
+	for pair in $(ECO_MODES); do \
+		SRCH_MODE=$${pair%%:*} SRCH_SDC=$${pair\#*:} SRCH_SPEF_DIR=$(1) \
+			$(call RUN_LAYOUT,$(1)/timing_$${pair%%:*}.log,flow/eco_timing.tcl); \
+	done; \
+	$(KLAYOUT_PYTHON) flow/gds.py $(1)/srch.def $(1)/srch.gds > $(1)/gds.log 2>&1 \
+		|| { tail -n 25 $(1)/gds.log; exit 1; }; \
+	tail -n 1 $(1)/gds.log; \
+	cat $(1)/timing_func.txt $(1)/timing_shift.txt
+
+.PHONY: spare-base spare-metal spare-metal-edits revb-spare-final revb-metal-final spare-layouts spare-sites-fault \
+	eco-checks-spare eco-checks-metal eco-eq-spare eco-eq-metal four-state-revb-spare four-state-revb-metal
+
+# On B base against the floor stage, and on B metal against B base, where no cell may change.
+eco-checks-spare:
+	$(MAKE) eco-checks STAGE=spare_base FROM=eco_floor
+
+eco-checks-metal:
+	$(MAKE) eco-checks STAGE=spare_metal FROM=spare_base ECO_COUNT_ARGS="--budget 0"
+
+# Each final routed netlist against its patched RTL: the floor patch alone for B base, both patches
+# for B metal.
+eco-eq-spare: revb-floor-synth
+	$(MAKE) eco-eq-run BUILD=$(BUILD)/revb_floor RTL="$$(echo $(REVB_FLOOR)/rtl/*.sv)" \
+		ECO_NETLIST=$(CURDIR)/$(SPARE)/srch.v EQ_DIR=$(BUILD)/eq_spare
+
+eco-eq-metal: revb-synth
+	$(MAKE) eco-eq-run BUILD=$(REVB) RTL="$(REVB_RTL)" ECO_NETLIST=$(CURDIR)/$(METAL)/srch.v EQ_DIR=$(BUILD)/eq_metal
+
+# The four-state reset run of each revision's RTL, in a folder of its own.
+four-state-revb-spare: revb-floor-sources
+	$(REVB_FLOOR_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb_spare/four_state bash $(REVB_FLOOR)/tb/run_bench.sh team "+test=resets +seed=1"
+
+four-state-revb-metal: revb-sources
+	$(REVB_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb_metal/four_state bash $(REVB)/src/tb/run_bench.sh team "+test=resets +seed=1"
+
+spare-base:
+	@for file in $(BUILD)/eco_floor/srch.odb $(BUILD)/eco_floor/srch.def $(BUILD)/eco_floor/scan_chains.txt $(BUILD)/eco_merge/srch.def; do \
+		test -s $$file || { echo "spare-base: $$file is missing: make revb first"; exit 1; }; \
+	done
+	$(call stage,spare_base,$(SPARE_SCRIPTS) $(FINISH_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/eco_floor/srch.odb $(BUILD)/eco_merge/srch.def $(BUILD)/eco_floor/scan_chains.txt,THREADS=$(THREADS),\
+		python3 flow/spare_plan.py --start $(BUILD)/eco_floor/srch.def --patch $(BUILD)/eco_merge/srch.def \
+			--lib $(word 1,$(SLOW_LIBS)) --out $(SPARE)/plan.txt; \
+		export SRCH_IN=$(BUILD)/eco_floor/srch.odb SRCH_OUT=$(SPARE) SRCH_PLAN=$(SPARE)/plan.txt; \
+		$(call RUN_LAYOUT,$(SPARE)/spare.log,flow/spare_pool.tcl); \
+		cp $(BUILD)/eco_floor/scan_chains.txt $(SPARE)/scan_chains.txt; \
+		$(call FINISH_STAGE,$(SPARE)); \
+		python3 flow/mask_diff.py $(BUILD)/eco_floor/srch.def $(SPARE)/srch.def --out $(SPARE)/masks.txt | tail -n 3; \
+		cat $(SPARE)/spare_report.txt)
+
+# The merge rule's patch against B base's netlist, proved equal to revision B's RTL.
+spare-metal-edits:
+	@test -s $(SPARE)/srch.v || { echo "$(SPARE)/srch.v is missing: make spare-base first"; exit 1; }
+	$(MAKE) revb-synth BUILD=$(ECO)/merge
+	$(ECO_MERGE) --start $(SPARE)/srch.v --new $(ECO)/merge/revb/synth/srch.v --out $(ECO)/merge_spare
+	$(MAKE) eco-equivalence BUILD=$(ECO)/merge/revb RTL="$$(echo $(ECO)/merge/revb/src/rtl/*.sv)" \
+		ECO_NETLIST=$(ECO)/merge_spare/srch.v ECO_PROOF=$(ECO)/merge_spare/eq
+
+spare-metal:
+	@for file in $(SPARE)/srch.odb $(SPARE)/srch.def $(SPARE)/scan_chains.txt $(ECO)/merge_spare/edits.tcl; do \
+		test -s $$file || { echo "spare-metal: $$file is missing"; exit 1; }; \
+	done
+	$(call stage,spare_metal,$(METAL_SCRIPTS) $(FINISH_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(SPARE)/srch.odb $(SPARE)/scan_chains.txt $(ECO)/merge_spare/edits.tcl,THREADS=$(THREADS),\
+		export SRCH_IN=$(SPARE)/srch.odb SRCH_OUT=$(METAL)/trial; \
+		$(call RUN_LAYOUT,$(METAL)/trial_start.log,flow/spare_trial_start.tcl); \
+		export SRCH_IN=$(METAL)/trial/trial_start.odb SRCH_EDITS=$(ECO)/merge_spare/edits.tcl \
+			SRCH_CHAINS=$(SPARE)/scan_chains.txt SRCH_TRIAL=1; \
+		$(call RUN_LAYOUT,$(METAL)/trial.log,flow/eco_apply.tcl); \
+		grep -E '^trial ' $(METAL)/trial.log; \
+		export SRCH_IN=$(SPARE)/srch.odb SRCH_OUT=$(METAL) SRCH_TRIAL= SRCH_TRIAL_RESULT=$(METAL)/trial/trial.txt; \
+		$(call RUN_LAYOUT,$(METAL)/metal.log,flow/spare_metal.tcl); \
+		cp $(SPARE)/scan_chains.txt $(METAL)/scan_chains.txt; \
+		$(call FINISH_STAGE,$(METAL)); \
+		python3 flow/mask_diff.py $(SPARE)/srch.def $(METAL)/srch.def --out $(METAL)/masks.txt; \
+		head -n 8 $(METAL)/eco_report.txt)
+
+# Each revision's routed folder, where its sign-off configuration and views look for it.
+ROUTED_B-spare := $(BUILD)/revb_spare/final
+ROUTED_B-metal := $(BUILD)/revb_metal/final
+STAGE_FILES := srch.odb srch.def srch.gds srch.v srch.sdc srch_settings.json scan_chains.txt
+
+revb-spare-final:
+	$(call COPY_FINAL,$(SPARE),$(ROUTED_B-spare))
+
+revb-metal-final:
+	$(call COPY_FINAL,$(METAL),$(ROUTED_B-metal))
+
+COPY_FINAL = for file in $(STAGE_FILES); do \
+		test -s $(1)/$$file || { echo "$(1)/$$file is missing"; exit 1; }; \
+	done; \
+	rm -rf $(2) && mkdir -p $(2); \
+	cd $(1) && cp $(STAGE_FILES) $(CURDIR)/$(2)/
+
+spare-layouts:
+	$(MAKE) spare-base
+	$(MAKE) spare-metal-edits
+	$(MAKE) spare-metal
+	$(MAKE) revb-spare-final
+	$(MAKE) revb-metal-final
+
+# The site map must refuse a place once a Metal1 wire or a Via1 lies on it.
+spare-sites-fault:
+	@mkdir -p $(BUILD)/spare_sites_fault
+	export SRCH_IN=$(BUILD)/eco_floor/srch.odb; \
+		$(call RUN_LAYOUT,$(BUILD)/spare_sites_fault/fault.log,tests/spare_sites_fault.tcl)
+	@grep -E '^(site map|planted|MISS)' $(BUILD)/spare_sites_fault/fault.log
+
+# B metal with used spares in highlight group 0 and unused ones in group 1, the whole block and the
+# east region. doc/images/srch_revb_metal_spares*.png are copies of these.
+spare-picture:
+	@mkdir -p $(BUILD)/spare_picture
+	export SRCH_IN=$(METAL)/srch.def SRCH_OUT=$(BUILD)/spare_picture QT_QPA_PLATFORM=offscreen; \
+		openroad -no_init -no_splash -exit flow/spare_picture.tcl > $(BUILD)/spare_picture/picture.log 2>&1 \
+			|| { tail -n 25 $(BUILD)/spare_picture/picture.log; exit 1; }
+	@grep '^spares:' $(BUILD)/spare_picture/picture.log

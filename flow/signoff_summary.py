@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Main figures of the three revisions side by side, as an RST table, from one build.
+"""Main figures of the five revisions side by side, as an RST table, from one build.
 
 Reads the sign-off command's report.json of each revision and the own clock-figure logs of the
 layout each revision is signed off on. A figure that is missing stops the script (exit 2): the
@@ -17,6 +17,8 @@ REVISIONS = [
     ("revision A", "srch", "clock_figures/clock_figures.log"),
     ("revision B without the merge rule", "srch_revb_floor", "eco_floor/clock_figures.log"),
     ("revision B", "srch_revb", "eco_merge/clock_figures.log"),
+    ("B base", "srch_revb_spare", "spare_base/clock_figures.log"),
+    ("B metal", "srch_revb_metal", "spare_metal/clock_figures.log"),
 ]
 CORNERS = [("slow", "slow_1p08V_125C"), ("typ", "typ_1p20V_25C"), ("fast", "fast_1p32V_m40C")]
 
@@ -78,8 +80,10 @@ def row_values(build, name, clock_log):
     if "frozen" in report["checks"] and report["checks"]["frozen"].get("figures"):
         values["changed"] = " / ".join(f"{figure(report, 'frozen', f'cells_{k}'):.0f}"
                                        for k in ("added", "removed", "moved"))
+        values["rerouted"] = f"{figure(report, 'frozen', 'nets_rerouted'):,.0f}"
     else:
         values["changed"] = "-"
+        values["rerouted"] = "-"
     drc = figure(report, "drc", "drc_violations")
     lvs = report["checks"]["lvs"]["status"]
     values["drc"] = f"{'clean' if drc == 0 else f'{drc} markers'}, LVS {lvs}"
@@ -102,7 +106,8 @@ ROWS = [
     ("latency", "sign-off clock latency / skew, slow (ns)"),
     ("ir", "static IR drop, worst rail"),
     ("cells", "cells placed, cell area, utilization"),
-    ("changed", "cells added / removed / moved against revision A (frozen check)"),
+    ("changed", "cells added / removed / moved against the start of the [frozen] table"),
+    ("rerouted", "nets rerouted against that start (frozen check)"),
     ("drc", "DRC (density not checked), LVS"),
     ("mutants", "mutants all / control; coverage lines / branches"),
 ]
