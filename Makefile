@@ -690,7 +690,7 @@ FINISH_STAGE = export SRCH_IN=$(1)/srch.odb SRCH_OUT=$(1) SRCH_EDITS=; \
 	cat $(1)/timing_func.txt $(1)/timing_shift.txt
 
 .PHONY: spare-base spare-metal spare-metal-edits revb-spare-final revb-metal-final spare-layouts spare-sites-fault \
-	eco-checks-spare eco-checks-metal eco-eq-spare eco-eq-metal four-state-revb-spare four-state-revb-metal
+	eco-checks-spare eco-checks-metal eco-eq-spare eco-eq-metal four-state-revb-spare four-state-revb-metal spare-picture spare-table-doc
 
 # On B base against the floor stage, and on B metal against B base, where no cell may change.
 eco-checks-spare:
@@ -794,3 +794,10 @@ spare-picture:
 		openroad -no_init -no_splash -exit flow/spare_picture.tcl > $(BUILD)/spare_picture/picture.log 2>&1 \
 			|| { tail -n 25 $(BUILD)/spare_picture/picture.log; exit 1; }
 	@grep '^spares:' $(BUILD)/spare_picture/picture.log
+
+# The pool by region and type, used and left after the merge rule. doc/spare_pool.rst, which the
+# integration notes include, is written from the clean-checkout run that the README names.
+RUN ?= working build
+spare-table-doc:
+	python3 flow/spare_table.py --pool $(SPARE)/spare_cells.txt --metal $(METAL)/srch.def --run "$(RUN)" \
+		--out doc/spare_pool.rst
