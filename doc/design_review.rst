@@ -382,3 +382,172 @@ a layout.
      - Nine faults planted in the floor logic of that build by script;
        the case ``revb_floor_low`` added for the one that survived.
      - ``make floor-faults``; model check ``floor_compare_faults``
+
+Stepping B spare plan
+---------------------
+
+The plan for stepping B with spare cells (Searcher specification,
+Stepping B with spare cells) was reviewed before its design work, from the
+requirements and the plan, for faults of the budgets and of what a
+metal-only change can do: SP-1 to SP-4. The plan as written was then
+reviewed again, from the requirements, the specification, the kit's
+Liberty and LEF files and the sign-off command's help alone, by a reviewer
+who had no part in it and ran no tool: SP-5 to SP-12. Every finding
+changed the plan or the flow as stated, except where the table says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SP-1
+     - serious
+     - Judged against revision A, B base counts the floor's 170 cells and
+       the pool together: with the smallest pool that carries the merge
+       rule (276 cells and 16 ties) that is 462, above 452, and a goal
+       raised to fit no longer holds the pool to its own 453.
+     - B base is judged against the floor stage (45,378 cells), with at
+       most 453 cells added and none moved. The floor against revision A
+       stays judged by the sign-off of revision B without the merge rule.
+     - [frozen] and goals of ``signoff/srch_revb_spare.toml``;
+       ``make eco-checks-spare`` (449 of 453); runs R16, R18
+   * - SP-2
+     - serious
+     - Filler carries only the rails, so the router ran Metal1 and Via1
+       across it. A spare placed on such a site shorts to an old wire, and
+       DRC and LVS fail.
+     - A site is taken only where the spare's footprint grown by the
+       Metal1 spacing holds no old Metal1 or Via1 signal shape.
+     - ``make spare-sites-fault`` (a planted Metal1 wire and a planted
+       Via1 are refused); DRC and LVS of B base, R16, R18
+   * - SP-3
+     - minor
+     - The database refuses to rewire a dont_touch instance, so the
+       first spare that the metal step uses stops it.
+     - dont_touch is cleared on each spare that is used and kept on the
+       rest.
+     - the metal step's run, R17
+   * - SP-4
+     - minor
+     - After the targeted part about 160 cells remain. A one-gate fix in
+       every lane group or lane needs many copies, which the lane bands
+       cannot supply.
+     - The general part goes mainly to logic that exists once, two
+       clusters to each lane band. The integration notes state what the
+       pool cannot carry.
+     - integration notes, pool by region
+   * - SP-5
+     - serious
+     - Sites "where filler stood or no cell" include the empty row
+       between the centre SRAM rows (kept empty for NW.b1), the macro
+       halos and the blocked gaps between SRAMs. The Metal1 test finds
+       nothing there, so a spare could break NW.b1 or a keep-out.
+     - A spare takes only sites that held filler. No spare had stood on
+       any other site, so B base came out byte for byte the same.
+     - ``flow/spare_sites.tcl``; DRC of B base, ``eco-checks-spare``
+       (floorplan and keep-out targets), R16
+   * - SP-6
+     - serious
+     - The 38 cells that the patch removes stay in B metal with their
+       inputs on live nets. The trial removed them, so it never saw that
+       load, a net at 8 loads in the trial has 9 in B metal, and a dead
+       input whose net loses its driver floats.
+     - The metal step takes every input of a dead cell off its net and
+       ties it to the nearest pooled tie net with a free load (110
+       inputs). Outputs that meet another driver are cut.
+     - the metal step's run (R17); sign-off electrical and structure
+       checks of B metal, R18
+   * - SP-7
+     - minor
+     - The targeted part holds exactly the merge stage's cells. A trial
+       on B base sees the pool's cells and ties, places the patch
+       elsewhere and may ask for other repair buffers or resize an old
+       cell, which no spare can carry.
+     - The trial runs on B base with the pool taken out, the database
+       the pool was planned on, so it reproduces the merge stage. The
+       step stops on a resized old cell or on a trial cell with no free
+       spare of its function.
+     - R17: 276 of 276 cells matched, none of another drive, 0.7 um
+       from the trial's place on average
+   * - SP-8
+     - minor
+     - Eight diodes serve hundreds of rerouted nets, and a metal step
+       cannot add one.
+     - Kept at eight. A net that breaks a ratio takes the nearest pooled
+       diode, and the step stops when none is left. Layer changes are
+       left to the router.
+     - R17: no antenna violation, no diode used; sign-off antenna check
+       of B metal, R18
+   * - SP-9
+     - minor
+     - The router moves neighbouring wires, so "no old net is routed
+       again" for the pool and "only the nets whose pins changed" in the
+       metal step do not hold.
+     - Both steps now compare their DEF with their start and count the
+       old nets whose wiring changed (131 in B base, 378 in B metal,
+       beside 93 and 276 new nets). Holding untouched nets as special
+       wiring and splicing the new routes in was not done (open).
+     - ``build/spare_base/masks.txt``, ``build/spare_metal/masks.txt``;
+       the sign-off frozen figure nets_rerouted, R18
+   * - SP-10
+     - minor
+     - Counted as the patch is, the pool's 449 cells and the 38 cells
+       that the patch removes make 487, above 453.
+     - The metal step removes no cell (the 38 stay, tied off), so B metal
+       adds and removes none, and the pool's 449 is B base's whole count
+       against the floor stage.
+     - goals of both configurations, R18
+   * - SP-11
+     - minor
+     - The plan gave 8 copies of the lane-group logic. At 24 lanes there
+       are three lane groups on each antenna, 6 copies.
+     - Corrected in the specification and the integration notes.
+     - specification, integration notes
+   * - SP-12
+     - minor
+     - No register tells B base from B metal, and the plan did not say
+       which views go with which mask set, that release 1.1's revision B
+       cannot share base masks with B base, or that the chip's DRC and
+       LVS must run again after the metal change.
+     - The integration notes say all three. No mask-set identification
+       register was added, since the RTL is frozen.
+     - integration notes (Stepping B with spare cells)
+
+Release 1.1 reading
+-------------------
+
+A reading of release 1.1 found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - finding
+     - fix
+     - covered by
+   * - RM-1
+     - minor
+     - The specification was behind the built design. "ECO size and
+       scan" gave 24 floor flops (8 on pclk, chain 8 at 340) where R12 and
+       R14 count 32 (16 on pclk, chain 8 at 348), and "Merge rule" said
+       that no logic level is added to the list loop and that revision
+       B's sign-off run had not been made.
+     - Brought to the built design, each figure with its run, planned
+       figures marked as planned.
+     - specification (Revision B and its subsections)
+   * - RM-2
+     - minor
+     - The integration notes said what the chip's fill may do over the
+       block, but gave no density figure.
+     - The kit's density rules ran once on revision A's GDS in a
+       configuration of their own. 13 of 37 rules fail, every one a
+       minimum density (no fill, no TopMetal2); no maximum-density rule
+       fails. Nothing is waived.
+     - ``signoff/srch_density.toml``; run R15; integration notes

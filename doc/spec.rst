@@ -154,7 +154,8 @@ estimate of 31,000 cells, against 39,612 logic cells at 32 lanes and
 44,317 at 40 (run R01). The planned size of the block is therefore the
 measured one at 24 lanes: 34,932 logic cells, and 36,395 counting every
 cell of the netlist with the SRAMs (run R01, first synthesis). Nothing
-was padded or cut to reach it.
+was padded or cut to reach it. The built revision A synthesizes to 34,951
+logic cells and 36,571 cells in all (R06, sign-off figures).
 
 The throughput targets are stated for 32 lanes, and the pass count and
 window time scale inversely with the lane count. At 24 lanes the
@@ -454,7 +455,8 @@ was derived.
    * - frozen core
      - 2,576.64 x 1,610.28 um
      - (0.795 + 1.107) / 0.46 = 4.13 mm2 at 1.6:1, on 5,368 sites of
-       0.48 um by 426 rows of 3.78 um, with equal bands; 45.82%; margins
+       0.48 um by 426 rows of 3.78 um, with equal bands; 45.82% planned,
+       45.68% as built (R06); margins
        10.08 um east and west, 11.34 um north and south
    * - bands L and U
      - 419.58 and 415.80 um
@@ -526,7 +528,10 @@ pins of every clk_core flip-flop and SRAM, at each corner with extracted
 parasitics. The slow corner binds. The trunk and the longest spine are
 about 800 um and 1,300 um. With buffers about every 200 um on Metal4 and
 Metal5 (about 0.12 ns each at the slow corner) and four leaf levels of
-about 0.2 ns, we expect 2.3 to 2.6 ns of insertion. Clock gates sit above
+about 0.2 ns, we planned for 2.3 to 2.6 ns of insertion. The built tree
+gives 1.941 ns of insertion and 0.305 ns of skew at the slow corner in
+revision A, and 1.942 ns and 0.305 ns in both revisions B (R14, own clock
+figures). Clock gates sit above
 their flops by design and are held to clock-gating setup and hold, not to
 the skew figure.
 
@@ -557,8 +562,10 @@ Timing budgets
      - 512x64 data input; two or three delay cells on each of about
        600 SRAM inputs
    * - path-list loop
-     - about 5.7 ns of 8.42 ns
-     - 32-bit compare, merge and position logic, two-place shift
+     - about 5.7 ns of 8.42 ns (planned)
+     - 32-bit compare, merge and position logic, two-place shift. The
+       built loop has a slack of +1.208 ns in revision A and +0.587 ns in
+       revision B at the slow corner (R13).
    * - sample input
      - 8.68 - 3.5 ns
      - the RX filter abuts; samples land in the west corridor
@@ -589,11 +596,16 @@ functional changes, applied in this order:
 The merge rule waits for the customer's field-trial approval, so the floor
 alone must be a complete, shippable build. We call it revision B without
 the merge rule (``B-floor`` in the model). It is revision A with the floor
-added, and it keeps revision A's merge distance and tie rule. Revision A
-stays buildable from the frozen RTL and scripts, and neither change moves a
-macro, pin, power strap or clock buffer. New flops join the spare loads of
-existing leaf buffers, and new cells go into the rows near the registers
-and the path list.
+added, and it keeps revision A's merge distance and tie rule. Its layout is
+the floor stage, the database from which the merge rule starts. Since
+release 1.1 it is a revision of its own, with its own sign-off
+configuration and hand-off views, and R14 signs off all three revisions.
+Revision A stays buildable from the frozen RTL and scripts, and neither
+change moves a macro, pin, power strap or clock buffer (R12). New flops
+join the spare loads of existing leaf buffers, and every leaf that they
+join then drives 8 loads, with none to spare for a later change (R12). New
+cells are placed at the middle of their loads, around revision A's locked
+cells (R10, R12).
 
 .. list-table::
    :header-rows: 1
@@ -658,11 +670,15 @@ peak scan starts at the same cycle as in revision A.
 The select does not have to wait for the saturation mux. It can be formed
 from the unsaturated sum in parallel with it: the noise threshold wins when
 bits 35:20 of the sum are not all zero or bits 19:12 are at least
-THR_FLOOR. Only the final 32-bit mux then follows the saturation. The
-depth that this stage and the path-list loop reach in each build is taken
-from the ECO runs. R06 gives only the worst setup slack of the whole block
-(+1.186 ns, slow corner, flow report), and the loop figure of 5.7 ns in the
-timing budgets is the plan's estimate, not a measured path.
+THR_FLOOR. Only the final mux then follows the saturation. The ECO builds
+it this way. The compare reads bits 35:12 of the unsaturated sum, and the
+select sits at the D pins of threshold bits 19:0 only. Bits 31:20 keep
+revision A's nets, since they are zero whenever the floor wins (R11). With
+the floor alone the block's worst setup slack stays as in revision A, at
++1.182 ns in the stage report (R12) and +1.208 ns in sign-off (R14), both
+at the slow corner. The loop figure of 5.7 ns in the timing budgets is the
+plan's estimate, not a measured path. The merge rule's cost to the loop is
+given under Merge rule.
 
 A floor step of 4,096 is small against the energy of a useful path. One
 symbol of a path at full code gain on one antenna gives 512^2 = 262,144, 64
@@ -704,25 +720,73 @@ replaces the last path only when its energy is larger.
 
 In the path list each entry's distance compare takes 24 in place of 32, and
 each entry's energy-wins term becomes the entry's list-order compare
-(candidate energy larger, or equal with the smaller delay). That compare is
-already formed for the insertion position, so no logic level is added to
-the one-cycle loop. The change touches only those two terms of each of the
-16 entries, and the loop's depth stays as in revision A. Where revision A's
-netlist holds an energy compare of its own per entry that the new term no
-longer uses, the ECO removes it. Revision B's timing is judged by its own
-sign-off run, which has not been made.
+(candidate energy larger, or equal with the smaller delay). In the RTL that
+compare is already formed for the insertion position. The ECO, however,
+works on revision A's routed netlist and rebuilds both terms at the nets
+that carry them there (R09):
+
+- Each entry's new distance test is revision A's test with the band 25 to
+  32 removed, built from bit 5 of the delay difference and the low
+  compares (8 to 23 cells an entry).
+- Each gated form of revision A's loss term that still has loads is
+  rebuilt as the same gate ANDed with the inverted list-order compare
+  (1 or 2 cells).
+
+The change touches only those two terms of each of the 16 entries, but it
+deepens the near and loss logic of the one-cycle loop by two to four
+cells, and the ECO removes 38 cells of revision A (R09). Its cells were
+placed around revision A's locked cells, some way from the entries that
+they serve. The loop loses 0.94 ns and becomes the block's worst path, at
++0.238 ns in the stage report and +0.587 ns in the sign-off slack check
+(R12). Revision B's timing is judged by its own sign-off run. R13 and R14
+sign revision B off at +0.587 ns (slow corner, func mode), against
++1.208 ns in revision A.
 
 ECO size and scan
 ~~~~~~~~~~~~~~~~~
 
-Each ECO may add or move at most 1% of revision A's cells. R06 counts
-45,208 cells after routing, without fill, so the budget is 452 cells per
-ECO, with removed cells counted as well. We expect roughly 110 to 150 cells
-for the floor and about 100 for the merge rule. The counts themselves come
-from the ECO runs.
+Each ECO may add or move at most 1% of the cells of the database that it
+starts from, with removed cells counted as well. R06 counts 45,208 cells
+of revision A after routing, without fill, so the floor's budget is 452
+cells. The merge rule starts from the floor stage's 45,378 cells, so its
+budget is 453 (R11, R12). The built counts below are those of R12, with
+the patch counts of R09 and R11 inside them.
 
-The merge rule adds no flop. The floor adds 24, which join existing scan
-chains without lockup latches, as planned below.
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - planned cells
+     - patch logic cells
+     - registers
+     - repair buffers
+     - cells added
+     - cells removed
+     - budget
+   * - threshold floor
+     - 110 to 150
+     - 125
+     - 32
+     - 13
+     - 170
+     - 0
+     - 452
+   * - merge rule
+     - about 100
+     - 237
+     - 0
+     - 39
+     - 276
+     - 38
+     - 453
+
+Against revision A, revision B adds 446 cells and removes 38, and no old
+cell moves (R13, R14, the sign-off command's frozen check).
+
+The merge rule adds no flop. The floor adds 32, 16 on each clock, which
+join existing scan chains without lockup latches (R11, R12). The plan
+counted 24 and left out the eight bits of held data at the pclk end of the
+settings handshake.
 
 .. list-table::
    :header-rows: 1
@@ -730,20 +794,27 @@ chains without lockup latches, as planned below.
    * - flops
      - clock
      - chain
-     - chain length, A to B (planned)
-   * - THR_FLOOR register, 8
+     - chain length, A to B (R04, R12)
+   * - THR_FLOOR register (``u_apb.thr_floor``), 8, and held settings data
+       bits 89:82 (``u_settings_xfer.hold_data``), 8
      - pclk
      - 8
-     - 332 to 340
-   * - pending and working floor, 16
+     - 332 to 348 (340 planned)
+   * - pending floor (``u_settings_xfer.dst_data`` bits 89:82), 8, and
+       working floor (``u_ctrl.thr_floor``), 8
      - clk_core
-     - two on each of chains 0 to 7
-     - 781 to 783 (chain 0), 780 to 782 (chains 1 to 7)
+     - 0 to 7, where the scan detour is shortest
+     - 780 or 781 to 782, and 783 in chain 7 (R12, R14), against 781 to
+       783 (chain 0) and 780 to 782 (chains 1 to 7) planned
 
 The clk_core chains stay within one flop of each other, and a full load
 takes 783 shift cycles. The new flops hang on leaf buffers outside the
-lane clock gates. The scan shift simulation and the [frozen] table of the
-ECO sign-off configuration take the new lengths.
+lane clock gates. The flops that balance chains 0 to 7 take scan detours
+of up to 2,255 um, which shift mode meets with over 30 ns to spare (R12).
+The floorplan check takes the new lengths from each stage's chain record,
+and the scan shift simulation runs through every chain of each stage's
+netlist (R12). The [frozen] table of each ECO sign-off configuration lists
+the 32 new flops as exceptions to the unchanged clock tree.
 
 Crossing and resets
 ~~~~~~~~~~~~~~~~~~~
@@ -769,7 +840,7 @@ Revision B cases
 The model writes these cases beside revision A's, with an expected report
 for each build. The first six floor cases share one snapshot of six code
 peaks whose sidelobes pass the noise threshold at THR_MULT = 0x10, and two
-of whose peaks have an energy of exactly 64 x 4,096. The three floor
+of whose peaks have an energy of exactly 64 x 4,096. The four floor
 compare cases add a constant sample on antenna 1, which lifts the noise
 mean without adding a local maximum. The mid-profile merge cases place the
 listed path at list position 0, 8 or 14 when the stronger candidate
@@ -844,6 +915,191 @@ revb_floor_high.
    * - revb_merge_mid23_p14, revb_merge_mid24_p14, revb_merge_mid25_p14
      - 0x50, 0
      - the same at position 14 of a full list
+
+Stepping B with spare cells
+---------------------------
+
+Stepping B's base masks may have to go out before the field trial
+decides the merge rule. Revision A and both ECO stages hold no spare cell,
+and every leaf clock net that the floor's flops joined is at 8 loads, so
+any change after the base masks would need new base masks. We therefore
+build stepping B on a base that carries a spare pool, and take the merge
+rule on that base by metal and via masks alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - built from
+     - function
+     - sign-off configuration
+   * - B base
+     - the floor stage, plus the spare pool (all layers)
+     - revision B without the merge rule
+     - ``signoff/srch_revb_spare.toml``
+   * - B metal
+     - B base, with spares rewired (metal and vias only)
+     - revision B
+     - ``signoff/srch_revb_metal.toml``
+
+Revision A, revision B without the merge rule and revision B stay as they
+are, and ``make revb-unchanged`` holds the floor stage and revision B to
+the bytes of release 1.0.
+
+Pool size
+~~~~~~~~~
+
+The pool is inserted for the merge rule, so it takes that change's 1%: at
+most 453 of the floor stage's 45,378 cells, tie cells included. B base is
+judged against the floor stage, not against revision A, because the
+floor's 170 cells and the pool together (about 450 more) would break a 1%
+goal on revision A. The floor's own cells stay judged by the sign-off of
+revision B without the merge rule.
+
+Every spare input is held by a tie cell, and a tie cell drives at most 8
+inputs, the library's fanout limit. The ties therefore cost about one
+cell in eight inputs, and they are the largest item after the merge
+rule's own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - inputs
+     - ties
+   * - merge rule's patch, same masters
+     - 237
+     - planned with the patch
+     - shared
+   * - merge rule's repair buffers, same masters
+     - 39
+     -
+     - shared
+   * - antenna diodes, one for each pair of path-list entries
+     - 8
+     - none held
+     - none
+   * - targeted part in all
+     - 284
+     - about 600
+     - 75
+   * - general part, 9 clusters of 8 cells
+     - 72
+     - 144
+     - 18
+   * - pool
+     - 356
+     -
+     - 93 (449 cells in all)
+
+The figures are those of the built pool (R16). The targeted part's
+masters come from the merge stage that ``make revb`` builds on the same
+floor stage. Its 237 patch cells are mostly two-input XNOR gates, NAND3,
+NOR2 and AOI/OAI gates of the distance and loss terms of the 16 entries,
+and its repair buffers are buf_1 to buf_8 of the list loop.
+
+General part
+~~~~~~~~~~~~
+
+A cluster holds one each of inv_1, nand2_1, nor2_1, a21oi_1, o21ai_1,
+mux2_1, buf_2 and dlygate4sd3_1 (16 inputs, two ties). Clusters go first to
+logic that exists once, at the middle of its cells, and then to the lane
+bands, at the middle of the west and east halves of each band. The budget
+leaves room for nine, placed in this order:
+
+- east region: peak search, energy unit
+- registers: the control unit, the APB registers
+- west corridor: the capture unit
+- lane bands: north west, south west, north east, south east
+
+The profile, report, reader and code generator units get no cluster of
+their own. A fix there takes spares of the nearest cluster, up to about
+300 um away.
+
+Sites and ties
+~~~~~~~~~~~~~~
+
+- A spare takes only sites that held filler. Sites with no cell at all
+  (halos, the blocked gaps between SRAMs, the empty row between the
+  centre SRAM rows) are never taken. The rows are filled again around
+  the pool. No old cell moves.
+- The router has run Metal1 and Via1 landings across filler, so a site is
+  taken only where the spare's footprint, grown by the Metal1 spacing of
+  0.18 um, holds no signal shape on Metal1 or Via1 (``flow/spare_sites.tcl``).
+  No old wire crosses a spare. The router still lays some old nets anew
+  beside the new tie nets, and the step counts them (131 old nets in
+  R16, with the 93 tie nets).
+- A targeted spare goes to the free site nearest the place of its cell in
+  the merge stage, which the ECO placed at the middle of the cell's own
+  loads and drivers beside the entries. A cluster's cells go to the free
+  sites nearest its middle.
+- The inputs of each part are held low by sg13g2_tielo cells, the nearest
+  eight inputs on each tie, placed at their middle. Outputs stay open.
+- Every pool cell is dont_touch and fixed, and its name starts with
+  ``spare_`` (``spare_list_N``, ``spare_list_diode_N``, ``spare_UNIT_N``,
+  ``spare_tie_N``).
+
+The pool holds no flip-flop. A new register needs a clock leaf with a
+free load near it and a place in a scan chain. The leaves near the list
+and the registers are those that the floor's flops filled, and a spare
+flop tied off would need its clock and scan pins rewired into a frozen
+tree, so a change that needs a register needs new base masks.
+
+What a later fix can do with the pool:
+
+- a change of a few gates in logic that exists once, near a cluster
+- a hold fix of one delay cell on a path near a cluster
+- not a fix repeated in every lane (48 copies) or lane group (6 copies),
+  which the lane bands' four clusters cannot supply
+- not a new register, a new port, or a drive larger than the pool's
+  (buf_8 in the targeted part, buf_2 in the clusters)
+
+Metal step
+~~~~~~~~~~
+
+B metal starts from B base's routed database. The merge rule's patch is
+computed against B base's netlist exactly as release 1.1 computes it
+against the floor stage's, and proved equal to revision B's RTL. A trial
+of the release 1.1 merge stage then runs on B base with its pool taken out,
+which is the database that the pool was planned on. It places the patch
+cells and repair buffers and reports them with every net whose pins
+change. The metal step maps each trial cell onto a free spare of the same
+function, taking the pairs of cell and spare shortest first and a spare
+of another drive only when none of the cell's own master is left. It then:
+
+- clears dont_touch on each spare that it uses (the database refuses to
+  rewire one that has it) and cuts the spare's inputs from their tie
+- joins the spares' pins and the old cells' rewired pins to the trial's
+  nets
+- leaves the 38 cells that the patch removes in place. Their inputs
+  leave their live nets, which would otherwise carry their load, and
+  join the nearest tie net of the pool with a free load (the used
+  spares free many), so no input floats. Their outputs drive no live
+  load.
+- routes only the nets whose pins changed, and fixes an antenna by a
+  pooled diode, never by a new cell
+
+No cell is added, removed, resized or moved. The trial runs on the
+database that the pool was planned on, so it asks for exactly the pool's
+targeted cells. The step stops when a trial cell finds no free spare of
+its function, and an antenna that no pooled diode can mend stops it too.
+Hold and slew could only be mended by pooled cells, and the sign-off run
+of B metal shows none needed (R18).
+
+B base and B metal look the same at the register port. Only the reports
+tell them apart, exactly as they tell revision B without the merge rule
+from revision B.
+
+Masks
+~~~~~
+
+The metal step keeps every base layer and TopMetal1 with TopVia1, where
+the grid's straps run. The router lays each net whose pins change anew as
+a whole, with every layer that it used before. The old nets that gain a
+load of the patch include long nets on Metal4 and Metal5, so Metal1 to
+Metal5 and Via1 to Via4 change, nine masks (R17). A router that adds a
+branch to a routed net would leave most of those layers as they were.
 
 Verification
 ------------
