@@ -45,7 +45,7 @@ proc draw_pictures {} {
   }
   set out $::env(SRCH_OUT)
   file mkdir $out
-  save_image -width 1800 $out/srch_spares.png
-  save_image -area {2150 650 2597 1150} -width 1100 $out/srch_spares_east.png
+  save_image -width 1200 $out/srch_spares.png
+  save_image -area {2150 650 2597 1150} -width 800 $out/srch_spares_east.png
 }
 gui::show draw_pictures false
