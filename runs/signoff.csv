@@ -44,3 +44,33 @@ srch_revb_floor,setup_slack_ns,1.20818
 srch_revb_floor,synth_cells,36682
 srch_revb_floor,timed_endpoints,41075
 srch_revb_floor,wire_length_um,2.27856e+06
+srch_revb_metal,bench_pass_cycles,268
+srch_revb_metal,bench_window_cycles,115271
+srch_revb_metal,cell_area_um2,796266
+srch_revb_metal,core_area_um2,4.14911e+06
+srch_revb_metal,die_area_um2,4.24047e+06
+srch_revb_metal,excepted_endpoints,670
+srch_revb_metal,exceptions,12
+srch_revb_metal,hold_slack_ns,0.066657
+srch_revb_metal,max_delays_ns,8.68
+srch_revb_metal,period_ns,8.68
+srch_revb_metal,power_mw,38.1536
+srch_revb_metal,setup_slack_ns,0.588989
+srch_revb_metal,synth_cells,36605
+srch_revb_metal,timed_endpoints,41075
+srch_revb_metal,wire_length_um,2.29511e+06
+srch_revb_spare,bench_pass_cycles,268
+srch_revb_spare,bench_window_cycles,115271
+srch_revb_spare,cell_area_um2,796266
+srch_revb_spare,core_area_um2,4.14911e+06
+srch_revb_spare,die_area_um2,4.24047e+06
+srch_revb_spare,excepted_endpoints,670
+srch_revb_spare,exceptions,12
+srch_revb_spare,hold_slack_ns,0.066657
+srch_revb_spare,max_delays_ns,8.68
+srch_revb_spare,period_ns,8.68
+srch_revb_spare,power_mw,38.1528
+srch_revb_spare,setup_slack_ns,1.20818
+srch_revb_spare,synth_cells,36682
+srch_revb_spare,timed_endpoints,41075
+srch_revb_spare,wire_length_um,2.28293e+06
