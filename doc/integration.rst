@@ -53,16 +53,17 @@ Keep-outs
 Metal density and fill
 ----------------------
 
-- No revision has been checked against the kit's density rules. The
-  sign-off command's DRC check runs the kit's deck without them and says
-  so ("density was not checked"), and the project runs no density deck of
-  its own. The DRC figures of every revision (clean) cover the other
-  rules only.
+- The sign-off command's DRC check runs the kit's deck without its
+  density rules and says so ("density was not checked"), so the DRC
+  figures of every revision (clean) cover the other rules only. Revision
+  A was checked once against the density rules, in a run of its own
+  (R15, below). The revisions B have not been checked against them, and
+  the project runs no density deck of its own.
 - The block carries filler cells in its rows but no metal or active
   fill: its GDS has no shape on a filler datatype (Metal1.filler is 8/22,
   and so on). Its density on Activ, GatPoly, Metal1 to Metal5 and
-  TopMetal1 is whatever its cells and wires give, and has not been
-  measured.
+  TopMetal1 is whatever its cells, SRAMs and wires give. Revision A's
+  figures are given below.
 - The LEF abstract obstructs Metal1 to Metal5 and TopMetal1 over the
   whole outline, so a chip fill step that reads the abstract puts nothing
   on those layers over the block. It may fill TopMetal2 there, which the
@@ -73,6 +74,163 @@ Metal density and fill
   such a fill step may fill anywhere inside the outline where the rules
   allow. Fill added there is not in the block's extracted parasitics, so
   the chip's timing run with fill should extract the block as merged.
+
+Density rules on revision A
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We ran the kit's density rules once on revision A's GDS (run R15), with
+``signoff run signoff/srch_density.toml --only drc -j 4``. That
+configuration is revision A's own with ``[decks] density = true``. The
+deck takes the block's outline (2,596.80 x 1,632.96 um, 4.24 mm2) as the
+chip area and counts the SRAMs' own shapes. Its windows are 800 x 800 um
+at a step of 400 um, 24 of them over the block. The rules are written for
+a whole chip, so the block is judged here as if it were one.
+
+The deck's log gives every global density, and its markers give the
+figure of each failing window. For the window rules that passed, the
+figure (the highest or lowest window) was computed from the same GDS with
+KLayout's Python over the deck's 24 windows, and is marked "computed".
+The Slt rules judge only metal plates wider than 35 x 35 um, and the same
+computation found none on any metal layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - layer
+     - what it bounds
+     - limit
+     - revision A
+     - result
+   * - AFil.g
+     - Activ
+     - global density, minimum
+     - 35%
+     - 31.45%
+     - fail
+   * - AFil.g1
+     - Activ
+     - global density, maximum
+     - 55%
+     - 31.45%
+     - pass
+   * - AFil.g2
+     - Activ
+     - density in any window, minimum
+     - 25%
+     - 29.38%, lowest window (computed)
+     - pass
+   * - AFil.g3
+     - Activ
+     - density in any window, maximum
+     - 65%
+     - 34.01%, highest window (computed)
+     - pass
+   * - GFil.g
+     - GatPoly
+     - global density, minimum
+     - 15%
+     - 25.87%
+     - pass
+   * - M1.j
+     - Metal1
+     - global density, minimum
+     - 35%
+     - 23.66%
+     - fail
+   * - M2.j, M3.j, M4.j, M5.j
+     - Metal2 to Metal5
+     - global density, minimum
+     - 35%
+     - 13.07%, 14.72%, 14.79%, 8.19%
+     - fail
+   * - M1.k to M5.k
+     - Metal1 to Metal5
+     - global density, maximum
+     - 60%
+     - 23.66% at most (Metal1)
+     - pass
+   * - M1Fil.h
+     - Metal1
+     - density in any window, minimum
+     - 25%
+     - 14.33%, lowest window; 9 of 24 windows below
+     - fail
+   * - M2Fil.h, M3Fil.h, M4Fil.h, M5Fil.h
+     - Metal2 to Metal5
+     - density in any window, minimum
+     - 25%
+     - 2.15%, 2.20%, 1.85%, 4.83%, lowest windows; all 24 windows below
+       on each layer
+     - fail
+   * - M1Fil.k, M2Fil.k, M3Fil.k, M4Fil.k, M5Fil.k
+     - Metal1 to Metal5
+     - density in any window, maximum
+     - 75%
+     - 29.55%, 20.16%, 23.41%, 23.93%, 11.16%, highest windows (computed)
+     - pass
+   * - TM1.c
+     - TopMetal1
+     - global density, minimum
+     - 25%
+     - 8.01%
+     - fail
+   * - TM1.d
+     - TopMetal1
+     - global density, maximum
+     - 70%
+     - 8.01%
+     - pass
+   * - TM2.c
+     - TopMetal2
+     - global density, minimum
+     - 25%
+     - 0.00%
+     - fail
+   * - TM2.d
+     - TopMetal2
+     - global density, maximum
+     - 70%
+     - 0.00%
+     - pass
+   * - LBE.i
+     - LBE
+     - global density, maximum
+     - 20%
+     - 0.00%
+     - pass
+   * - Slt.i (M1 to M5, TM1, TM2)
+     - Metal1 to TopMetal2
+     - slit density in a metal plate over 35 x 35 um, minimum
+     - 6%
+     - no such plate (computed)
+     - pass
+
+Thirteen of the deck's 37 rules fail, with 113 markers, and the run ended
+``SIGNOFF FAIL``. None of these failures is waived. The kit's other rules,
+run in the same check, gave no marker.
+
+Every failing rule is a minimum, and each fails because the block draws no
+fill or owns no TopMetal2:
+
+- TM2.c fails because TopMetal2 belongs to the chip and the block draws
+  nothing on it.
+- AFil.g and M1.j to M5.j fail on the global density, and M1Fil.h to
+  M5Fil.h on every window of Metal2 to Metal5 and on 9 windows of Metal1,
+  because the block has no active or metal fill. The lowest windows lie
+  in the south-east, which holds no SRAM. The windows over the SRAMs in
+  the west are the densest.
+- TM1.c fails because the block's TopMetal1 is its supply straps alone.
+  The abstract obstructs TopMetal1 over the whole outline, so fill on that
+  layer must come from a fill step on the merged GDS, or the chip must
+  reach the global figure with its own TopMetal1 elsewhere.
+
+No maximum-density rule fails on the block's own layers, so none of the
+failures is one that the chip's fill could not cure. The highest windows
+are 34.01% on Activ against 65% and 29.55% on Metal1 against 75%, which
+leaves room for fill. These figures hold for the block alone. The chip's
+density run on the merged GDS, with its fill and on its own window grid,
+is the one that counts.
 
 Power
 -----
@@ -265,9 +423,13 @@ Views
 ``make views`` builds revision A from ``build/final`` into
 ``build/views/A``, ``make views-B-floor`` builds revision B without the
 merge rule from ``build/revb_floor/final`` into ``build/views/B-floor``,
-and ``make views-B`` builds revision B from ``build/revb/final`` into
-``build/views/B``. Each folder holds the files below, and ``make
-check-views-A`` (or ``-B-floor``, ``-B``) checks them again.
+``make views-B`` builds revision B from ``build/revb/final`` into
+``build/views/B``, and ``make views-B-spare`` and ``make views-B-metal``
+build B base and B metal from ``build/revb_spare/final`` and
+``build/revb_metal/final`` into ``build/views/B-spare`` and
+``build/views/B-metal``. Each folder holds the files below, and ``make
+check-views-A`` (or ``-B-floor``, ``-B``, ``-B-spare``, ``-B-metal``)
+checks them again.
 
 .. list-table::
    :header-rows: 1
@@ -331,9 +493,10 @@ the merge rule (the threshold floor, ECO 2, alone) and revision B (the
 threshold floor and the merge rule, ECO 1). Both revisions B are ECOs on
 revision A's routed database. All three have the same outline, pins and
 pin order, power grid, SRAM placement and clock tree, and, from release
-1.1, the same LEF abstract apart from the pins' antenna figures (see
-Hand-off views of the three revisions compared), so one floorplan slot,
-one set of chip straps and one clock balance serve all three.
+1.1, the same LEF abstract (see Hand-off views of the five revisions
+compared), so one floorplan slot, one set of chip straps and one clock
+balance serve all three. Release 1.2 adds two more for stepping B, B base
+and B metal, under Stepping B with spare cells below.
 
 Which revision is integrated when:
 
@@ -397,6 +560,76 @@ revision A), and must then write it back to 0. Only the reports tell the
 two revisions B apart: windows that hold two candidates 25 to 32 units
 apart, or of equal energy within 32 units, report differently (Searcher
 interface, Revision B).
+
+Stepping B with spare cells
+---------------------------
+
+From release 1.2 stepping B can take its base masks before the field
+trial decides the merge rule. Revision B base is the floor stage with a
+pool of spare cells, and has the function of revision B without the merge
+rule. Revision B metal is B base with the merge rule made by rewiring
+spares, and has the function of revision B. The two differ only in metal
+and via masks.
+
+Which revision the chip takes when:
+
+- Stepping B's base masks (every layer below the first one that B metal
+  changes) come from B base, whatever the state of the approval.
+- If the merge rule is refused or has not come, stepping B ships B base
+  on all layers. B base passes sign-off as a product of its own.
+- Once the merge rule is approved, the masks that B metal changes are
+  made again from B metal, and the others are kept.
+- Revision B without the merge rule and revision B of release 1.1 stay
+  buildable for a stepping B that is made without the pool. They cannot
+  share base masks with B base, whose base layers hold the pool.
+- Each revision has its own views (``build/views/B-spare`` and
+  ``build/views/B-metal``). The chip times and verifies with the views of
+  the mask set that it builds, and its DRC and LVS run again on the
+  merged GDS when the metal masks change.
+- No register tells B base from B metal. Only the reports do, as between
+  revision B without the merge rule and revision B.
+
+The masks that change between B base and B metal (``make spare-metal``,
+``build/spare_metal/masks.txt``, run R18):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - between B base and B metal
+   * - Activ, GatPoly, Cont and every other layer of the cells and fill
+     - unchanged (no cell is added, removed, resized or moved)
+   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+     - changed (nine masks)
+   * - TopVia1, TopMetal1
+     - unchanged (the grid's straps)
+
+The router lays every net whose pins change anew as a whole, so a long
+old net that gains a load of the patch changes every layer it runs on.
+That, and not the patch's own wiring, sets the count of nine.
+
+The pool's place, by region and type, and the spares that the merge rule
+uses:
+
+.. include:: spare_pool.rst
+
+What the pool left after the merge rule can and cannot carry:
+
+- A fix of a few gates in the peak search, the energy unit, the control
+  unit, the APB registers or the capture unit, from the cluster beside
+  it (inv, NAND2, NOR2, AOI21, OAI21, MUX2, a buffer and a delay cell).
+- Not a fix beside the path list: the merge rule takes every logic spare
+  of the targeted part, and only its eight antenna diodes are left. The
+  nearest clusters are those of the peak search and the energy unit.
+- Not a fix in the profile, report, reader or code generator units
+  beyond what a cluster up to about 300 um away can reach.
+- Not a fix repeated in every lane (48 copies) or lane group (6 copies).
+  Each lane band holds two clusters.
+- Not a new register. The pool holds no flip-flop, and the leaf clock
+  nets near the list and the registers are at 8 loads. Such a change
+  needs new base masks.
+- Not a drive above the pool's (buf_2 in the clusters), a new port or a
+  change of the clock tree.
 
 Pin positions
 -------------
