@@ -467,23 +467,32 @@ Notes on the views:
   match those of the mode's own file.
 - The SPEF and the models rest on the extraction of ``flow/extract.tcl``.
 
-The three revisions' views side by side (``make compare-views``, run R14;
-the whole report is in Hand-off views of the three revisions compared):
+The five revisions' views side by side (``make compare-views``, run R18;
+the whole report is in Hand-off views of the five revisions compared):
 
-- The LEF abstracts are the same file in all three revisions: size, pins
+- The LEF abstracts are the same file in all five revisions: size, pins
   with their layers, positions and antenna figures, and obstructions.
   The chip swaps one revision's abstract for another's without touching
   its floorplan, its straps or its routing to the block.
-- At the slow corner 82 of the 962 timing tables of the models differ by
+- At the slow corner 92 of the 962 timing tables of the models differ by
   more than 10 ps between two revisions. The floor's register and its
   settings transfer change the setup and hold of the APB inputs (paddr,
   psel, penable, pwrite, pwdata, by up to 297 ps) and of scan_in[8] (the
-  pclk chain, 12 to 14 ps), the same in both revisions B to within 1 ps,
-  and pclk's minimum period (4.945 to 5.337 ns). The merge rule changes
-  clk_core's minimum period (7.498 to 8.442 ns, against the 8.68 ns
-  clock) and rpt_data[60]'s clock-to-output (by 14 to 15 ps). Every other
-  arc, clk_core's clock tree paths among them, is within 10 ps. The chip
-  must time the block with the views of the revision that it integrates.
+  pclk chain, 12 to 14 ps), the same in all four revisions B to within
+  1 ps, and pclk's minimum period (4.945 to 5.337 ns). The merge rule
+  changes clk_core's minimum period (7.498 ns to 8.442 ns in revision B
+  and 8.438 ns in B metal, against the 8.68 ns clock) and the
+  clock-to-output of a few report bits.
+- B base against revision B without the merge rule: no table differs by
+  more than 10 ps.
+- B metal against revision B: four tables differ, the clock-to-output of
+  rpt_data[62], 30 to 33 ps later in B metal.
+- B metal against B base: clk_core's minimum period and the
+  clock-to-output of rpt_data[59], rpt_data[60] and rpt_data[62], 10 to
+  33 ps later.
+- Every other arc, clk_core's clock tree paths among them, is within
+  10 ps. The chip must time the block with the views of the revision that
+  it integrates.
 
 Revisions
 ---------
