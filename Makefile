@@ -74,9 +74,12 @@ layouts: gds
 	$(MAKE) revb-floor-synth
 	$(MAKE) spare-layouts
 
-# The five revisions' sign-off runs, side by side, each on SIGNOFF_JOBS cores and in its own
-# folder. RELEASE=1 applies the release bars, with folders of their own.
-SIGNOFF_JOBS ?= 3
+# The five revisions' sign-off runs, at most SIGNOFF_PARALLEL at a time, each on SIGNOFF_JOBS cores
+# and in its own folder, the next one starting as soon as one ends. Five side by side ran out of the
+# machine's 47 GB and one was killed; three side by side fit. RELEASE=1 applies the release bars,
+# with folders of their own.
+SIGNOFF_JOBS ?= 5
+SIGNOFF_PARALLEL ?= 3
 SIGNOFF_CONFIGS := srch:signoff/srch.toml srch_revb_floor:signoff/srch_revb_floor.toml srch_revb:signoff/srch_revb.toml \
 	srch_revb_spare:signoff/srch_revb_spare.toml srch_revb_metal:signoff/srch_revb_metal.toml
 SIGNOFF_PREFIX := $(if $(RELEASE),release_,)
@@ -84,7 +87,9 @@ SIGNOFF_PREFIX := $(if $(RELEASE),release_,)
 signoff-runs:
 	@mkdir -p $(BUILD)/signoff
 	@for pair in $(SIGNOFF_CONFIGS); do \
+		while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_PARALLEL) ]; do wait -n || true; done; \
 		name=$(SIGNOFF_PREFIX)$${pair%%:*}; \
+		echo "starting $$name"; \
 		signoff run $${pair#*:} -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release,) --out $(BUILD)/signoff/$$name \
 			> $(BUILD)/signoff/$$name.log 2>&1 & \
 	done; \
