@@ -415,7 +415,7 @@ otherwise.
        most 453 cells added and none moved. The floor against revision A
        stays judged by the sign-off of revision B without the merge rule.
      - [frozen] and goals of ``signoff/srch_revb_spare.toml``;
-       ``make eco-checks-spare`` (449 of 453); runs R16, R18
+       ``make eco-checks-spare`` (449 of 453); runs R16, R19
    * - SP-2
      - serious
      - Filler carries only the rails, so the router ran Metal1 and Via1
@@ -424,7 +424,7 @@ otherwise.
      - A site is taken only where the spare's footprint grown by the
        Metal1 spacing holds no old Metal1 or Via1 signal shape.
      - ``make spare-sites-fault`` (a planted Metal1 wire and a planted
-       Via1 are refused); DRC and LVS of B base, R16, R18
+       Via1 are refused); DRC and LVS of B base, R16, R19
    * - SP-3
      - minor
      - The database refuses to rewire a dont_touch instance, so the
@@ -461,7 +461,7 @@ otherwise.
        ties it to the nearest pooled tie net with a free load (110
        inputs). Outputs that meet another driver are cut.
      - the metal step's run (R17); sign-off electrical and structure
-       checks of B metal, R18
+       checks of B metal, R19
    * - SP-7
      - minor
      - The targeted part holds exactly the merge stage's cells. A trial
@@ -482,7 +482,7 @@ otherwise.
        diode, and the step stops when none is left. Layer changes are
        left to the router.
      - R17: no antenna violation, no diode used; sign-off antenna check
-       of B metal, R18
+       of B metal, R19
    * - SP-9
      - minor
      - The router moves neighbouring wires, so "no old net is routed
@@ -493,7 +493,7 @@ otherwise.
        beside 93 and 276 new nets). Holding untouched nets as special
        wiring and splicing the new routes in was not done (open).
      - ``build/spare_base/masks.txt``, ``build/spare_metal/masks.txt``;
-       the sign-off frozen figure nets_rerouted, R18
+       the sign-off frozen figure nets_rerouted, R19
    * - SP-10
      - minor
      - Counted as the patch is, the pool's 449 cells and the 38 cells
@@ -501,7 +501,7 @@ otherwise.
      - The metal step removes no cell (the 38 stay, tied off), so B metal
        adds and removes none, and the pool's 449 is B base's whole count
        against the floor stage.
-     - goals of both configurations, R18
+     - goals of both configurations, R19
    * - SP-11
      - minor
      - The plan gave 8 copies of the lane-group logic. At 24 lanes there

@@ -467,7 +467,7 @@ Notes on the views:
   match those of the mode's own file.
 - The SPEF and the models rest on the extraction of ``flow/extract.tcl``.
 
-The five revisions' views side by side (``make compare-views``, run R18;
+The five revisions' views side by side (``make compare-views``, run R19;
 the whole report is in Hand-off views of the five revisions compared):
 
 - The LEF abstracts are the same file in all five revisions: size, pins
@@ -599,7 +599,7 @@ Which revision the chip takes when:
   revision B without the merge rule and revision B.
 
 The masks that change between B base and B metal (``make spare-metal``,
-``build/spare_metal/masks.txt``, run R18):
+``build/spare_metal/masks.txt``, run R19):
 
 .. list-table::
    :header-rows: 1

@@ -1085,7 +1085,7 @@ database that the pool was planned on, so it asks for exactly the pool's
 targeted cells. The step stops when a trial cell finds no free spare of
 its function, and an antenna that no pooled diode can mend stops it too.
 Hold and slew could only be mended by pooled cells, and the sign-off run
-of B metal shows none needed (R18).
+of B metal shows none needed (R19).
 
 B base and B metal look the same at the register port. Only the reports
 tell them apart, exactly as they tell revision B without the merge rule
