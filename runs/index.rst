@@ -158,6 +158,66 @@ from the placement. A dash means the stage was not reached.
      - 788,504 A, 791,944 B without the merge rule, 794,433 B
      - 45.68%, 45.76%, 45.82%
 
+   * - R15
+     - cf9c4a4
+     - 24
+     - revision A, the kit's density rules alone (SIGNOFF FAIL: 13 of 37 rules, all minimum densities)
+     - -
+     - -
+     - -
+     - -
+     - 0 (other rules)
+     - 788,504
+     - 45.68%
+
+   * - R16
+     - 84c11e2 (working checkout)
+     - 24
+     - B base, spare pool on the floor stage, sign-off PASS
+     - 0.000 (slack +1.182 stage, +1.208 sign-off)
+     - 0.000
+     - +0.067 (sign-off)
+     - 0
+     - 0
+     - 796,266
+     - 45.87%
+
+   * - R17
+     - 58fbc1d (working checkout)
+     - 24
+     - B metal, merge rule by metal on B base, sign-off PASS
+     - 0.000 (slack +0.242 stage, +0.589 sign-off)
+     - 0.000
+     - +0.067 (sign-off)
+     - 0
+     - 0
+     - 796,266
+     - 45.87%
+
+   * - R18
+     - d51ba2c (clean checkout)
+     - 24
+     - five revisions side by side: revision B's sign-off killed for lack of memory, the other four PASS
+     - 0.000 (the four that ran, as R19)
+     - 0.000
+     - as R19
+     - 0
+     - 0
+     - as R19
+     - as R19
+
+   * - R19
+     - 43f3efc (clean checkout)
+     - 24
+     - five revisions, whole sign-off PASS, release 1.2
+     - 0.000 (slack +1.208 A, B without the merge rule and B base, +0.587 B, +0.589 B metal)
+     - 0.000
+     - +0.066 A, +0.067 the four B
+     - 0
+     - 0
+     - 788,504 A, 791,944 B without the merge rule, 794,433 B, 796,266 B base and B metal
+     - 45.68%, 45.76%, 45.82%, 45.87%, 45.87%
+
 Records
 -------
 
@@ -171,7 +231,7 @@ Records
 - ``R06-signoff-frozen-outline.rst``: the routed design on the frozen
   outline and the whole sign-off run.
 - ``signoff.csv``: the main figures, written by the sign-off command's
-  --record (R06, renewed by R08; srch_revb and srch_revb_floor rows from their own --record runs).
+  --record (R06, renewed by R08; srch_revb and srch_revb_floor rows from their own --record runs, srch_revb_spare and srch_revb_metal rows from R16 and R17).
 - ``R07-sram-clock-leaves.rst``: the SRAMs' clock branches against their
   input registers, and a trial with the SRAMs on the register leaves.
 - ``R08-signoff-pass-clean-checkout.rst``: ``make signoff`` from a clean
@@ -192,5 +252,17 @@ Records
   checkout, revision A, revision B without the merge rule and revision B
   SIGNOFF PASS with every own script, the three release runs, and the
   three revisions' views compared.
+- ``R15-density-rules.rst``: the kit's density rules once on revision A's
+  GDS, in a configuration of their own.
+- ``R16-spare-pool.rst``: revision B base, the spare pool added to the
+  floor stage.
+- ``R17-metal-step.rst``: revision B metal, the merge rule by metal and
+  vias on B base, with two earlier attempts.
+- ``R18-five-signoffs-memory.rst``: ``make signoff`` from a clean checkout
+  with the five sign-offs side by side, one killed for lack of memory, and
+  the release runs of B base and B metal on that build.
+- ``R19-release-1.2-five-revisions.rst``: ``make signoff`` from a clean
+  checkout, all five revisions SIGNOFF PASS with every own script, and
+  the five revisions' views compared.
 - ``release-1.0.sha256``: revision B's and the floor stage's final DEF and
   netlist of release 1.0 (R13's build), written by ``make release-hashes``.
