@@ -64,7 +64,8 @@ PASS for B base and B metal on the same layouts (R18's build, byte for byte
 R19's). The release runs of the other three are those of R14 (commit
 82637db); R19 rebuilt revision B and the floor stage byte for byte
 (`revb-unchanged`), and revision A from the same frozen RTL and flow
-scripts. Release 1.1 was commit 82637db (R14), with
+scripts. Later commits change only documents and records. Release 1.1
+was commit 82637db (R14), with
 three revisions, and release 1.0 commit c4bf7fe (R13), with two.
 
 ![revision B, run R12](doc/images/srch_revb_routed.png)
