@@ -16,6 +16,10 @@ UTILIZATION_PCT = (44.0, 48.0)
 HALO_UM = 10.0
 ROW_GAP_UM = 20.0
 CORRIDOR_UM = (60.0, 120.0)
+# The compact derivative states its own core, aspect band, utilization band, corridor and slot in a
+# targets file (--targets), so that revision A's outline keeps the targets above.
+SLOT_UM = None
+ASPECT_BAND = 0.02
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
 
@@ -199,8 +203,15 @@ def check_core(report, design, sites):
     report.check("core size", abs(width - CORE_UM[0]) <= site_width and abs(height - CORE_UM[1]) <= row_height,
                  f"{width:.2f} x {height:.2f} um against {CORE_UM[0]:.0f} x {CORE_UM[1]:.0f} within a site and a row")
     ratio = width / height
-    report.check("aspect", abs(ratio - ASPECT) <= 0.02 and width > height,
-                 f"{ratio:.3f}, long edge east-west, against {ASPECT}")
+    report.check("aspect", abs(ratio - ASPECT) <= ASPECT_BAND and width > height,
+                 f"{ratio:.3f}, long edge east-west, against {ASPECT} +- {ASPECT_BAND}")
+    if SLOT_UM is not None:
+        units = design["units"]
+        die = [value / units for value in design["die"]]
+        die_width, die_height = die[2] - die[0], die[3] - die[1]
+        report.check("slot", die_width <= SLOT_UM[0] and die_height <= SLOT_UM[1],
+                     f"die {die_width:.2f} x {die_height:.2f} um ({die_width * die_height:,.0f} um2) "
+                     f"in a slot of {SLOT_UM[0]:.0f} x {SLOT_UM[1]:.0f} um")
     return core
 
 
@@ -371,6 +382,31 @@ def check_pins(report, design, macros):
     pclk_x = sides["pclk"][1]
     nearest = min(abs(x - pclk_x) for x in apb)
     report.check("pclk beside the APB pins", nearest <= 3 * HALO_UM, f"{nearest:.2f} um from the nearest")
+
+
+# Order of the signal pins along each edge against another layout of the block, whose outline may
+# differ: west and east from south to north, south from west to east.
+def check_pin_order(report, design, reference_path):
+    reference = read_def(reference_path)
+    orders = []
+    for layout in (design, reference):
+        edges = {}
+        for name, place in pin_edges(layout).items():
+            if place is not None:
+                edge, x, y = place
+                edges.setdefault(edge, []).append((y if edge in ("west", "east") else x, name))
+        orders.append({edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()})
+    own, theirs = orders
+    differ = []
+    for edge in sorted(set(own) | set(theirs)):
+        mine, other = own.get(edge, []), theirs.get(edge, [])
+        if mine != other:
+            position = next((i for i, (a, b) in enumerate(zip(mine, other)) if a != b), min(len(mine), len(other)))
+            differ.append(f"{edge}: {len(mine)} pins against {len(other)}, first difference at {position}"
+                          + (f" ({mine[position]} against {other[position]})" if position < min(len(mine), len(other)) else ""))
+    report.check("pin order", not differ,
+                 f"{sum(len(pins) for pins in own.values())} signal pins in the order of {reference_path} along each edge"
+                 + (f"; {differ}" if differ else ""))
 
 
 def check_layers(report, design, settings):
@@ -640,12 +676,36 @@ def check_scan(report, design, directions, record_path):
                  + (f"; {differ[:4]}" if differ else ""))
 
 
+def read_targets(path):
+    global CORE_UM, ASPECT, ASPECT_BAND, UTILIZATION_PCT, CORRIDOR_UM, SLOT_UM
+    with open(path) as text:
+        targets = json.load(text)
+    known = {"core_um", "aspect", "aspect_band", "utilization_pct", "corridor_um", "slot_um"}
+    if set(targets) != known:
+        raise ValueError(f"keys {sorted(targets)}, expected {sorted(known)}")
+    pairs = [tuple(float(value) for value in targets[key]) for key in ("core_um", "utilization_pct", "corridor_um", "slot_um")]
+    if any(len(pair) != 2 for pair in pairs):
+        raise ValueError("core_um, utilization_pct, corridor_um and slot_um take two numbers each")
+    CORE_UM, UTILIZATION_PCT, CORRIDOR_UM, SLOT_UM = pairs
+    ASPECT, ASPECT_BAND = float(targets["aspect"]), float(targets["aspect_band"])
+    print(f"     targets from {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed or routed DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--settings", help="the flow's settings record (default: srch_settings.json beside the DEF)")
     parser.add_argument("--chains", help="the stitch's chain record (default: scan_chains.txt beside the DEF, if there)")
+    parser.add_argument("--order-of", help="another layout's DEF whose pin order along each edge this one must keep")
+    parser.add_argument("--targets", help="a layout's own targets (JSON: core_um, aspect, aspect_band, utilization_pct, "
+                        "corridor_um, slot_um), in place of revision A's")
     args = parser.parse_args()
+    if args.targets:
+        try:
+            read_targets(args.targets)
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            print(f"FAIL input: targets {args.targets}: {error}")
+            return 2
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
@@ -683,6 +743,11 @@ def main():
         check_pins(report, design, macros)
     else:
         report.check("pin sides", False, "SRAMs missing, pin positions not judged")
+    if args.order_of:
+        try:
+            check_pin_order(report, design, args.order_of)
+        except (OSError, ValueError, KeyError) as error:
+            report.check("pin order", False, f"stopped on {error!r}")
     check_layers(report, design, settings)
     try:
         check_scan(report, design, directions, record)
