@@ -5,8 +5,10 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_rectify import (Eco, Model, check, load_library, read_verilog, signature, synthesize,
-                         word_of, write_edits, write_verilog)
+from collections import defaultdict
+
+from eco_rectify import (Eco, Model, Stimulus, check, compare_points, load_library, pin_base, read_verilog,
+                         signature, simulate, synthesize, word_of, write_edits, write_verilog)
 
 ENTRIES = 16
 DISTANCE_A = 32
@@ -14,6 +16,7 @@ DISTANCE_B = 24
 LIST = 'u_pathlist'
 START = time.monotonic()
 CANDIDATE = 'u_peak'
+SKIPPED = None
 
 
 def located(eco, value, label, required=True):
@@ -56,6 +59,9 @@ class Reference:
     def goes_before(self, i):
         return [not v or g or (e and s) for v, g, e, s in
                 zip(self.valid[i], self.greater(i), self.equal(i), self.smaller(i))]
+
+    def compare(self, i):
+        return [g or (e and s) for g, e, s in zip(self.greater(i), self.equal(i), self.smaller(i))]
 
     def greater(self, i):
         return [c > e for c, e in zip(self.cand_energy, self.energy[i])]
@@ -138,10 +144,22 @@ def near_module(eco, reference, i, polarities):
                   for bit in range(3, 6)]
     d3, d4, d5 = difference
 
-    near_positive, near_negative = located(eco, signature(reference.near(i, DISTANCE_A)), f'near[{i}]')
-    near_net, near_polarity = root_net(eco, near_positive, near_negative)
-    inputs['near_a'] = near_net
-    near_a = 'near_a' if not near_polarity else '~near_a'
+    declarations = ['input logic [5:0] c', 'input logic [5:0] q']
+    near_positive, near_negative = eco.locate(signature(reference.near(i, DISTANCE_A)))
+    if near_positive or near_negative:
+        near_net, near_polarity = root_net(eco, near_positive, near_negative)
+        inputs['near_a'] = near_net
+        declarations.append('input logic near_a')
+        near_a = 'near_a' if not near_polarity else '~near_a'
+    else:
+        # Where synthesis took valid_q into later gates, no net carries near, and it is rebuilt from
+        # valid_q and the distance test.
+        positive, negative = located(eco, signature(reference.distance(i, DISTANCE_A)), f'near[{i}] or distance[{i}]')
+        distance_net, distance_polarity = root_net(eco, positive, negative)
+        inputs['valid_a'] = eco.register_net(f'{LIST}.valid_q', i)
+        inputs['distance_near'] = distance_net
+        declarations += ['input logic valid_a', 'input logic distance_near']
+        near_a = f'(valid_a & {"~" if distance_polarity else ""}distance_near)'
 
     outputs = []
     for kind, polarity in sorted(polarities):
@@ -155,7 +173,6 @@ def near_module(eco, reference, i, polarities):
         inputs['distance_a'] = distance_net
         ports.append('distance_a')
         lines.append(f'  assign distance_a_band = {"~" if distance_polarity else ""}distance_a & ~band;')
-    declarations = ['input logic [5:0] c', 'input logic [5:0] q', 'input logic near_a']
     declarations += [f'input logic {port}' for port in ports]
     text = [f'module eco_near_{i} (', '  ' + ',\n  '.join(declarations + outputs), ');',
             '  logic band;', '  logic near_a_band;', '  logic distance_a_band;',
@@ -175,6 +192,8 @@ def main():
     parser.add_argument('--vectors', type=int, default=4096)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--unpatched', action='store_true', help='check the start netlist without a patch')
+    parser.add_argument('--folded-compares', action='store_true',
+                        help='move the loads of the energy compare too (a netlist of the floor-patched RTL)')
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     patches = os.path.join(arguments.out, 'patches')
@@ -183,6 +202,9 @@ def main():
     library = load_library(arguments.lib)
     eco = Eco(arguments.start, library, arguments.prefix, arguments.vectors, arguments.seed)
     eco.blocked = set()
+    if arguments.folded_compares:
+        global SKIPPED
+        SKIPPED = []
     reference = Reference(eco)
     log.append(f'start netlist: {len(eco.start.cells)} cells')
     if arguments.unpatched:
@@ -197,8 +219,10 @@ def main():
     near_sets = []
     distance_sets = []
     for i in range(ENTRIES):
-        near_sets.append(located(eco, signature(reference.near(i, DISTANCE_A)), f'near[{i}]'))
+        near_sets.append(eco.locate(signature(reference.near(i, DISTANCE_A))))
         distance_sets.append(eco.locate(signature(reference.distance(i, DISTANCE_A))))
+        if not any(near_sets[i] + distance_sets[i]):
+            raise SystemExit(f'no net carries near[{i}] or distance[{i}]')
     downstream = []
     for i in range(ENTRIES):
         below = set()
@@ -266,7 +290,13 @@ def main():
             gate = [all(values) for values in zip(*(factors[name] for name in form))] if form else [True] * eco.vectors
             lower = [not (g or e) for g, e in zip(reference.greater(i), reference.equal(i))]
             old = [g and l for g, l in zip(gate, lower)]
-            terms = [(signature(reference.goes_before(i)), f'goes_before[{i}]', 1)]
+            if any(eco.locate(signature(reference.goes_before(i)))):
+                terms = [(signature(reference.goes_before(i)), f'goes_before[{i}]', 1)]
+            else:
+                # Where synthesis took valid_q into later gates, no net carries goes_before, and its
+                # complement is valid_q with the energy and delay compare clear.
+                terms = [(signature([bool(v) for v in reference.valid[i]]), f'valid[{i}]', 0),
+                         (signature(reference.compare(i)), f'compare[{i}]', 1)]
             names = [name for name in form if name not in ('valid', 'distance')]
             names += ['near'] if 'valid' in form and 'distance' in form else [n for n in form if n not in names]
             factors['near'] = near[i]
@@ -279,12 +309,148 @@ def main():
         if count:
             eco.refresh()
 
+    # A netlist synthesized from the floor-patched RTL (the compact layout's) also takes
+    # cand_energy >= energy_q[i] into the merge decision inside larger gates, where no net carries a
+    # gated loss. Its loads outside the B compare's own fan-in move to that compare.
+    if arguments.folded_compares:
+        for line in SKIPPED:
+            log.append(line)
+        count = 0
+        for i in range(ENTRIES):
+            at_least = [g or e for g, e in zip(reference.greater(i), reference.equal(i))]
+            # Within the decision valid_q is set, where goes_before equals the compare.
+            term = (signature(reference.compare(i)), f'compare[{i}]', 0)
+            if not any(eco.locate(term[0])):
+                term = (signature(reference.goes_before(i)), f'goes_before[{i}]', 0)
+            pins, cells = correct(eco, patches, f'at_least{i}', signature(at_least), [term])
+            if pins:
+                log.append(f'at_least[{i}]: {cells} cells, {len(pins)} pins moved')
+                count += 1
+        # Where the equal compare itself feeds the decision as a win, it takes the delay compare too.
+        for i in range(ENTRIES):
+            equal = signature(reference.equal(i))
+            # With equal energies and valid_q set, goes_before is the delay compare.
+            term = (signature(reference.smaller(i)), f'smaller[{i}]', 0)
+            if not any(eco.locate(term[0])):
+                term = (signature(reference.goes_before(i)), f'goes_before[{i}]', 0)
+            pins, cells = correct(eco, patches, f'equal{i}', equal, [(equal, f'equal[{i}]', 0), term])
+            if pins:
+                log.append(f'equal[{i}]: {cells} cells, {len(pins)} pins moved')
+                count += 1
+        if count:
+            eco.refresh()
+
     accept_positive, accept_negative = eco.locate(signature(accept))
     left = [net for net in accept_positive + accept_negative if eco.loads(net)]
     if left:
         raise SystemExit(f'accept of the A tie rule still has loads on {", ".join(left)}')
 
     finish(eco, arguments, log)
+
+
+def near_misses(eco, new, seed, log):
+    """Nets of the patched netlist that agree with a net of the new netlist in every vector but those
+    where a compare point still differs take a copy of that net's logic. Only the first of a chain
+    of such nets is replaced, and the copy stops at nets that carry its inputs' functions."""
+    stimulus = Stimulus(eco.vectors, seed, **eco.stimulus_options)
+    patched = Model(eco.netlist(), eco.library)
+    values = simulate(patched, stimulus)
+    new_values = simulate(new, stimulus)
+    mask = stimulus.mask
+    failing = 0
+    for label, net, new_net in compare_points(patched, new):
+        if net is not None:
+            failing |= values.get(net, 0) ^ new_values.get(new_net, 0)
+    if not failing:
+        return 0
+    keep = ~failing & mask
+    by_value = defaultdict(list)
+    masked = defaultdict(list)
+    for net in new.driver:
+        by_value[new_values[net]].append(net)
+        masked[new_values[net] & keep].append(net)
+    patched_by_value = defaultdict(list)
+    for net in patched.driver:
+        if net in values:
+            patched_by_value[values[net]].append(net)
+    misses = {}
+    for net, (cell, _) in patched.driver.items():
+        if not patched.readers.get(net) or net not in values or cell not in patched.logic:
+            continue
+        value = values[net]
+        if by_value.get(value) or by_value.get(~value & mask):
+            continue
+        for polarity, wanted in ((0, value), (1, ~value & mask)):
+            if masked.get(wanted & keep):
+                misses[net] = (masked[wanted & keep][0], polarity)
+                break
+    # The misses that most other misses follow from are replaced first, a few in each round.
+    eco.model = patched
+    reach = {net: fanout(eco, net) for net in misses}
+    ranked = sorted(misses, key=lambda net: (-len(reach[net] & misses.keys()), net))
+    frontier = []
+    for net in ranked:
+        if any(net in reach[chosen] or chosen in reach[net] for chosen, _ in frontier):
+            continue
+        frontier.append((net, misses[net]))
+        if len(frontier) == 3:
+            break
+    copies = {}
+    added = 0
+
+    def net_for(new_net, blocked):
+        nonlocal added
+        if new_net.startswith("1'b"):
+            return new_net
+        if new_net in copies:
+            return copies[new_net]
+        found = [net for net in patched_by_value.get(new_values.get(new_net), []) if net not in blocked]
+        if found:
+            return found[0]
+        found = [net for net in patched_by_value.get(~new_values.get(new_net, 0) & mask, []) if net not in blocked]
+        if found:
+            eco.counter += 1
+            name = f'{eco.prefix}_miss_{eco.counter}'
+            eco.new_cells[name] = ('sg13g2_inv_1', {'A': found[0], 'Y': f'{name}_Y'})
+            added += 1
+            copies[new_net] = f'{name}_Y'
+            return copies[new_net]
+        cell, _ = new.driver[new_net]
+        if cell not in new.logic:
+            raise SystemExit(f'near misses: {new_net} of the new netlist has no match and no logic driver')
+        master, pins = new.netlist.cells[cell]
+        library_cell = eco.library[master]
+        eco.counter += 1
+        name = f'{eco.prefix}_miss_{eco.counter}'
+        mapped = {}
+        for pin, net in pins.items():
+            if pin_base(pin) in library_cell.outputs:
+                mapped[pin] = f'{name}_{pin}'
+                copies[net] = mapped[pin]
+        for pin, net in pins.items():
+            if pin_base(pin) in library_cell.inputs:
+                mapped[pin] = net_for(net, blocked)
+        eco.new_cells[name] = (master, mapped)
+        added += 1
+        return copies[new_net]
+
+    moved = 0
+    for net, (new_net, polarity) in frontier:
+        blocked = fanout(eco, net) | {net}
+        target = net_for(new_net, blocked)
+        if polarity:
+            eco.counter += 1
+            name = f'{eco.prefix}_miss_{eco.counter}'
+            eco.new_cells[name] = ('sg13g2_inv_1', {'A': target, 'Y': f'{name}_Y'})
+            added += 1
+            target = f'{name}_Y'
+        for owner, pin in patched.readers.get(net, []):
+            eco.connect(owner, pin, target)
+            moved += 1
+    eco.refresh()
+    log.append(f'near misses on seed {seed}: {bin(failing).count("1")} vectors differ, {len(frontier)} nets replaced, '
+               f'{added} cells, {moved} pins moved')
+    return len(frontier)
 
 
 def correct(eco, folder, label, value, terms):
@@ -322,6 +488,9 @@ def correct(eco, folder, label, value, terms):
     for net, polarity in roots:
         pins += eco.rewire([net] if not polarity else [], [net] if polarity else [],
                            ports.get('fixed_out'), ports.get('fixed_n_out'), skip=skip)
+        kept = [owner for owner, _ in eco.loads(net) if owner in skip]
+        if kept and SKIPPED is not None:
+            SKIPPED.append(f'{label}: {len(kept)} loads of {net} kept, such as {kept[0]}')
     return pins, len(patch[0].cells)
 
 
@@ -361,8 +530,13 @@ def fanout(eco, net):
 
 
 def finish(eco, arguments, log):
-    removed = eco.sweep()
     new = Model(read_verilog(arguments.new, eco.library), eco.library)
+    if arguments.folded_compares:
+        rounds = 0
+        for seed in range(arguments.seed + 100, arguments.seed + 104):
+            while rounds < 80 and near_misses(eco, new, seed, log):
+                rounds += 1
+    removed = eco.sweep()
     differ = []
     seeds = range(arguments.seed + 1, arguments.seed + 4)
     for seed in seeds:
