@@ -30,6 +30,11 @@ puts "spares: [llength $used] used, [llength $unused] unused"
 # VIEW
 # Only the SRAMs and the spares are drawn: used spares in highlight group 0, unused ones in group 1.
 # The east region, where the targeted part stands beside the path list, follows at a larger scale.
+# The close-up's area in um, revision A's east region unless SRCH_PICTURE_AREA gives another.
+set east_area {2150 650 2597 1150}
+if {[info exists ::env(SRCH_PICTURE_AREA)] && $::env(SRCH_PICTURE_AREA) ne ""} {
+  set east_area $::env(SRCH_PICTURE_AREA)
+}
 proc draw_pictures {} {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/StdCells/*" visible false
@@ -46,6 +51,6 @@ proc draw_pictures {} {
   set out $::env(SRCH_OUT)
   file mkdir $out
   save_image -width 1200 $out/srch_spares.png
-  save_image -area {2150 650 2597 1150} -width 800 $out/srch_spares_east.png
+  save_image -area $::east_area -width 800 $out/srch_spares_east.png
 }
 gui::show draw_pictures false

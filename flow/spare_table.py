@@ -103,7 +103,10 @@ def main():
     text.append(f'Pool by region ({arguments.run}).')
     text.append('')
     text.append(table(['region', 'spares', 'used by the merge rule', 'left'], rows))
-    text.append(f'Pool by type ({arguments.run}). The general part holds one of each of its eight types in every cluster.')
+    if any(count['general'] for count in by_type.values()):
+        text.append(f'Pool by type ({arguments.run}). The general part holds one of each of its eight types in every cluster.')
+    else:
+        text.append(f'Pool by type ({arguments.run}). The pool has no general part.')
     text.append('')
     text.append(table(['type', 'targeted', 'used', 'general', 'used', 'left'], type_rows))
     with open(arguments.out, 'w') as handle:

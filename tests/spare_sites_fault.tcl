@@ -20,12 +20,12 @@ set core [$block getCoreArea]
 set x [expr {([$core xMin] + [$core xMax]) / 2}]
 set y [expr {([$core yMin] + [$core yMax]) / 2}]
 set width 4
-set first [spare_nearest $x $y $width [expr {200 * $units}]]
+set first [spare_nearest $x $y $width [expr {400 * $units}]]
 if {![llength $first]} {
-  error "no free place for a cell of $width sites near the core's middle"
+  error "no free place for a cell of $width sites within 400 um of the core's middle"
 }
 lassign [spare_take {*}$first $width] x1 y1
-set second [spare_nearest [expr {$x + 100 * $units}] $y $width [expr {200 * $units}]]
+set second [spare_nearest [expr {$x + 100 * $units}] $y $width [expr {400 * $units}]]
 if {![llength $second]} {
   error "no second free place"
 }
