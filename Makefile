@@ -46,15 +46,19 @@ endef
 all: gds
 
 # Each step runs even when an earlier one failed, and the last line counts them. The block is
-# signed off only when the sign-off command ends SIGNOFF PASS on all five revisions and every own
-# script passes. All five layouts are built first; their sign-off runs then go side by side.
+# signed off only when the sign-off command ends SIGNOFF PASS on all seven configurations and every
+# own script passes. All layouts are built first; their sign-off runs then go side by side.
 SIGNOFF_STEPS := signoff-runs \
 	clock-figures scan-shift-final four-state check-floorplan-routed eq-routed views-A \
 	eco-checks-floor eco-eq-floor four-state-revb-floor floor-faults views-B-floor \
 	eco-checks-merge eco-eq four-state-revb views-B \
 	eco-checks-spare eco-eq-spare four-state-revb-spare spare-sites-fault views-B-spare \
 	eco-checks-metal eco-eq-metal four-state-revb-metal spare-picture views-B-metal \
-	revb-unchanged compare-views views-fault compare-views-fault
+	revb-unchanged compare-views views-fault compare-views-fault \
+	check-floorplan-compact floorplan-fault-compact eco-checks-compact eq-compact four-state-compact \
+	spare-sites-fault-compact compact-picture views-compact \
+	eco-checks-compact-metal eq-compact-metal four-state-compact-metal compact-spare-picture views-compact-metal \
+	compare-views-compact compact-table
 
 signoff: layouts
 	@passed=0; failed=0; \
@@ -65,14 +69,16 @@ signoff: layouts
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Revision A's routed layout, then both ECO stages on it, the spare pool and the metal step, and the
-# synthesized netlists that the sign-off configurations of revisions B name.
+# Revision A's routed layout, then both ECO stages on it, the spare pool and the metal step, the
+# synthesized netlists that the sign-off configurations of revisions B name, and the compact
+# derivative.
 layouts: gds
 	$(MAKE) revb
 	$(MAKE) revb-synth
 	$(MAKE) revb-floor-final
 	$(MAKE) revb-floor-synth
 	$(MAKE) spare-layouts
+	$(MAKE) compact-layouts
 
 # The five revisions' sign-off runs, at most SIGNOFF_PARALLEL at a time, each on SIGNOFF_JOBS cores
 # and in its own folder, the next one starting as soon as one ends. Five side by side ran out of the
@@ -81,7 +87,8 @@ layouts: gds
 SIGNOFF_JOBS ?= 5
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_CONFIGS := srch:signoff/srch.toml srch_revb_floor:signoff/srch_revb_floor.toml srch_revb:signoff/srch_revb.toml \
-	srch_revb_spare:signoff/srch_revb_spare.toml srch_revb_metal:signoff/srch_revb_metal.toml
+	srch_revb_spare:signoff/srch_revb_spare.toml srch_revb_metal:signoff/srch_revb_metal.toml \
+	srch_compact:signoff/srch_compact.toml srch_compact_metal:signoff/srch_compact_metal.toml
 SIGNOFF_PREFIX := $(if $(RELEASE),release_,)
 
 signoff-runs:
@@ -120,18 +127,25 @@ synth:
 
 # LAYOUT
 
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl
+# The compact derivative runs these stages in its own build folder with its own floorplan, grid and
+# placement scripts, from the floor-only netlist (make compact-layout).
+SYNTH_NETLIST ?= $(BUILD)/synth/srch.v
+FLOORPLAN_DEPENDS ?= synth
+FLOORPLAN_TCL ?= flow/floorplan.tcl
+PDN_TCL ?= flow/pdn.tcl
+PLACE_TCL ?= flow/place.tcl
+FLOORPLAN_SCRIPTS = flow/setup.tcl $(FLOORPLAN_TCL) flow/scan_swap.tcl $(PDN_TCL)
+PLACE_SCRIPTS = flow/setup.tcl $(PLACE_TCL) flow/scan_stitch.tcl flow/report_place.tcl
 
-floorplan: synth
-	$(call stage,floorplan,$(FLOORPLAN_SCRIPTS) $(FUNC_SDC) $(BUILD)/synth/srch.v,THREADS=$(THREADS),\
-		export SRCH_NETLIST=$(BUILD)/synth/srch.v SRCH_IN= SRCH_OUT=$(BUILD)/floorplan; \
-		$(call RUN_LAYOUT,$(BUILD)/floorplan/floorplan.log,flow/floorplan.tcl))
+floorplan: $(FLOORPLAN_DEPENDS)
+	$(call stage,floorplan,$(FLOORPLAN_SCRIPTS) $(FUNC_SDC) $(SYNTH_NETLIST),THREADS=$(THREADS),\
+		export SRCH_NETLIST=$(SYNTH_NETLIST) SRCH_IN= SRCH_OUT=$(BUILD)/floorplan; \
+		$(call RUN_LAYOUT,$(BUILD)/floorplan/floorplan.log,$(FLOORPLAN_TCL)))
 
 place: floorplan
 	$(call stage,place,$(PLACE_SCRIPTS) $(FUNC_SDC) $(BUILD)/floorplan/srch.odb,THREADS=$(THREADS),\
-		export SRCH_NETLIST=$(BUILD)/synth/srch.v SRCH_IN=$(BUILD)/floorplan/srch.odb SRCH_OUT=$(BUILD)/place; \
-		$(call RUN_LAYOUT,$(BUILD)/place/place.log,flow/place.tcl))
+		export SRCH_NETLIST=$(SYNTH_NETLIST) SRCH_IN=$(BUILD)/floorplan/srch.odb SRCH_OUT=$(BUILD)/place; \
+		$(call RUN_LAYOUT,$(BUILD)/place/place.log,$(PLACE_TCL)))
 
 picture: place
 	$(call stage,picture,flow/setup.tcl flow/picture.tcl $(BUILD)/place/srch.def,,\
@@ -261,11 +275,13 @@ eco-floor-fault:
 	done
 
 # Merge rule on the floor-patched netlist, against revision B with both patches
-# The merge rule starts from the routed netlist of the floor stage, repair buffers included.
+# The merge rule starts from the routed netlist of the floor stage, repair buffers included, or on the
+# compact derivative from its own routed layout (MERGE_START=final).
+MERGE_START ?= eco_floor
 eco-merge-edits:
-	@test -s $(BUILD)/eco_floor/srch.v || { echo "$(BUILD)/eco_floor/srch.v is missing: make eco-floor first"; exit 1; }
+	@test -s $(BUILD)/$(MERGE_START)/srch.v || { echo "$(BUILD)/$(MERGE_START)/srch.v is missing: make eco-floor first"; exit 1; }
 	$(MAKE) revb-synth BUILD=$(ECO)/merge
-	$(ECO_MERGE) --start $(BUILD)/eco_floor/srch.v --new $(ECO)/merge/revb/synth/srch.v --out $(ECO)/merge
+	$(ECO_MERGE) $(ECO_MERGE_ARGS) --start $(BUILD)/$(MERGE_START)/srch.v --new $(ECO)/merge/revb/synth/srch.v --out $(ECO)/merge
 	$(MAKE) eco-equivalence BUILD=$(ECO)/merge/revb RTL="$$(echo $(ECO)/merge/revb/src/rtl/*.sv)" \
 		ECO_NETLIST=$(ECO)/merge/srch.v ECO_PROOF=$(ECO)/merge/eq
 
@@ -463,7 +479,8 @@ floorplan-fault-routed: final
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
 
-CI_STEPS := tools-present model-check bench bench-revb tb-revb-floor floor-faults four-state ci-flow floorplan-fault scan-shift
+CI_STEPS := tools-present model-check bench bench-revb tb-revb-floor floor-faults four-state ci-flow floorplan-fault scan-shift \
+	ci-compact
 
 tools-present:
 	@$(TOOLS_PRESENT)
@@ -558,7 +575,7 @@ eco-stage:
 ECO_CHECK_STEPS = \
 	"python3 flow/eco_count.py $(BUILD)/$(FROM)/srch.def $(BUILD)/$(STAGE)/srch.def --list $(BUILD)/$(STAGE)/changed_cells.txt $(ECO_COUNT_ARGS)" \
 	"python3 flow/eco_frozen.py $(BUILD)/$(FROM)/srch.def $(BUILD)/$(STAGE)/srch.def" \
-	"python3 flow/check_floorplan.py $(BUILD)/$(STAGE)/srch.def --chains $(BUILD)/$(STAGE)/scan_chains.txt" \
+	"python3 flow/check_floorplan.py $(BUILD)/$(STAGE)/srch.def --chains $(BUILD)/$(STAGE)/scan_chains.txt $(FLOORPLAN_ARGS)" \
 	"python3 tests/scan_shift/scan_shift.py --netlist $(BUILD)/$(STAGE)/srch.v --chains $(BUILD)/$(STAGE)/scan_chains.txt \
 		--work $(BUILD)/$(STAGE)/scan_shift --simulator '$(SCAN_SIMULATOR)'" \
 	"SRCH_IN=$(BUILD)/$(STAGE)/srch.odb SRCH_SPEF_DIR=$(BUILD)/$(STAGE) $(LAYOUT) -log $(BUILD)/$(STAGE)/clock_figures.log \
@@ -720,25 +737,30 @@ four-state-revb-spare: revb-floor-sources
 four-state-revb-metal: revb-sources
 	$(REVB_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb_metal/four_state bash $(REVB)/src/tb/run_bench.sh team "+test=resets +seed=1"
 
+# The pool's start is the floor stage, or on the compact derivative its own routed layout
+# (SPARE_FROM=final, whose chain record is the stitch's).
+SPARE_FROM ?= eco_floor
+SPARE_START := $(BUILD)/$(SPARE_FROM)
+
 spare-base:
-	@for file in $(BUILD)/eco_floor/srch.odb $(BUILD)/eco_floor/srch.def $(BUILD)/eco_floor/scan_chains.txt $(BUILD)/eco_merge/srch.def; do \
+	@for file in $(SPARE_START)/srch.odb $(SPARE_START)/srch.def $(call chains_of,$(SPARE_FROM)) $(BUILD)/eco_merge/srch.def; do \
 		test -s $$file || { echo "spare-base: $$file is missing: make revb first"; exit 1; }; \
 	done
-	$(call stage,spare_base,$(SPARE_SCRIPTS) $(FINISH_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/eco_floor/srch.odb $(BUILD)/eco_merge/srch.def $(BUILD)/eco_floor/scan_chains.txt,THREADS=$(THREADS),\
-		python3 flow/spare_plan.py --start $(BUILD)/eco_floor/srch.def --patch $(BUILD)/eco_merge/srch.def \
+	$(call stage,spare_base,$(SPARE_SCRIPTS) $(FINISH_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(SPARE_START)/srch.odb $(BUILD)/eco_merge/srch.def $(call chains_of,$(SPARE_FROM)),THREADS=$(THREADS),\
+		python3 flow/spare_plan.py --start $(SPARE_START)/srch.def --patch $(BUILD)/eco_merge/srch.def \
 			--lib $(word 1,$(SLOW_LIBS)) --out $(SPARE)/plan.txt; \
-		export SRCH_IN=$(BUILD)/eco_floor/srch.odb SRCH_OUT=$(SPARE) SRCH_PLAN=$(SPARE)/plan.txt; \
+		export SRCH_IN=$(SPARE_START)/srch.odb SRCH_OUT=$(SPARE) SRCH_PLAN=$(SPARE)/plan.txt; \
 		$(call RUN_LAYOUT,$(SPARE)/spare.log,flow/spare_pool.tcl); \
-		cp $(BUILD)/eco_floor/scan_chains.txt $(SPARE)/scan_chains.txt; \
+		cp $(call chains_of,$(SPARE_FROM)) $(SPARE)/scan_chains.txt; \
 		$(call FINISH_STAGE,$(SPARE)); \
-		python3 flow/mask_diff.py $(BUILD)/eco_floor/srch.def $(SPARE)/srch.def --out $(SPARE)/masks.txt | tail -n 3; \
+		python3 flow/mask_diff.py $(SPARE_START)/srch.def $(SPARE)/srch.def --out $(SPARE)/masks.txt | tail -n 3; \
 		cat $(SPARE)/spare_report.txt)
 
 # The merge rule's patch against B base's netlist, proved equal to revision B's RTL.
 spare-metal-edits:
 	@test -s $(SPARE)/srch.v || { echo "$(SPARE)/srch.v is missing: make spare-base first"; exit 1; }
 	$(MAKE) revb-synth BUILD=$(ECO)/merge
-	$(ECO_MERGE) --start $(SPARE)/srch.v --new $(ECO)/merge/revb/synth/srch.v --out $(ECO)/merge_spare
+	$(ECO_MERGE) $(ECO_MERGE_ARGS) --start $(SPARE)/srch.v --new $(ECO)/merge/revb/synth/srch.v --out $(ECO)/merge_spare
 	$(MAKE) eco-equivalence BUILD=$(ECO)/merge/revb RTL="$$(echo $(ECO)/merge/revb/src/rtl/*.sv)" \
 		ECO_NETLIST=$(ECO)/merge_spare/srch.v ECO_PROOF=$(ECO)/merge_spare/eq
 
@@ -787,7 +809,7 @@ spare-layouts:
 # The site map must refuse a place once a Metal1 wire or a Via1 lies on it.
 spare-sites-fault:
 	@mkdir -p $(BUILD)/spare_sites_fault
-	export SRCH_IN=$(BUILD)/eco_floor/srch.odb; \
+	export SRCH_IN=$(SPARE_START)/srch.odb; \
 		$(call RUN_LAYOUT,$(BUILD)/spare_sites_fault/fault.log,tests/spare_sites_fault.tcl)
 	@grep -E '^(site map|planted|MISS)' $(BUILD)/spare_sites_fault/fault.log
 
@@ -803,6 +825,152 @@ spare-picture:
 # The pool by region and type, used and left after the merge rule. doc/spare_pool.rst, which the
 # integration notes include, is written from the clean-checkout run that the README names.
 RUN ?= working build
+SPARE_TABLE ?= doc/spare_pool.rst
 spare-table-doc:
 	python3 flow/spare_table.py --pool $(SPARE)/spare_cells.txt --metal $(METAL)/srch.def --run "$(RUN)" \
-		--out doc/spare_pool.rst
+		--out $(SPARE_TABLE)
+
+# COMPACT DERIVATIVE
+# Stepping B base's function laid out anew in the 2,200 x 1,400 um slot of the cost-down chip. The
+# floor-only netlist goes through the layout stages in build/compact with the derivative's own
+# floorplan, grid and placement scripts (flow/compact). The merge rule's trial on that layout gives
+# the pool's targeted part; the pool makes compact base, and the merge rule by metal compact metal,
+# by the stages of B base and B metal. Revision A's folders are not touched.
+COMPACT := $(BUILD)/compact
+COMPACT_TARGETS := flow/compact/floorplan_targets.json
+COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT) SYNTH_NETLIST=$(CURDIR)/$(BUILD)/revb_floor/synth/srch.v FLOORPLAN_DEPENDS= \
+	FLOORPLAN_TCL=flow/compact/floorplan.tcl PDN_TCL=flow/compact/pdn.tcl PLACE_TCL=flow/compact/place.tcl \
+	MERGE_START=final SPARE_FROM=final FLOORPLAN_ARGS="$(COMPACT_FLOORPLAN_ARGS)" ECO_MERGE_ARGS=--folded-compares
+# The floorplan check holds the derivative to its own targets and to revision A's pin order.
+COMPACT_FLOORPLAN_ARGS = --targets $(COMPACT_TARGETS) --order-of $(CURDIR)/$(BUILD)/final/srch.def
+ROUTED_compact := $(COMPACT)/base
+ROUTED_compact-metal := $(BUILD)/compact_metal/final
+
+.PHONY: ci-compact compact-layout compact-layouts compact-base-final compact-metal-final check-floorplan-compact \
+	floorplan-fault-compact compact-regions eco-checks-compact eco-checks-compact-metal eq-compact eq-compact-metal \
+	four-state-compact four-state-compact-metal spare-sites-fault-compact compact-picture compact-spare-picture \
+	compare-views-compact compare-views-compact-doc compact-table compact-table-doc compact-spare-table-doc
+
+compact-layout: revb-floor-synth
+	$(COMPACT_MAKE) gds
+
+compact-layouts: compact-layout
+	$(MAKE) revb-synth BUILD=$(ECO)/merge
+	$(COMPACT_MAKE) eco-merge-edits
+	$(COMPACT_MAKE) eco-stage STAGE=eco_merge FROM=final
+	$(COMPACT_MAKE) spare-base
+	$(COMPACT_MAKE) spare-metal-edits
+	$(COMPACT_MAKE) spare-metal
+	$(MAKE) compact-base-final
+	$(MAKE) compact-metal-final
+
+compact-base-final:
+	$(call COPY_FINAL,$(COMPACT)/spare_base,$(ROUTED_compact))
+
+compact-metal-final:
+	$(call COPY_FINAL,$(COMPACT)/spare_metal,$(ROUTED_compact-metal))
+
+# The floorplan and scan targets with the derivative's own settings, on its layout before the pool,
+# and each of them seen to fail on its fault: a die wider or taller than the slot, revision A's
+# layout against the derivative's targets, and two report pins out of revision A's order.
+check-floorplan-compact:
+	@mkdir -p $(COMPACT)/check_floorplan
+	python3 flow/check_floorplan.py $(COMPACT)/final/srch.def --chains $(COMPACT)/place/scan_chains.txt \
+		$(COMPACT_FLOORPLAN_ARGS) | tee $(COMPACT)/check_floorplan/check.log
+
+floorplan-fault-compact:
+	FLOORPLAN_TARGETS=$(COMPACT_TARGETS) FLOORPLAN_REFERENCE=$(BUILD)/final/srch.def \
+		sh tests/floorplan_fault.sh $(COMPACT)/final/srch.def $(COMPACT)/place/scan_chains.txt
+
+# CI: the derivative placed from the floor-only netlist, with its floorplan check and faults against
+# revision A's placement, which ci-flow builds.
+ci-compact: revb-floor-synth
+	$(COMPACT_MAKE) place
+	python3 flow/check_floorplan.py $(COMPACT)/place/srch.def --targets $(COMPACT_TARGETS) --order-of $(BUILD)/place/srch.def
+	FLOORPLAN_TARGETS=$(COMPACT_TARGETS) FLOORPLAN_REFERENCE=$(BUILD)/place/srch.def sh tests/floorplan_fault.sh $(COMPACT)/place/srch.def
+
+# Cell density and global-route congestion per region, at placement and on each routed layout.
+REGIONS_OF ?= $(COMPACT)/place
+compact-regions:
+	@mkdir -p $(REGIONS_OF)/regions
+	export SRCH_IN=$(REGIONS_OF)/srch.odb SRCH_OUT=$(REGIONS_OF)/regions; \
+		$(call RUN_LAYOUT,$(REGIONS_OF)/regions/regions.log,flow/compact/regions.tcl)
+	@grep -E 'GRT-0018|GRT-9011|global route: not run' $(REGIONS_OF)/regions/regions.log
+
+# Own checks of compact base against its layout before the pool, and of compact metal against
+# compact base, where no cell may change.
+eco-checks-compact:
+	$(COMPACT_MAKE) eco-checks STAGE=spare_base FROM=final
+
+eco-checks-compact-metal:
+	$(COMPACT_MAKE) eco-checks STAGE=spare_metal FROM=spare_base ECO_COUNT_ARGS="--budget 0"
+
+eq-compact: revb-floor-synth
+	$(MAKE) eco-eq-run BUILD=$(BUILD)/revb_floor RTL="$$(echo $(REVB_FLOOR)/rtl/*.sv)" \
+		ECO_NETLIST=$(CURDIR)/$(ROUTED_compact)/srch.v EQ_DIR=$(BUILD)/eq_compact
+
+eq-compact-metal: revb-synth
+	$(MAKE) eco-eq-run BUILD=$(REVB) RTL="$(REVB_RTL)" ECO_NETLIST=$(CURDIR)/$(ROUTED_compact-metal)/srch.v \
+		EQ_DIR=$(BUILD)/eq_compact_metal
+
+four-state-compact: revb-floor-sources
+	$(REVB_FLOOR_BENCH_ENV) TB_WORK=$(CURDIR)/$(COMPACT)/four_state bash $(REVB_FLOOR)/tb/run_bench.sh team "+test=resets +seed=1"
+
+four-state-compact-metal: revb-sources
+	$(REVB_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/compact_metal/four_state bash $(REVB)/src/tb/run_bench.sh team "+test=resets +seed=1"
+
+spare-sites-fault-compact:
+	$(COMPACT_MAKE) spare-sites-fault
+
+# doc/images/srch_compact*.png are copies of these.
+compact-picture:
+	@mkdir -p $(COMPACT)/picture
+	export SRCH_IN=$(ROUTED_compact)/srch.def SRCH_OUT=$(COMPACT)/picture QT_QPA_PLATFORM=offscreen; \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(COMPACT)/picture/picture.log 2>&1 \
+			|| { tail -n 25 $(COMPACT)/picture/picture.log; exit 1; }
+
+compact-spare-picture:
+	$(COMPACT_MAKE) spare-picture SRCH_PICTURE_AREA="1700 400 2200 950"
+
+# The two compact abstracts must be identical. Their slow models are compared with each other and
+# with those of B base and B metal, which have revision A's outline.
+compare-views-compact:
+	@mkdir -p $(COMPARE_VIEWS)
+	python3 flow/compare_views.py --rev compact=$(BUILD)/views/compact --rev compact-metal=$(BUILD)/views/compact-metal \
+		--corner slow --out $(COMPARE_VIEWS)/compact_pair.rst --title "Compact base and compact metal" \
+		--made-by "make compare-views-compact"
+	python3 flow/compare_views.py --rev B-spare=$(BUILD)/views/B-spare --rev compact=$(BUILD)/views/compact \
+		--corner slow --outlines-differ --out $(COMPARE_VIEWS)/compact_base.rst --title "B base and compact base" \
+		--made-by "make compare-views-compact"
+	python3 flow/compare_views.py --rev B-metal=$(BUILD)/views/B-metal --rev compact-metal=$(BUILD)/views/compact-metal \
+		--corner slow --outlines-differ --out $(COMPARE_VIEWS)/compact_metal.rst --title "B metal and compact metal" \
+		--made-by "make compare-views-compact"
+
+compare-views-compact-doc: compare-views-compact
+	cat $(COMPARE_VIEWS)/compact_pair.rst <(echo) $(COMPARE_VIEWS)/compact_base.rst <(echo) \
+		$(COMPARE_VIEWS)/compact_metal.rst > doc/views_compare_compact.rst
+
+# The compact pool by region and type, used and left after the merge rule, for the integration notes
+# (doc/spare_pool_compact.rst, from the clean-checkout run that the README names).
+compact-spare-table-doc:
+	$(COMPACT_MAKE) spare-table-doc SPARE_TABLE=doc/spare_pool_compact.rst RUN="$(RUN)"
+
+# B base against compact base and B metal against compact metal, from the sign-off reports, the
+# layouts, the region report of each routed layout, the clock figures of its checks and the routing
+# stage's global route. doc/compact_compare.rst is a copy of its table from the run that the README
+# names (make compact-table-doc).
+COMPACT_TABLE_REVS = B_base:$(BUILD)/signoff/srch_revb_spare/report.json:$(ROUTED_B-spare)/srch.def:$(ROUTED_B-spare)/regions/regions.txt:$(SPARE)/clock_figures.log:$(BUILD)/route/route.log \
+	B_metal:$(BUILD)/signoff/srch_revb_metal/report.json:$(ROUTED_B-metal)/srch.def:$(ROUTED_B-metal)/regions/regions.txt:$(METAL)/clock_figures.log:$(BUILD)/route/route.log \
+	compact_base:$(BUILD)/signoff/srch_compact/report.json:$(ROUTED_compact)/srch.def:$(ROUTED_compact)/regions/regions.txt:$(COMPACT)/spare_base/clock_figures.log:$(COMPACT)/route/route.log \
+	compact_metal:$(BUILD)/signoff/srch_compact_metal/report.json:$(ROUTED_compact-metal)/srch.def:$(ROUTED_compact-metal)/regions/regions.txt:$(COMPACT)/spare_metal/clock_figures.log:$(COMPACT)/route/route.log
+
+compact-table:
+	@for folder in $(ROUTED_B-spare) $(ROUTED_B-metal) $(ROUTED_compact) $(ROUTED_compact-metal); do \
+		$(MAKE) compact-regions REGIONS_OF=$$folder > /dev/null || exit 1; \
+	done
+	python3 flow/compact_table.py $(foreach rev,$(COMPACT_TABLE_REVS),--rev $(rev)) \
+		--pair B_base compact_base --pair B_metal compact_metal --run "$(RUN)" \
+		--title "Stepping B and the compact derivative compared" --out $(BUILD)/compact_compare.rst
+
+compact-table-doc: compact-table
+	cp $(BUILD)/compact_compare.rst doc/compact_compare.rst

@@ -74,19 +74,22 @@ def clock_figures(path):
     return found
 
 
+# Overflow of the first routes and the total of the final congestion report, of the first global route
 def overflow(path):
     first = final = None
+    report = False
     with open(path) as text:
         for line in text:
             match = re.search(r"Overflow of the first routes: (\d+) tracks", line)
             if match and first is None:
                 first = int(match.group(1))
-            match = re.search(r"GRT-9038\] Overflow: (\d+) tracks", line)
-            if match:
+            if "Final congestion report" in line and first is not None:
+                report = True
+            match = re.match(r"Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)", line)
+            if report and match:
                 final = int(match.group(1))
-            if "Final number of vias" in line and first is not None:
                 break
-    if first is None:
+    if first is None or final is None:
         raise TableError(f"{path}: no global route overflow")
     return first, final
 

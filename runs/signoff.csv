@@ -14,6 +14,36 @@ srch,setup_slack_ns,1.20819
 srch,synth_cells,36571
 srch,timed_endpoints,40883
 srch,wire_length_um,2.24529e+06
+srch_compact,bench_pass_cycles,268
+srch_compact,bench_window_cycles,115271
+srch_compact,cell_area_um2,794493
+srch_compact,core_area_um2,2.99907e+06
+srch_compact,die_area_um2,3.0767e+06
+srch_compact,excepted_endpoints,670
+srch_compact,exceptions,12
+srch_compact,hold_slack_ns,0.012059
+srch_compact,max_delays_ns,8.68
+srch_compact,period_ns,8.68
+srch_compact,power_mw,36.9905
+srch_compact,setup_slack_ns,1.34553
+srch_compact,synth_cells,36682
+srch_compact,timed_endpoints,41075
+srch_compact,wire_length_um,2.14542e+06
+srch_compact_metal,bench_pass_cycles,268
+srch_compact_metal,bench_window_cycles,115271
+srch_compact_metal,cell_area_um2,794493
+srch_compact_metal,core_area_um2,2.99907e+06
+srch_compact_metal,die_area_um2,3.0767e+06
+srch_compact_metal,excepted_endpoints,670
+srch_compact_metal,exceptions,12
+srch_compact_metal,hold_slack_ns,0.012068
+srch_compact_metal,max_delays_ns,8.68
+srch_compact_metal,period_ns,8.68
+srch_compact_metal,power_mw,36.9941
+srch_compact_metal,setup_slack_ns,0.458239
+srch_compact_metal,synth_cells,36605
+srch_compact_metal,timed_endpoints,41075
+srch_compact_metal,wire_length_um,2.16126e+06
 srch_revb,bench_pass_cycles,268
 srch_revb,bench_window_cycles,115271
 srch_revb,cell_area_um2,794433
