@@ -551,3 +551,271 @@ A reading of release 1.1 found the following.
        minimum density (no fill, no TopMetal2); no maximum-density rule
        fails. Nothing is waived.
      - ``signoff/srch_density.toml``; run R15; integration notes
+
+Compact derivative plan
+-----------------------
+
+The plan for the compact derivative (Searcher specification, Compact
+derivative) was reviewed against the requirements by one reviewer who
+had no part in it. The reviewer recomputed its figures from the row grid,
+revision A's floorplan script and the kit's SRAM LEF files, and ran no
+tool. Every finding changed the plan as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - CD-1
+     - serious
+     - The plan gave the east region 880 um. The 2,179.68 um core less the
+       80.16 um corridor, a 1,290.24 um capture row and its 10 um halo
+       leaves 799.28 um, while the profile SRAM with both halos is
+       804.48 um wide. The north row then ends 4.64 um inside the core,
+       and nothing fits east of the profile SRAM, where revision A keeps
+       the path list and report.
+     - East region of 799.28 um, its north edge filled by the profile
+       SRAM, and the corridor fixed. Peak, path list and report go south
+       of the profile SRAM beside the east pins, in an area budget from
+       their synthesized cells.
+     - ``make check-floorplan-compact`` (macros inside the core,
+       corridor); ``make floorplan-fault-compact`` (a die wider than the
+       slot)
+   * - CD-2
+     - serious
+     - The floorplan check allows 44 to 48% utilization. At 46% the
+       cells and SRAMs need 4.14 mm2 of core, more than the 3.08 mm2
+       slot, which they fill to 61.8% even with the core as large as the
+       die. The check would fail, or be widened for the derivative and
+       lose the mission's target.
+     - The 46% target stays with the mission's outline and every
+       revision in it. The derivative's own target of about 63% stands in
+       settings of its own (core, utilization 60 to 67%, aspect,
+       corridor, slot width and height).
+     - ``make check-floorplan-compact``; ``make floorplan-fault-compact``
+   * - CD-3
+     - serious
+     - Revision A's 26.0 mV, scaled to the smaller core, becomes
+       26.0 mV x 4.149 / 2.999 = 36 mV (3.0%), and a grid sized to the
+       full 3% leaves the chip nothing for its own TopMetal2 drop.
+       Revision A's feed points miss the new straps, and many lie
+       outside the new die.
+     - TopMetal1 straps every 70 um per net, aiming at revision A's
+       2.2%. Metal5 keeps revision A's pitch, being the only layer over
+       the SRAM rows. Feed points generated from the derivative's own DEF
+       into a file of its own.
+     - sign-off IR check of compact base and compact metal
+   * - CD-4
+     - serious
+     - Built with revision A's function and general spares only, the
+       derivative could not take the merge rule by metal (237 logic
+       cells and 39 repair buffers up to buf_8, with 8 diodes beside the
+       path list in B base), and THR_FLOOR would read back 0 on a chip
+       taped out after stepping B.
+     - The derivative carries B base's function. The frozen RTL with the
+       floor patch is synthesized whole, the pool has a targeted part for
+       the merge rule, and compact metal takes it by metal as B metal
+       does.
+     - sign-off of compact base on the floor-only bench and of compact
+       metal on revision B's bench, with the proofs of both routed
+       netlists
+   * - CD-5
+     - serious
+     - The plan gave the two bands about 610 um. On the row grid four
+       SRAM rows of 51 rows and the empty row between the centre rows
+       leave 159 rows (601.02 um), about 561 um once the four halos are
+       out, so a band gets about 280 um against 398 um in revision A. One
+       antenna's lanes, read registers and tap line (about 190,000 um2
+       after layout) make it about 53% dense against 37%.
+     - Band heights derived on the row grid with their halos, band
+       density stated as an estimate, and lanes allowed to spill into the
+       east region below the profile SRAM within its area budget.
+     - global-route overflow per region and band density, in the
+       floorplan run record (run R20)
+   * - CD-6
+     - minor
+     - South pins scaled from revision A's die put clk_core at
+       x = 1,182 um, under the south SRAM row, and about 50 other south
+       pins with it.
+     - Pins placed by query against the new macro rows, as in revision
+       A, never scaled.
+     - ``make check-floorplan-compact`` (pin sides and keep-outs)
+   * - CD-7
+     - minor
+     - A die goal of at most 3,080,000 um2 alone passes a 2,300 x
+       1,300 um die, which is 100 um wider than the slot.
+     - The floorplan check holds the die to at most 2,200 um wide and
+       1,400 um high.
+     - ``make check-floorplan-compact``; ``make floorplan-fault-compact``
+   * - CD-8
+     - minor
+     - The core on the grid has an aspect of 1.584, within 0.004 of the
+       edge of revision A's band (1.6 +- 0.02), and the plan gave the
+       derivative no band of its own.
+     - The derivative's settings state its own aspect band, 1.584 +-
+       0.02.
+     - ``make check-floorplan-compact``; ``make floorplan-fault-compact``
+
+The reviewer found no failing case in clock insertion and skew against
+the 3.0 ns and 0.6 ns caps (a shorter trunk, spines still about 1,290 um
+long), in the scan chains and SRAM hold buffering, or in judging the
+derivative by the locked testbench, since its RTL is the released one.
+
+Compact derivative section
+--------------------------
+
+The written section (Searcher specification, Compact derivative) was
+reviewed against the requirements by one reviewer who had no part in it.
+The reviewer recomputed its figures from the row grid, the kit's SRAM and
+cell LEF files and the scripts in ``flow/compact/``, ``flow/cts.tcl`` and
+``flow/check_floorplan.py``, and compared them with the layout then in
+``build/compact`` (before the pool, with no run record) and with its IR
+run in ``build/signoff/compact_ir``. No layout tool or sign-off run was
+started. The only check run was the floorplan check with the derivative's
+targets on that layout's placed DEF, which passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - CW-1
+     - minor
+     - Two figures do not match the scripts. The TopMetal1 straps cannot
+       stand 22.34 um from each core edge, because 62 straps 35 um apart
+       and 4 um wide span 2,139 um of the 2,179.68 um core. The layout
+       puts the first VSS strap 18.34 um from the west edge and the last
+       VDD strap 22.34 um from the east edge. The band heights less halos
+       (278.62 and 282.40 um) take an SRAM as 51 rows, but it is
+       191.34 um high, so 280.06 and 283.84 um lie between the halos.
+     - The section and the comments in ``flow/compact/pdn.tcl`` and
+       ``flow/compact/floorplan.tcl`` give the figures of the layout, or
+       the strap offset is set for 20.34 um on both sides.
+     - feed points in ``signoff/srch_compact_power.toml``; floorplan
+       check (bands equal)
+   * - CW-2
+     - minor
+     - The 2.2% aim is not a bar anywhere. Both compact configurations
+       take the locked 3%, so a layout at 2.9% signs off and leaves the
+       chip 0.1%, which is the case the section sets out to avoid. The
+       integration notes still give the block the whole 3%.
+     - ``ir_drop_pct = 2.2`` under ``[limits]`` in both compact
+       configurations, which tightens the bar, and the chip's 0.8% stated
+       in the integration notes for the derivative.
+     - sign-off IR check of compact base and compact metal
+   * - CW-3
+     - minor
+     - The IR estimate scales a rail and via-stack drop with the band
+       density (1.43), but revision A's grid script puts the rail drop
+       under 0.1 mV, and the worst nodes lie in the east region near the
+       east edge, not in the bands. B base's sign-off run drops 26.0 mV
+       on VSS at (2,561, 1,062) um beside the path list. The compact
+       layout's IR run gives 21.3 mV (1.78%) at 37.0 mW, with VSS worst at
+       (2,103, 495) um and VDD at (2,172, 1,005) um. The 26 mV and 18 mV
+       estimates therefore say nothing about where the bar binds.
+     - The section derives the drop from the east region's density and
+       strap spacing, and quotes the measured figure with its run.
+     - sign-off IR check of compact base (worst node and its place)
+   * - CW-4
+     - minor
+     - Nothing holds the derivative's pins to revision A's order. The
+       floorplan check judges edges only, and the ``pin_order`` of both
+       compact [frozen] tables compares with the compact layout itself.
+       The scripts keep the order today (the placed DEFs of both layouts
+       give the same 18, 66 and 106 pins in the same order), but two pins
+       swapped in ``flow/compact/floorplan.tcl`` would pass every check.
+     - The floorplan check compares the order along each edge with
+       revision A's DEF when it is given the derivative's targets, and a
+       swapped pair is added as a fault case.
+     - floorplan check with the derivative's settings;
+       ``floorplan-fault-compact``
+   * - CW-5
+     - minor
+     - The derivative's fault set plants only a die 100 um too wide. No
+       case shows the die height, the 60 to 67% utilization band, the
+       1.584 +- 0.02 aspect band or the core size failing with the
+       derivative's targets, although CD-2, CD-7 and CD-8 name
+       ``floorplan-fault-compact`` for them.
+     - ``tests/floorplan_fault.sh`` adds, when targets are given, a die
+       10 um too high and revision A's placed DEF against the
+       derivative's targets, on which core, aspect and utilization must
+       fail.
+     - ``floorplan-fault-compact``
+   * - CW-6
+     - minor
+     - ``flow/compact/place.tcl`` takes its density from SRCH_DENSITY
+       when that is set. The variable is neither in the place stage's
+       stamp nor in the settings record, so a placement made at another
+       density is kept by the next make and cannot be told from one at
+       0.6, the density on which the east region's area budget rests.
+     - The override is removed, or recorded with the stage's settings
+       and in ``srch_settings.json``.
+     - floorplan check with the derivative's settings
+   * - CW-7
+     - minor
+     - CI never places the derivative. Its floorplan, grid and placement
+       scripts run only under ``make signoff``, where the floorplan check
+       reads the routed layout, so a change to ``flow/compact/`` lands
+       unchecked, and ``signoff run --early`` is not run on it.
+     - A CI step places the derivative from the floor-only netlist, runs
+       the floorplan check with its targets on the placed DEF and the
+       early sign-off check on it.
+     - CI
+   * - CW-8
+     - minor
+     - The section names R20 for the measured utilization, band
+       densities and overflow per region, but runs/ has no R20 record.
+       The layout read here gives 61.82% placed and 63.26% routed before
+       the pool, band L 47.5%, band U 50.3% and the east region 40.4%
+       dense, and no global-route congestion marker, against the
+       estimates of 52% and 53% for the bands.
+     - R20 is written with these figures and its commit, or the section
+       says that the floorplan run has not been recorded.
+     - run R20
+
+Nothing serious was found. The reviewer found no failing case in the
+core and die on the grid and in the slot (3,076,696 um2), the 63.5%
+utilization, the row split and the rows that carry cells, the SRAM
+positions (capture rows ending at 1,370.40 um, the profile SRAM 4.64 um
+inside the core), the east region's 310 rows of 1,665 sites and its unit
+areas, the band areas and density estimates, the SRAM pin and tie counts
+(checked against the LEF files) and the track shares, the pin positions
+on all three edges, the 62 straps and seven chip straps per net, the
+spine heights, tap pitches and trunk length, the clock figures of the
+layout read (2.063 ns and 0.282 ns at the slow corner, every region
+within the caps), the scan split (782 or 783, and 348 on pclk), the pool
+budget (452 of 45,278 cells) and the metal-only goals and frozen layers.
+
+We changed the section and the scripts as follows:
+
+- CW-1: the strap offset is 22.34 um to the strap centres on both edges
+  (the reviewer read a layout from before that change, whose first strap
+  stood 2 um further west), the section says centres, and it gives
+  280.06 and 283.84 um between the halos.
+- CW-2: the sign-off command refuses a second ``ir_drop_pct`` under
+  ``[limits]`` beside the locked one, so both compact configurations hold
+  the drop to 2.2% by a ``[[goal]]`` on the figure ``ir_drop_pct``.
+- CW-3: the section quotes the measured drop of R20 and says where the
+  worst node lies.
+- CW-4: ``flow/check_floorplan.py --order-of`` compares the order of the
+  signal pins along each edge with revision A's DEF; the derivative's
+  checks and its CI step give it, and ``tests/floorplan_fault.sh`` swaps
+  ``rpt_data[0]`` and ``rpt_data[1]`` as a fault.
+- CW-5: the fault test adds a die 100 um taller than the slot and
+  revision A's layout held to the derivative's targets, which fails the
+  core size, utilization and slot checks. Revision A's aspect (1.600)
+  lies inside the derivative's band (1.584 +- 0.02), so no planted case
+  fails the aspect check.
+- CW-6: the density override is removed.
+- CW-7: CI places the derivative from the floor-only netlist and runs
+  the floorplan check and its fault test on the placed DEF
+  (``make ci-compact``). The early sign-off check is not run on it.
+- CW-8: R20 is written.

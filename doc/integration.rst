@@ -640,6 +640,76 @@ What the pool left after the merge rule can and cannot carry:
 - Not a drive above the pool's (buf_2 in the clusters), a new port or a
   change of the clock tree.
 
+Compact derivative
+------------------
+
+From release 1.3 a cost-down chip can take the compact derivative, which
+has stepping B's function in a slot of 2,200 x 1,400 um beside the same
+neighbours. Compact base has the function of revision B without the merge
+rule and carries a spare pool; compact metal is compact base with the
+merge rule made by rewiring spares, and has the function of revision B.
+The two differ only in metal and via masks, and the chip chooses between
+them as between B base and B metal (Stepping B with spare cells, above).
+Their figures against B base and B metal are in the table below the pool.
+
+Outline, pins and keep-outs:
+
+- The die is 2,199.84 x 1,398.60 um (3,076,696 um2) with its long edge
+  east-west, and the core (2,179.68 x 1,375.92 um) lies 10.08 um inside
+  the west and east edges and 11.34 um inside the south and north edges.
+- Pins keep revision A's edges, order, layers, sizes and pitches, and
+  none is on the north edge. The sample pins run from 663.60 to
+  735.00 um up the west edge, the report pins from 908.04 to 1,181.04 um
+  up the east edge, and the south pins from 1,390.56 um (clk_core at
+  1,395.36 um) to 1,913.76 um along the south edge, all from the die's
+  south-west corner. The floorplan check holds the order to revision A's.
+- The keep-outs are those of revision A: the LEF abstract obstructs
+  Metal1 to Metal5 and TopMetal1 over the whole outline, TopMetal2 is
+  free, and the abstracts of compact base and compact metal are the same.
+
+Grid and feed points:
+
+- The supply pins are TopMetal1 straps, 4 um wide and vertical, VSS at
+  x = 32.42 + 70k um and VDD at x = 67.42 + 70k um from the die's west
+  edge (31 of each), so the chip sees one strap of each net every 70 um
+  in place of revision A's 100 um.
+- The chip's TopMetal2 straps are assumed as for revision A (Power,
+  above). Seven of each net cross the compact die, and
+  ``signoff/srch_compact_power.toml``, written by
+  ``flow/power_sources.py`` from the derivative's DEF, holds the 217 feed
+  points of each net.
+- The block holds its static drop to 2.2% by a goal of both compact
+  configurations, so the chip keeps 0.8% of the 3% for its own drop down
+  to the TopMetal2 straps. The measured drop is in the table below.
+
+The masks that change between compact base and compact metal (``make
+compact-layouts``, ``build/compact/spare_metal/masks.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - between compact base and compact metal
+   * - Activ, GatPoly, Cont and every other layer of the cells and fill
+     - unchanged (no cell is added, removed, resized or moved)
+   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+     - changed (nine masks)
+   * - TopVia1, TopMetal1
+     - unchanged (the grid's straps)
+
+The compact pool by region and type, and the spares that the merge rule
+uses:
+
+.. include:: spare_pool_compact.rst
+
+The compact pool is the merge rule's targeted part alone. The patch that
+the merge rule needs on the compact layout's own netlist is larger than on
+revision A's (R21), and with its repair buffers, diodes and tie cells it
+fills the 1% budget, so no cluster of general gates was placed. A later
+fix elsewhere in the compact derivative therefore needs new base masks.
+
+.. include:: compact_compare.rst
+
 Pin positions
 -------------
 

@@ -1101,6 +1101,341 @@ load of the patch include long nets on Metal4 and Metal5, so Metal1 to
 Metal5 and Via1 to Via4 change, nine masks (R17). A router that adds a
 branch to a routed net would leave most of those layers as they were.
 
+Compact derivative
+------------------
+
+A cost-down module chip places the searcher beside the same neighbours
+in a slot of 2,200 x 1,400 um. It is taped out after stepping B, so the
+derivative carries B base's function: the threshold floor, and a spare
+pool with a targeted part for the merge rule, which still waits for the
+field trial. Compact base (``signoff/srch_compact.toml``, floor-only
+bench) is the frozen RTL with the floor patch, synthesized whole and laid
+out anew by the scripts in ``flow/compact/``, plus the pool. Compact metal
+(``signoff/srch_compact_metal.toml``, revision B's bench) takes the merge
+rule on it by metal. Both keep the block's locked limits, with the slot's
+die goal (at most 3,080,000 um2) in place of the frozen outline. The
+earlier revisions stay as they are and still build byte for byte, and
+revision A's floorplan scripts do not change.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With revision A's margins, which are whole tracks (21 sites east and west,
+3 rows north and south), the largest core on the grid that fits the slot
+is 4,541 sites by 364 rows. One more site or row would take the die past
+2,200 or 1,400 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - core
+     - 2,179.68 x 1,375.92 um (2,999,065 um2), aspect 1.584
+     - 4,541 x 0.48 um by 364 x 3.78 um
+   * - die
+     - 2,199.84 x 1,398.60 um (3,076,696 um2)
+     - margins of 10.08 um east and west and 11.34 um north and south,
+       3,304 um2 under the goal
+   * - utilization, planned
+     - 63.5%
+     - B base's 796,266 um2 of cells with its pool (R19) and 1,106,741 um2
+       of SRAM (12 x 79,719.90 + 150,102.40) over the core
+
+The 46% target belongs to the mission's outline and holds for every
+revision in it. The derivative has its own target of about 63%, and the
+floorplan check holds it to its own settings
+(``flow/compact/floorplan_targets.json``), never to widened ones of
+revision A:
+
+- core 2,179.68 x 1,375.92 um, within a site and a row
+- utilization 60 to 67%, each bound about 100,000 um2 of cells (13%) from
+  B base's cell area (revision A keeps 44 to 48%)
+- aspect 1.584 +- 0.02, long edge east-west (revision A keeps 1.6 +- 0.02)
+- west corridor 60 to 120 um
+- die at most 2,200 um wide and 1,400 um high
+
+Floorplan
+~~~~~~~~~
+
+The data flow is revision A's, so the macro rows keep revision A's order,
+orientations and pin sides, and each band faces the pin edges of its own
+antenna's six SRAMs. An SRAM (191.34 um) takes 51 rows, the centre rows
+keep one empty row (182) between their wells (rule NW.b1), and the other
+159 rows go to the bands, band L taking the odd one. Cells sit only on
+rows that no halo touches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - rows
+     - height
+     - contents
+   * - north row, R0, pins south
+     - 313-363
+     - 192.78 um
+     - u_sram_a0_s1_b0..2, u_sram_profile
+   * - band U
+     - 234-312
+     - 298.62 um, 280.06 um between the halos, cells on 237-309
+     - antenna 0 read registers, tap line and lanes
+   * - centre rows, back to back
+     - 131-233
+     - 389.34 um
+     - MX: u_sram_a0_s0_b0..2 above, R0: u_sram_a1_s0_b0..2 below
+   * - band L
+     - 51-130
+     - 302.40 um, 283.84 um between the halos, cells on 54-127
+     - antenna 1 read registers, tap line and lanes
+   * - south row, MX, pins north
+     - 0-50
+     - 192.78 um
+     - u_sram_a1_s1_b0..2
+   * - west corridor
+     - all
+     - 80.16 um wide
+     - capture control, sample pins
+   * - east region
+     - 0-309
+     - 799.28 um wide, 1,173.14 um high
+     - energy, profile logic, peak, path list, report, registers,
+       spilled lanes
+
+SRAMs in a row stand 20.16 um (42 sites) apart, where their halos meet.
+The gap holds a placement blockage, and routing stays open on its 42
+tracks of Metal2 and of Metal4. Measured from the core's west edge, a
+capture row ends at 1,370.40 um and its halo at 1,380.40 um, where the
+east region begins. The north row adds the profile SRAM (784.48 um) after
+one more gap and ends 4.64 um inside the core, so the corridor cannot
+grow.
+
+Over the 1,310.24 um from the corridor's halo to the east region, band L
+has 366,500 um2 of rows for cells and band U 361,500 um2. One antenna's
+lanes, read registers and tap line take about 190,000 um2 after layout,
+so we estimate a band that holds them all at about 52% (L) and 53% (U)
+dense, against about 37% on revision A's 105 and 104 rows. Run R20
+measured 61.8% utilization at placement and 63.3% routed, bands of 50.9%
+(L) and 53.5% (U) and an east region of 42.3% on the routed layout, and
+no global-route overflow at placement, where the east region beside the
+path list was the tightest area (89%).
+
+East region
+~~~~~~~~~~~
+
+The profile SRAM with its halos fills the north edge of the east region,
+and below that halo the region has 310 rows of 1,665 sites (0.94 mm2).
+The peak unit, path list and report sit there beside the east pins, with
+the other units that revision A places east of the capture rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area
+   * - path list
+     - 7,458
+     - 109,800 um2
+   * - peak
+     - 3,582
+     - 62,200 um2
+   * - report
+     - 1,068
+     - 13,900 um2
+   * - profile logic and energy
+     - 4,688
+     - 76,200 um2
+   * - registers, sequencer, crossings and synchronizers
+     - 2,848
+     - 64,700 um2
+   * - east region units in all
+     - 19,644
+     - 326,800 um2
+
+The figures are from the synthesized floor-only netlist, before the clock
+tree and repair, with flops counted as the scan flops that replace them.
+Only flops keep their unit's name there, so each gate is counted with the
+unit of the nearest register or SRAM input that it feeds. The netlist
+counts 703,942 um2 this way (171,000 um2 for one antenna's lanes, tap
+line and read registers) and B base's layout 1.13 times that, so the
+units above take about 370,000 um2 after layout. At the global placement's
+target density of 0.6 the region holds about 560,000 um2, which leaves
+about 190,000 um2 for lanes that spill from the bands, the east spine and
+the pool's clusters.
+
+Channels
+~~~~~~~~
+
+Both SRAM masters have every signal pin on Metal2 along the pin edge and
+none at the ends. The 512x32 has 188 on its 416.64 um edge, of which 77
+carry a function (data in and out, address, clock and three enables) and
+111 are tied (bit mask and A_DLY high, the BIST port low). The 512x64 has
+348 on 784.48 um, 207 of them tied. Each tied pin gets a tie cell of its
+own beside it at placement, 1,539 for the 13 SRAMs. The wires leave the
+pins on Metal2 and Metal4 and run along a band on Metal3 and Metal5, and
+both rows beside a band face it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routing into a band
+     - band L
+     - band U
+   * - SRAM signal pins on its edges
+     - 1,128
+     - 1,128
+   * - nets along it, from the SRAM ports (per row 9 address, 32 write
+       data, write enable, per SRAM enable, read enable, clock) and the
+       read data into the side and bank select (192)
+     - 294
+     - 294
+   * - tracks along it on Metal3 and Metal5 at 0.42 um, and the share of
+       those nets
+     - 1,440 in 302.40 um, 20%
+     - 1,422 in 298.62 um, 21%
+   * - tracks across one SRAM width on Metal2 and Metal4 at 0.48 um, and
+       the share of two facing SRAMs' pins
+     - 1,736, 22%
+     - 1,736, 22%
+
+The SRAM nets take 15% of the tracks along revision A's bands. The
+compact bands still leave about four fifths to the lanes, the tap line
+and the code broadcast, and the floorplan run's global route shows
+whether that is enough.
+
+Pins
+~~~~
+
+Pins keep revision A's edges, order, layers and pitches, and none goes
+north. Their positions are found from the placed macro rows, not scaled
+from revision A's die. Positions are from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer, pitch
+     - position
+   * - west
+     - smp_data, smp_valid, smp_slot (18)
+     - Metal3, 4.2 um
+     - 663.60 to 735.00 um, centred on the row edge nearest the middle
+       of the centre rows
+   * - east
+     - rpt_data, rpt_valid, rpt_ready (66)
+     - Metal3, 4.2 um
+     - 908.04 to 1,181.04 um, centred on band U, 3.44 um below the
+       profile SRAM's halo
+   * - south
+     - clocks, resets, APB, interrupt, scan and test (106)
+     - Metal2, 4.8 um
+     - 110 slots from 1,390.56 um, just east of the south row's halo, to
+       1,913.76 um, clk_core at 1,395.36 um
+
+The south slots take 528 um of the 799 um east of the south row, with an
+empty slot on each side of clk_core and pclk. The floorplan script stops
+if the east pins reach the halo or the south pins pass the core's edge.
+
+Power grid
+~~~~~~~~~~
+
+The Metal1 rails and the Metal5 straps over the core and over the SRAMs
+stay as in revision A. Metal5 keeps its pitch because it is the only
+signal layer over the SRAM rows. The TopMetal1 straps, which stay the
+supply pins, are tightened.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TopMetal1
+     - compact derivative
+     - revision A
+   * - straps
+     - 4 um every 70 um per net, VDD to VSS 35 um, strap centres
+       22.34 um from each core edge (62 straps)
+     - 4 um every 100 um per net, VDD to VSS 50 um
+   * - via stacks' share of the Metal2 to Metal4 tracks
+     - 11%
+     - 8%
+
+The block draws the same power from 72% of revision A's core area, so the
+current density rises 1.38 times on average and 1.43 times in the bands
+(53% against 37% dense). Revision A drops 26.0 mV (2.17%) at 38.0 mW
+(R19). Scaled with the current density, its grid would drop about 36 mV
+(3.0%) here and leave the chip nothing of the 3% for its own drop. The
+drop along a rail between two via stacks grows with the square of their
+distance and the current through each stack with the distance, so straps
+70 um apart per net bring the estimate back to 26 mV x 1.43 x 0.7 = 26 mV
+where the stacks bind, and 26 mV x 1.43 x 0.49 = 18 mV where the rails
+do. We aim at revision A's 2.2%, and both compact configurations hold the
+measured drop to it by a goal beside the 3% limit. The layout before the
+pool (R20) dropped 21.3 mV (1.78%) at 37.0 mW. As in revision A, the worst
+node lies in the east region near the path list, so the scaling above is
+an upper bound for the bands rather than a model of that node.
+
+``flow/power_sources.py`` writes the feed points from the derivative's
+own DEF into ``signoff/srch_compact_power.toml``, where the chip's
+TopMetal2 straps (integration notes, Power) cross the block's TopMetal1
+straps. Seven chip straps of each net cross this die, against eight on
+revision A's.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+clk_core keeps the trunk and spines, and the clock tree script is revision
+A's. It finds the SRAM rows by query and lays each spine midway between
+two rows, so the spines follow the new bands:
+
+- band U at 1,044.45 um, ten taps every 217.97 um across the core
+- band L at 354.60 um, the western eight of those taps
+- east region at 700.47 um, four taps every 202.32 um from the centre
+  rows' east end
+
+The trunk runs about 680 um north from clk_core (x = 1,395.36 um) to the
+junction between the centre rows, against about 800 um in revision A, and
+the longest spine about 1,280 um west.
+
+Insertion delay must stay at most 3.0 ns and skew at most 0.6 ns at every
+corner, over every clk_core flip-flop and SRAM clock pin, measured by the
+clock figures script on the derivative's layout. SRAM hold buffering is as
+in revision A, and leaf buffers keep two spare loads below the fanout
+limit.
+
+Scan keeps nine chains, eight on clk_core and one on pclk, balanced and
+ordered by placement. The floor's 32 flops come out of synthesis with the
+rest and are ordinary scan flops here, with none of the ECO's detours. Of
+the netlist's 6,615 flops the 10 synchronizer first stages stay plain.
+The 348 scan flops on pclk make chain 8, as in revision B, and the 6,257
+on clk_core make chains 0 to 7 of 782 or 783.
+
+Spare pool and metal step
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pool is made by B base's stages on the compact layout. Its targeted
+part comes from the merge rule's trial on that layout, with the trial's
+cells and masters at their places beside the path list, its repair
+buffers and antenna diodes. General clusters go to each unit and band
+while the budget lasts. The pool holds at most 1% of the compact layout's
+cells, tie cells included, and its cells count in the utilization.
+
+The compact layout has 45,265 cells, so the budget is 452. On its own
+netlist the merge rule's patch takes 306 cells (237 on revision A's),
+because synthesis of the whole floor-patched RTL folds valid_q and the
+compares into gates where the patch script finds no single net to
+rectify (R21). With 42 repair buffers and 8 diodes the targeted part is
+356 cells and needs 94 tie cells, 450 in all, and no general cluster
+fits. A later fix of the compact derivative outside the merge rule
+therefore needs new base masks.
+
+Compact metal takes the merge rule by rewiring spares only, with B metal's
+stage. No cell is added, removed, resized or moved, the base layers are
+kept and the changed masks are recorded. Its [frozen] table holds it to
+compact base, and its list loop must meet setup at the slow corner with
+OCV in its sign-off run: +0.458 ns (R21), against +0.589 ns in B metal.
+
 Verification
 ------------
 

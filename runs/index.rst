@@ -264,5 +264,11 @@ Records
 - ``R19-release-1.2-five-revisions.rst``: ``make signoff`` from a clean
   checkout, all five revisions SIGNOFF PASS with every own script, and
   the five revisions' views compared.
+- ``R20-compact-floorplan.rst``: the compact derivative's floorplan,
+  placement and layout before the pool, with the regions' densities and
+  global-route overflow.
+- ``R21-compact-pool-metal.rst``: compact base and compact metal, the
+  merge rule's patch on the compact netlist in five attempts, the pool,
+  the metal step and both sign-offs.
 - ``release-1.0.sha256``: revision B's and the floor stage's final DEF and
   netlist of release 1.0 (R13's build), written by ``make release-hashes``.
