@@ -531,7 +531,8 @@ def fanout(eco, net):
 
 def finish(eco, arguments, log):
     new = Model(read_verilog(arguments.new, eco.library), eco.library)
-    if arguments.folded_compares:
+    # The floor's script shares this ending and has no such option.
+    if getattr(arguments, 'folded_compares', False):
         rounds = 0
         for seed in range(arguments.seed + 100, arguments.seed + 104):
             while rounds < 80 and near_misses(eco, new, seed, log):

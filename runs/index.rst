@@ -218,6 +218,30 @@ from the placement. A dash means the stage was not reached.
      - 788,504 A, 791,944 B without the merge rule, 794,433 B, 796,266 B base and B metal
      - 45.68%, 45.76%, 45.82%, 45.87%, 45.87%
 
+   * - R20
+     - 3c96984 (working checkout, layout of 7c20f3d)
+     - 24
+     - compact derivative, placement and routed layout before the pool, sign-off run of that layout
+     - 0.000 (slack +0.533 placed, +1.346 sign-off)
+     - 0.000
+     - +0.012 (sign-off, shift fast)
+     - 0 (placement and routing)
+     - 0
+     - 747,315 placed, 790,197 routed
+     - 61.82%, 63.25%
+
+   * - R21
+     - 3c96984 (working checkout, layouts of 7c20f3d)
+     - 24
+     - compact base and compact metal, SIGNOFF PASS each
+     - 0.000 (slack +1.346 compact base, +0.458 compact metal)
+     - 0.000
+     - +0.012 both
+     - 0
+     - 0
+     - 794,493 both
+     - 63.39% both
+
 Records
 -------
 
