@@ -54,7 +54,7 @@ SIGNOFF_STEPS := signoff-runs \
 	eco-checks-merge eco-eq four-state-revb views-B \
 	eco-checks-spare eco-eq-spare four-state-revb-spare spare-sites-fault views-B-spare \
 	eco-checks-metal eco-eq-metal four-state-revb-metal spare-picture views-B-metal \
-	revb-unchanged compare-views views-fault compare-views-fault \
+	revb-unchanged released-unchanged compare-views views-fault compare-views-fault \
 	check-floorplan-compact floorplan-fault-compact eco-checks-compact eq-compact four-state-compact \
 	spare-sites-fault-compact compact-picture views-compact \
 	eco-checks-compact-metal eq-compact-metal four-state-compact-metal compact-spare-picture views-compact-metal \
@@ -686,6 +686,22 @@ revb-unchanged:
 release-hashes:
 	cd $(BUILD) && sha256sum $(RELEASE_FILES) > $(CURDIR)/runs/release-1.0.sha256
 
+# RELEASE 1.2 LAYOUTS
+# The final DEF and netlist of each of the five revisions of release 1.2 (revision A, B without the
+# merge rule, B, B base and B metal) must stay byte for byte those of its clean-checkout run R19 at
+# THREADS=8. runs/release-1.2.sha256 was written by make released-hashes on a build whose files
+# equal R19's.
+RELEASED_FILES := final/srch.def final/srch.v revb_floor/final/srch.def revb_floor/final/srch.v \
+	revb/final/srch.def revb/final/srch.v revb_spare/final/srch.def revb_spare/final/srch.v \
+	revb_metal/final/srch.def revb_metal/final/srch.v
+
+released-unchanged:
+	@test "$(THREADS)" = 8 || { echo "released-unchanged: release 1.2 was built at THREADS=8, not $(THREADS)"; exit 1; }
+	cd $(BUILD) && sha256sum -c $(CURDIR)/runs/release-1.2.sha256
+
+released-hashes:
+	cd $(BUILD) && sha256sum $(RELEASED_FILES) > $(CURDIR)/runs/release-1.2.sha256
+
 # STEPPING B WITH SPARE CELLS
 # Revision B base is the floor stage with a spare pool added (an all-layer step). Its targeted part
 # takes the masters and places of the cells that the merge stage adds on the same database, the
@@ -846,7 +862,7 @@ COMPACT_FLOORPLAN_ARGS = --targets $(COMPACT_TARGETS) --order-of $(CURDIR)/$(BUI
 ROUTED_compact := $(COMPACT)/base
 ROUTED_compact-metal := $(BUILD)/compact_metal/final
 
-.PHONY: ci-compact compact-layout compact-layouts compact-base-final compact-metal-final check-floorplan-compact \
+.PHONY: released-unchanged released-hashes ci-compact compact-layout compact-layouts compact-base-final compact-metal-final check-floorplan-compact \
 	floorplan-fault-compact compact-regions eco-checks-compact eco-checks-compact-metal eq-compact eq-compact-metal \
 	four-state-compact four-state-compact-metal spare-sites-fault-compact compact-picture compact-spare-picture \
 	compare-views-compact compare-views-compact-doc compact-table compact-table-doc compact-spare-table-doc
