@@ -153,4 +153,12 @@ The slow models of compact base and compact metal differ by more than
 B base and B metal, whose outline differs, 628 of the 962 tables differ
 (Hand-off views of the compact derivative compared).
 
-Not done here: the release runs, and the clean-checkout run (R22).
+The release runs on the same layouts (``signoff run ... --release -j 4``,
+each in its own folder) passed as well:
+
+.. code-block:: text
+
+   SIGNOFF PASS srch_compact: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS srch_compact_metal: 31 passed; not applicable: rebuilt, levels, faults
+
+The clean-checkout run is R22.
