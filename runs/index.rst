@@ -242,6 +242,18 @@ from the placement. A dash means the stage was not reached.
      - 794,493 both
      - 63.39% both
 
+   * - R22
+     - 9d8c22e (clean checkout)
+     - 24
+     - seven configurations, whole sign-off PASS, release 1.3
+     - 0.000 (slack as R19 for the five, +1.346 compact base, +0.458 compact metal)
+     - 0.000
+     - +0.066 A, +0.067 the four B, +0.012 both compact
+     - 0
+     - 0
+     - as R19; 794,493 both compact
+     - as R19; 63.39% both compact
+
 Records
 -------
 
@@ -294,5 +306,10 @@ Records
 - ``R21-compact-pool-metal.rst``: compact base and compact metal, the
   merge rule's patch on the compact netlist in five attempts, the pool,
   the metal step and both sign-offs.
+- ``R22-release-1.3-seven-configurations.rst``: ``make signoff`` from a
+  clean checkout, all seven configurations SIGNOFF PASS with every own
+  script.
+- ``release-1.2.sha256``: the final DEF and netlist of the five revisions
+  of release 1.2 (R19's build), written by ``make released-hashes``.
 - ``release-1.0.sha256``: revision B's and the floor stage's final DEF and
   netlist of release 1.0 (R13's build), written by ``make release-hashes``.
