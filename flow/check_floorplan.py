@@ -567,8 +567,24 @@ def check_scan(report, design, directions, record_path):
                        if {"CLK", "Q"} <= set(netlist.pins(name)) and netlist.direction(name, "Q") == "OUTPUT")
     scan_flops = {name for name in registers if "SCD" in netlist.pins(name)}
 
-    # Clock of every register
+    # Spare flip-flops of a pool: named spare_, every input held by a tie cell and Q unloaded. They
+    # join no clock and no chain until a metal change connects them.
     cache = {}
+    spares = set()
+    for name in scan_flops:
+        if not name.startswith("spare_"):
+            continue
+        inputs_tied = all(netlist.clock_root(netlist.net_of.get((name, pin)), cache).endswith(("(sg13g2_tielo)", "(sg13g2_tiehi)"))
+                          for pin, direction in netlist.pins(name).items() if direction == "INPUT")
+        q_net = netlist.net_of.get((name, "Q"))
+        if inputs_tied and (q_net is None or len(netlist.nets.get(q_net, [])) <= 1):
+            spares.add(name)
+    if spares:
+        print(f"     spare flip-flops with every input tied, left out: {len(spares)}")
+    registers = [name for name in registers if name not in spares]
+    scan_flops -= spares
+
+    # Clock of every register
     clock_of = {name: netlist.clock_root(netlist.net_of.get((name, "CLK")), cache) for name in registers}
     strays = sorted(f"{name} from {root}" for name, root in clock_of.items() if root not in CLOCKS)
     counts = ", ".join(f"{sum(1 for root in clock_of.values() if root == clock)} on {clock}" for clock in CLOCKS)

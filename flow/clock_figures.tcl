@@ -37,9 +37,47 @@ if {$spef_dir ne ""} {
 # SINKS
 # Every flip-flop clock pin and every SRAM clock pin, with its place in um. Clock gates are left out,
 # because they sit above their own flops by design.
+# Spare flip-flops of a pool, named spare_ with every input held by a tie cell and Q unloaded, are
+# clocked by no clock until a metal change connects them. They are counted and left out.
+proc is_tied_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        return 0
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^sg13g2_tie(lo|hi)$} [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set sinks {}
+set tied_spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isSequential] && [is_tied_spare $inst]} {
+    incr tied_spares
+    continue
+  }
   if {[$master isBlock]} {
     set pin_name A_CLK
   } elseif {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
@@ -59,6 +97,9 @@ foreach inst [$block getInsts] {
     exit 1
   }
   lappend sinks [list $pin [$master isBlock] [expr {$x / $units}] [expr {$y / $units}]]
+}
+if {$tied_spares} {
+  puts "spare flip-flops with every input tied, left out: $tied_spares"
 }
 
 # MACRO ROWS

@@ -34,11 +34,26 @@ def netlist_name(name):
     return "\\" + name if re.search(r"[^\w]", name) else name
 
 
+TIE_OUTPUT = re.compile(r"\.L_(?:LO|HI)\((.*?)\)")
+PIN = re.compile(r"\.(\w+)\((.*?)\)")
+
+
 def scan_flops(text):
+    """Scan flops of the netlist, without the spare flops of a pool: those named spare_ with every
+    input held by a tie cell and Q unconnected."""
+    ties = set()
+    for match in INSTANCE.finditer(text):
+        if match.group(1) in ("sg13g2_tielo", "sg13g2_tiehi"):
+            ties.update(net.strip() for net in TIE_OUTPUT.findall(match.group(3)))
     flops = {}
     for match in INSTANCE.finditer(text):
-        if match.group(1).startswith("sg13g2_sdf"):
-            flops[match.group(2)] = match
+        if not match.group(1).startswith("sg13g2_sdf"):
+            continue
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+        if (match.group(2).startswith("spare_") and not pins.get("Q")
+                and all(pins.get(pin) in ties for pin in ("CLK", "D", "SCD", "SCE", "RESET_B"))):
+            continue
+        flops[match.group(2)] = match
     return flops
 
 
