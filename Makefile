@@ -46,7 +46,7 @@ endef
 all: gds
 
 # Each step runs even when an earlier one failed, and the last line counts them. The block is
-# signed off only when the sign-off command ends SIGNOFF PASS on all seven configurations and every
+# signed off only when the sign-off command ends SIGNOFF PASS on all eight configurations and every
 # own script passes. All layouts are built first; their sign-off runs then go side by side.
 SIGNOFF_STEPS := signoff-runs \
 	clock-figures scan-shift-final four-state check-floorplan-routed eq-routed views-A \
@@ -58,7 +58,9 @@ SIGNOFF_STEPS := signoff-runs \
 	check-floorplan-compact floorplan-fault-compact eco-checks-compact eq-compact four-state-compact \
 	spare-sites-fault-compact compact-picture views-compact \
 	eco-checks-compact-metal eq-compact-metal four-state-compact-metal compact-spare-picture views-compact-metal \
-	compare-views-compact compact-table
+	compare-views-compact compact-table \
+	eco-checks-revc eq-revc four-state-revc spare-sites-fault-revc revc-feed-points revc-picture \
+	spare-flops-fault-revc revc-spare-picture views-C compare-views-C revc-table revb-at-8138
 
 signoff: layouts
 	@passed=0; failed=0; \
@@ -79,6 +81,7 @@ layouts: gds
 	$(MAKE) revb-floor-synth
 	$(MAKE) spare-layouts
 	$(MAKE) compact-layouts
+	$(MAKE) revc-layouts
 
 # The five revisions' sign-off runs, at most SIGNOFF_PARALLEL at a time, each on SIGNOFF_JOBS cores
 # and in its own folder, the next one starting as soon as one ends. Five side by side ran out of the
@@ -88,7 +91,8 @@ SIGNOFF_JOBS ?= 5
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_CONFIGS := srch:signoff/srch.toml srch_revb_floor:signoff/srch_revb_floor.toml srch_revb:signoff/srch_revb.toml \
 	srch_revb_spare:signoff/srch_revb_spare.toml srch_revb_metal:signoff/srch_revb_metal.toml \
-	srch_compact:signoff/srch_compact.toml srch_compact_metal:signoff/srch_compact_metal.toml
+	srch_compact:signoff/srch_compact.toml srch_compact_metal:signoff/srch_compact_metal.toml \
+	srch_revc:signoff/srch_revc.toml
 SIGNOFF_PREFIX := $(if $(RELEASE),release_,)
 
 signoff-runs:
@@ -401,7 +405,7 @@ ROUTED_B-floor := $(BUILD)/revb_floor/final
 ROUTED_DEPENDS_A ?= gds
 ROUTED_DEPENDS_B ?=
 ROUTED_DEPENDS_B-floor ?=
-VIEW_SCRIPTS := flow/views.tcl flow/extract.tcl flow/corner_spef.py $(FUNC_SDC) $(SHIFT_SDC)
+VIEW_SCRIPTS = flow/views.tcl flow/extract.tcl flow/corner_spef.py $(FUNC_SDC) $(SHIFT_SDC)
 
 views: views-A
 
@@ -480,7 +484,7 @@ floorplan-fault-routed: final
 # Each step runs even when an earlier one failed, and the last line counts them.
 
 CI_STEPS := tools-present model-check bench bench-revb tb-revb-floor floor-faults four-state ci-flow floorplan-fault scan-shift \
-	ci-compact
+	ci-compact ci-revc
 
 tools-present:
 	@$(TOOLS_PRESENT)
@@ -686,21 +690,23 @@ revb-unchanged:
 release-hashes:
 	cd $(BUILD) && sha256sum $(RELEASE_FILES) > $(CURDIR)/runs/release-1.0.sha256
 
-# RELEASE 1.2 LAYOUTS
-# The final DEF and netlist of each of the five revisions of release 1.2 (revision A, B without the
-# merge rule, B, B base and B metal) must stay byte for byte those of its clean-checkout run R19 at
-# THREADS=8. runs/release-1.2.sha256 was written by make released-hashes on a build whose files
-# equal R19's.
+# RELEASED LAYOUTS
+# The final DEF and netlist of each of the seven configurations of release 1.3 (revision A, B without
+# the merge rule, B, B base, B metal, compact base and compact metal) must stay byte for byte those
+# of its clean-checkout run R22 at THREADS=8. runs/release-1.3.sha256 was written by make
+# released-hashes on a build whose files equal R22's; runs/release-1.2.sha256 holds the five of
+# release 1.2, which are the same files.
 RELEASED_FILES := final/srch.def final/srch.v revb_floor/final/srch.def revb_floor/final/srch.v \
 	revb/final/srch.def revb/final/srch.v revb_spare/final/srch.def revb_spare/final/srch.v \
-	revb_metal/final/srch.def revb_metal/final/srch.v
+	revb_metal/final/srch.def revb_metal/final/srch.v compact/base/srch.def compact/base/srch.v \
+	compact_metal/final/srch.def compact_metal/final/srch.v
 
 released-unchanged:
-	@test "$(THREADS)" = 8 || { echo "released-unchanged: release 1.2 was built at THREADS=8, not $(THREADS)"; exit 1; }
-	cd $(BUILD) && sha256sum -c $(CURDIR)/runs/release-1.2.sha256
+	@test "$(THREADS)" = 8 || { echo "released-unchanged: release 1.3 was built at THREADS=8, not $(THREADS)"; exit 1; }
+	cd $(BUILD) && sha256sum -c $(CURDIR)/runs/release-1.3.sha256
 
 released-hashes:
-	cd $(BUILD) && sha256sum $(RELEASED_FILES) > $(CURDIR)/runs/release-1.2.sha256
+	cd $(BUILD) && sha256sum $(RELEASED_FILES) > $(CURDIR)/runs/release-1.3.sha256
 
 # STEPPING B WITH SPARE CELLS
 # Revision B base is the floor stage with a spare pool added (an all-layer step). Its targeted part
@@ -757,13 +763,17 @@ four-state-revb-metal: revb-sources
 # (SPARE_FROM=final, whose chain record is the stitch's).
 SPARE_FROM ?= eco_floor
 SPARE_START := $(BUILD)/$(SPARE_FROM)
+# The targeted part comes from the merge stage's DEF; stepping C's general pool has none
+# (SPARE_PATCH= SPARE_PLAN_ARGS=--general).
+SPARE_PATCH ?= $(BUILD)/eco_merge/srch.def
+SPARE_PLAN_ARGS ?= --patch $(SPARE_PATCH)
 
 spare-base:
-	@for file in $(SPARE_START)/srch.odb $(SPARE_START)/srch.def $(call chains_of,$(SPARE_FROM)) $(BUILD)/eco_merge/srch.def; do \
+	@for file in $(SPARE_START)/srch.odb $(SPARE_START)/srch.def $(call chains_of,$(SPARE_FROM)) $(SPARE_PATCH); do \
 		test -s $$file || { echo "spare-base: $$file is missing: make revb first"; exit 1; }; \
 	done
-	$(call stage,spare_base,$(SPARE_SCRIPTS) $(FINISH_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(SPARE_START)/srch.odb $(BUILD)/eco_merge/srch.def $(call chains_of,$(SPARE_FROM)),THREADS=$(THREADS),\
-		python3 flow/spare_plan.py --start $(SPARE_START)/srch.def --patch $(BUILD)/eco_merge/srch.def \
+	$(call stage,spare_base,$(SPARE_SCRIPTS) $(FINISH_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(SPARE_START)/srch.odb $(SPARE_PATCH) $(call chains_of,$(SPARE_FROM)),THREADS=$(THREADS),\
+		python3 flow/spare_plan.py --start $(SPARE_START)/srch.def $(SPARE_PLAN_ARGS) \
 			--lib $(word 1,$(SLOW_LIBS)) --out $(SPARE)/plan.txt; \
 		export SRCH_IN=$(SPARE_START)/srch.odb SRCH_OUT=$(SPARE) SRCH_PLAN=$(SPARE)/plan.txt; \
 		$(call RUN_LAYOUT,$(SPARE)/spare.log,flow/spare_pool.tcl); \
@@ -990,3 +1000,136 @@ compact-table:
 
 compact-table-doc: compact-table
 	cp $(BUILD)/compact_compare.rst doc/compact_compare.rst
+
+# STEPPING C
+# Revision B's function synthesized whole at clk_core 8.138 ns (122.88 MHz) from a copy of revision
+# B's RTL (REVC_ECOS adds stepping C's own patch when it has one), and laid out anew in build/revc
+# by revision A's floorplan, grid, placement, tree and routing scripts with stepping C's own SDC.
+# Revision A's folders are not touched.
+REVC := $(BUILD)/revc
+REVC_ECOS ?=
+REVC_FUNC_SDC := constraints/srch_revc_func.sdc
+REVC_SHIFT_SDC := constraints/srch_revc_shift.sdc
+REVC_RTL = $(sort $(wildcard $(REVC)/src/rtl/*.sv))
+REVC_MAKE = $(MAKE) BUILD=$(REVC) RTL="$(REVC_RTL)" FUNC_SDC=$(REVC_FUNC_SDC) SHIFT_SDC=$(REVC_SHIFT_SDC) \
+	SPARE_FROM=final SPARE_PATCH= SPARE_PLAN_ARGS=--general FLOORPLAN_ARGS="--order-of $(CURDIR)/$(BUILD)/final/srch.def"
+ROUTED_C := $(REVC)/routed
+
+.PHONY: revc-sources revc-synth revc-layout revc-layouts revc-final eco-checks-revc eq-revc four-state-revc \
+	spare-sites-fault-revc revc-feed-points revc-picture revc-spare-picture compare-views-C compare-views-C-doc \
+	revc-table revc-table-doc revb-at-8138 revc-spare-table-doc spare-flops-fault-revc ci-revc
+
+revc-sources:
+	$(MAKE) revb-sources REVB_ECOS="floor merge $(REVC_ECOS)" REVB_NAME=revc
+
+revc-synth: revc-sources
+	$(REVC_MAKE) synth
+
+revc-layout: revc-synth
+	$(REVC_MAKE) gds
+
+# The general pool on the routed layout by B base's stage, and the signed-off folder.
+revc-layouts: revc-layout
+	$(REVC_MAKE) spare-base
+	$(MAKE) revc-final
+
+revc-final:
+	$(call COPY_FINAL,$(REVC)/spare_base,$(ROUTED_C))
+
+# OWN CHECKS OF STEPPING C
+# On the signed-off layout against the layout before the pool: the pool's cell count within 1% and
+# no old cell moved, macros, pins, grid and clock tree as they were, the floorplan and scan targets
+# with revision A's settings and pin order, a shift through every chain of its netlist, and the clock
+# figures at every corner and in every region on its own extraction.
+eco-checks-revc:
+	$(REVC_MAKE) eco-checks STAGE=spare_base FROM=final
+
+# The routed netlist against revision B's RTL, with the hints of stepping C's synthesis.
+eq-revc: revb-sources
+	$(MAKE) eco-eq-run BUILD=$(REVC) RTL="$(REVB_RTL)" ECO_NETLIST=$(CURDIR)/$(ROUTED_C)/srch.v EQ_DIR=$(BUILD)/eq_revc
+
+four-state-revc: revc-sources
+	TB_ROOT=$(CURDIR) TB_DESIGN=designs/srch_revc.json TB_JOBS=$(THREADS) TB_WORK=$(CURDIR)/$(REVC)/four_state \
+		bash $(REVC)/src/tb/run_bench.sh team "+test=resets +seed=1"
+
+spare-sites-fault-revc:
+	$(REVC_MAKE) spare-sites-fault
+
+# The sign-off feed points written from stepping C's DEF must be revision A's (signoff/srch_power.toml).
+revc-feed-points:
+	@mkdir -p $(REVC)/power
+	python3 flow/power_sources.py $(ROUTED_C)/srch.def $(REVC)/power/srch_power.toml
+	diff <(tail -n +2 signoff/srch_power.toml) <(tail -n +2 $(REVC)/power/srch_power.toml)
+	@echo "feed points: stepping C's equal revision A's"
+
+# doc/images/srch_revc_*.png are copies of these.
+revc-picture:
+	@mkdir -p $(REVC)/picture
+	export SRCH_IN=$(ROUTED_C)/srch.def SRCH_OUT=$(REVC)/picture QT_QPA_PLATFORM=offscreen; \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(REVC)/picture/picture.log 2>&1 \
+			|| { tail -n 25 $(REVC)/picture/picture.log; exit 1; }
+
+revc-spare-picture:
+	$(REVC_MAKE) spare-picture METAL=$(ROUTED_C)
+
+# Stepping C's views with its own SDC; its abstract must equal revision A's, and its slow model is
+# compared with revision B's.
+ROUTED_DEPENDS_C ?=
+views-C: FUNC_SDC := $(REVC_FUNC_SDC)
+views-C: SHIFT_SDC := $(REVC_SHIFT_SDC)
+views-C: export SRCH_SDC := $(REVC_FUNC_SDC)
+
+compare-views-C:
+	@mkdir -p $(COMPARE_VIEWS)
+	python3 flow/compare_views.py --rev A=$(BUILD)/views/A --rev C=$(BUILD)/views/C \
+		--corner slow --out $(COMPARE_VIEWS)/revc_abstract.rst --title "Revision A and stepping C" \
+		--made-by "make compare-views-C"
+	python3 flow/compare_views.py --rev B=$(BUILD)/views/B --rev C=$(BUILD)/views/C \
+		--corner slow --out $(COMPARE_VIEWS)/revc_revb.rst --title "Revision B and stepping C" \
+		--made-by "make compare-views-C"
+
+compare-views-C-doc: compare-views-C
+	cat $(COMPARE_VIEWS)/revc_revb.rst <(echo) $(COMPARE_VIEWS)/revc_abstract.rst > doc/views_compare_revc.rst
+
+# Revision B against stepping C, from the sign-off reports, the layouts, the region report of each
+# routed layout, the clock figures of its checks and the routing stage's global route.
+# doc/revc_compare.rst is a copy of its table from the run that the README names.
+REVC_TABLE_REVS = B:$(BUILD)/signoff/srch_revb/report.json:$(ROUTED_B)/srch.def:$(ROUTED_B)/regions/regions.txt:$(BUILD)/eco_merge/clock_figures.log:$(BUILD)/route/route.log \
+	C:$(BUILD)/signoff/srch_revc/report.json:$(ROUTED_C)/srch.def:$(ROUTED_C)/regions/regions.txt:$(REVC)/spare_base/clock_figures.log:$(REVC)/route/route.log
+
+revc-table:
+	@for folder in $(ROUTED_B) $(ROUTED_C); do \
+		$(MAKE) compact-regions REGIONS_OF=$$folder > /dev/null || exit 1; \
+	done
+	python3 flow/compact_table.py $(foreach rev,$(REVC_TABLE_REVS),--rev $(rev)) \
+		--pair B C --run "$(RUN)" --title "Revision B and stepping C compared" --out $(BUILD)/revc_compare.rst
+
+revc-table-doc: revc-table
+	cp $(BUILD)/revc_compare.rst doc/revc_compare.rst
+
+revc-spare-table-doc:
+	python3 flow/spare_table.py --pool $(REVC)/spare_base/spare_cells.txt --metal $(ROUTED_C)/srch.def --run "$(RUN)" \
+		--out doc/spare_pool_revc.rst
+
+# STEPPING B AT 122.88 MHZ
+# Revision B's and B metal's routed layouts timed with stepping C's limits and SDC by the sign-off
+# command's timing checks. A record of whether stepping B parts run at the faster clock, not a
+# sign-off: its verdict is written down and does not fail make signoff.
+REVB_8138_CHECKS := design,parasitics,slack,corners,constrained,clocks,exceptions,sdc,electrical
+revb-at-8138:
+	@mkdir -p $(BUILD)/signoff
+	@for config in srch_revb_8138 srch_revb_metal_8138; do \
+		signoff run runs/timing_8138/$$config.toml -j $(THREADS) --only $(REVB_8138_CHECKS) \
+			--out $(BUILD)/signoff/$$config > $(BUILD)/signoff/$$config.log 2>&1 || true; \
+		grep -E '^(PASS|FAIL|ERROR) +(slack|corners|constrained|clocks)|^SIGNOFF' $(BUILD)/signoff/$$config.log \
+			|| { echo "$$config: no verdict"; tail -n 5 $(BUILD)/signoff/$$config.log; exit 1; }; \
+	done
+
+# Each check that leaves out tied spare flip-flops must count one again once an input is untied.
+spare-flops-fault-revc:
+	SRCH_SDC=$(REVC_FUNC_SDC) sh tests/spare_flops_fault.sh "$(LAYOUT)" $(REVC)/spare_base $(REVC)/spare_base
+
+# CI: stepping C synthesized at 8.138 ns and placed, with revision A's floorplan targets and pin order.
+ci-revc: revc-synth
+	$(REVC_MAKE) place
+	python3 flow/check_floorplan.py $(REVC)/place/srch.def --order-of $(BUILD)/place/srch.def
