@@ -60,7 +60,7 @@ SIGNOFF_STEPS := signoff-runs \
 	eco-checks-compact-metal eq-compact-metal four-state-compact-metal compact-spare-picture views-compact-metal \
 	compare-views-compact compact-table \
 	eco-checks-revc eq-revc four-state-revc spare-sites-fault-revc revc-feed-points revc-picture \
-	spare-flops-fault-revc revc-spare-picture views-C compare-views-C revc-table revb-at-8138
+	spare-flops-fault-revc revc-spare-picture views-C compare-views-C revc-table revb-at-8138 path-classes-revc
 
 signoff: layouts
 	@passed=0; failed=0; \
@@ -1017,7 +1017,7 @@ ROUTED_C := $(REVC)/routed
 
 .PHONY: revc-sources revc-synth revc-layout revc-layouts revc-final eco-checks-revc eq-revc four-state-revc \
 	spare-sites-fault-revc revc-feed-points revc-picture revc-spare-picture compare-views-C compare-views-C-doc \
-	revc-table revc-table-doc revb-at-8138 revc-spare-table-doc spare-flops-fault-revc ci-revc
+	revc-table revc-table-doc revb-at-8138 revc-spare-table-doc spare-flops-fault-revc ci-revc path-classes-revc
 
 revc-sources:
 	$(MAKE) revb-sources REVB_ECOS="floor merge $(REVC_ECOS)" REVB_NAME=revc
@@ -1133,3 +1133,11 @@ spare-flops-fault-revc:
 ci-revc: revc-synth
 	$(REVC_MAKE) place
 	python3 flow/check_floorplan.py $(REVC)/place/srch.def --order-of $(BUILD)/place/srch.def
+
+# Worst setup path by class on a routed layout at the slow corner with its own extraction, and the
+# list loop's worst path in full: stepping C, and revision B at 8.138 ns with stepping C's SDC.
+path-classes-revc:
+	export SRCH_IN=$(ROUTED_C)/srch.odb SRCH_SPEF_DIR=$(REVC)/spare_base SRCH_OUT=$(REVC)/path_classes SRCH_SDC=$(REVC_FUNC_SDC); \
+		$(call RUN_LAYOUT,$(REVC)/path_classes.log,flow/path_classes.tcl)
+	export SRCH_IN=$(ROUTED_B)/srch.odb SRCH_SPEF_DIR=$(BUILD)/eco_merge SRCH_OUT=$(REVB)/path_classes_8138 SRCH_SDC=$(REVC_FUNC_SDC); \
+		$(call RUN_LAYOUT,$(REVB)/path_classes_8138.log,flow/path_classes.tcl)
