@@ -1108,8 +1108,8 @@ revc-table-doc: revc-table
 	cp $(BUILD)/revc_compare.rst doc/revc_compare.rst
 
 revc-spare-table-doc:
-	python3 flow/spare_table.py --pool $(REVC)/spare_base/spare_cells.txt --metal $(ROUTED_C)/srch.def --run "$(RUN)" \
-		--out doc/spare_pool_revc.rst
+	python3 flow/spare_table.py --general --pool $(REVC)/spare_base/spare_cells.txt --metal $(ROUTED_C)/srch.def \
+		--run "$(RUN)" --out doc/spare_pool_revc.rst
 
 # STEPPING B AT 122.88 MHZ
 # Revision B's and B metal's routed layouts timed with stepping C's limits and SDC by the sign-off
