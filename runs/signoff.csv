@@ -104,3 +104,18 @@ srch_revb_spare,setup_slack_ns,1.20818
 srch_revb_spare,synth_cells,36682
 srch_revb_spare,timed_endpoints,41075
 srch_revb_spare,wire_length_um,2.28293e+06
+srch_revc,bench_pass_cycles,268
+srch_revc,bench_window_cycles,115271
+srch_revc,cell_area_um2,806846
+srch_revc,core_area_um2,4.14911e+06
+srch_revc,die_area_um2,4.24047e+06
+srch_revc,excepted_endpoints,670
+srch_revc,exceptions,12
+srch_revc,hold_slack_ns,0.018518
+srch_revc,max_delays_ns,8.138
+srch_revc,period_ns,8.138
+srch_revc,power_mw,39.7355
+srch_revc,setup_slack_ns,0.750118
+srch_revc,synth_cells,36752
+srch_revc,timed_endpoints,41075
+srch_revc,wire_length_um,2.34533e+06
