@@ -254,6 +254,30 @@ from the placement. A dash means the stage was not reached.
      - as R19; 794,493 both compact
      - as R19; 63.39% both compact
 
+   * - R23
+     - 21182ca (working checkout)
+     - 24
+     - stepping C at 8.138 ns: synthesis, placement, routing, general pool, SIGNOFF PASS
+     - 0.000 (slack +0.332 placed, +0.750 sign-off; list loop +0.683 own)
+     - 0.000
+     - +0.019 (sign-off, shift fast)
+     - 0 (placement and routing)
+     - 0
+     - 800,695 routed, 806,846 with the pool
+     - 44.93% placed, 46.12%
+
+   * - R24
+     - 21182ca (working checkout, R22's layouts)
+     - 24
+     - revision B and B metal timed at 8.138 ns (timing checks only, a record)
+     - 0.000 (slack +0.045 B, +0.047 B metal; list loop -0.304 own for B)
+     - 0.000
+     - +0.067 both
+     - -
+     - -
+     - as R19
+     - as R19
+
 Records
 -------
 
@@ -309,6 +333,15 @@ Records
 - ``R22-release-1.3-seven-configurations.rst``: ``make signoff`` from a
   clean checkout, all seven configurations SIGNOFF PASS with every own
   script.
+- ``R23-revc-layout.rst``: stepping C synthesized at 8.138 ns and laid
+  out on revision A's floorplan, its general pool with spare flops, and
+  its sign-off on the working build.
+- ``R24-revb-at-8138.rst``: revision B and B metal timed at 8.138 ns
+  with stepping C's limits and SDC.
+- ``timing_8138/``: the two sign-off configurations of R24.
+- ``release-1.3.sha256``: the final DEF and netlist of the seven
+  configurations of release 1.3 (R22's build), written by ``make
+  released-hashes``.
 - ``release-1.2.sha256``: the final DEF and netlist of the five revisions
   of release 1.2 (R19's build), written by ``make released-hashes``.
 - ``release-1.0.sha256``: revision B's and the floor stage's final DEF and
