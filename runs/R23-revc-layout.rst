@@ -141,3 +141,13 @@ Own scripts on this build: ``eco-checks-revc`` (5 of 5), ``eq-revc``
 ``revc-feed-points`` (214 VDD and 208 VSS points, equal to revision A's)
 and ``views-C`` (14 of 14). The abstract has revision A's size, pins,
 shapes and obstructions; antenna figures differ on 111 pins.
+
+Release run
+-----------
+
+``signoff run signoff/srch_revc.toml --release`` on the same build,
+after the record was committed:
+
+.. code-block:: text
+
+   SIGNOFF PASS srch_revc: 31 passed; not applicable: rebuilt, levels, faults
