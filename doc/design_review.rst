@@ -819,3 +819,188 @@ We changed the section and the scripts as follows:
   the floorplan check and its fault test on the placed DEF
   (``make ci-compact``). The early sign-off check is not run on it.
 - CW-8: R20 is written.
+
+Stepping C plan
+---------------
+
+The plan for stepping C (Searcher specification, Stepping C) was reviewed
+against the requirements by one reviewer who had no part in it. The
+reviewer read the design descriptions, the bench, both SDC files, the
+grid script and the list loop's run records, and ran no tool. Every
+finding changed the plan as stated. The last column names what ran: the
+build and sign-off of stepping C in R23, and revisions B timed at
+8.138 ns in R24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SC-1
+     - serious
+     - Stepping C reused revision B's locked design description, whose
+       clk_core period is 8.68 ns. The bench would run the workload at
+       8.68 ns, so the power check fails on a clock 6.7% off the SDC's
+       8.138 ns, or the drop is judged at 38.2 mW instead of about
+       40.7 mW. The locked workload also sends a sample every 15 cycles,
+       not 16.
+     - ``designs/srch_revc.json`` of its own, with revision B's files and
+       locked bench and clk_core at 8.138 ns. The specification states
+       that the workload's capture activity is about 7% above the real
+       rate at 122.88 MHz.
+     - sign-off of ``srch_revc``, R23: bench check (the runs applied
+       8.138 ns), power check (workload and func mode both at 8.138 ns,
+       39.74 mW), IR check (2.11%)
+   * - SC-2
+     - serious
+     - The list loop's fallback precomputed cand_delay plus and minus the
+       merge distance. Revision B's worst loop path starts at
+       u_peak.cand_energy and runs through the 32-bit energy compares and
+       the tie term into a NOR4 at fanout 7, which that fallback leaves
+       untouched. At 8.138 ns it has about +0.05 ns in the sign-off and
+       about -0.30 ns in the flow's own report.
+     - The fallback registers whatever the report names at its cause
+       (the energy compares and tie term, or the distance test) in the
+       idle cycle before an insert, with an RTL assertion on the candidate
+       spacing and a proof of stepping C's RTL against revision B's. It
+       was not needed: the loop met at placement, so stepping C has no
+       RTL, assertion or proof of its own.
+     - ``make path-classes-revc``: stepping C's loop +0.332 ns placed and
+       +0.683 ns routed (R23), revision B's -0.304 ns at 8.138 ns (R24);
+       sign-off slack check of ``srch_revc``, worst setup +0.750 ns (R23);
+       ``make revb-at-8138``, +0.045 ns (B) and +0.047 ns (B metal) (R24);
+       ``make eq-revc``, routed netlist EQUIVALENT to revision B's RTL
+       (R23)
+   * - SC-3
+     - serious
+     - The plan added TopMetal1 straps between revision A's and took feed
+       points from every strap. A drop-in chip has TopVia2 only at
+       revision A's straps, so half the feed points would not exist, and
+       new chip vias would change the abstract's supply pins.
+     - Revision A's grid is kept, so the abstract's supply pins and the
+       feed points are revision A's. The drop was estimated at about 2.3%
+       against the 3% limit, and the integration notes give the measured
+       drop beside revision A's 2.17%.
+     - sign-off IR check of ``srch_revc`` on revision A's feed points,
+       2.11% (R23); sign-off frozen check, pins, pin order and outline
+       unchanged (R23); ``make revc-feed-points``, equal to revision A's;
+       ``make compare-views-C``, abstract of the same size, pins, shapes
+       and obstructions as revision A's, with antenna figures different
+       on 111 pins (R23)
+   * - SC-4
+     - minor
+     - The limits bound the longest ``set_max_delay`` at 8.138 ns in every
+       mode, while revision A's shift SDC bounds its crossings at 8.68 ns
+       and its func SDC the reset ports at 8.68 ns, so the SDC check fails
+       on the shift mode.
+     - Stepping C's own func and shift SDC, with every crossing and
+       reset-port bound at 8.138 ns. Revision A's files are unchanged.
+     - sign-off sdc (23 of 23), constrained (19 of 19) and exceptions
+       checks of ``srch_revc`` in both modes, R23
+   * - SC-5
+     - minor
+     - The plan gave 4.38 and 3.98 ns as the port budgets before
+       uncertainty. They are the figures after it, so a designer would
+       take the 0.26 ns off twice.
+     - 4.64 and 4.24 ns before uncertainty, 4.38 and 3.98 ns after it.
+     - sign-off sdc check (port delays against the limits) and slack
+       check of ``srch_revc``, R23; port classes of
+       ``make path-classes-revc``, +2.517 ns (samples) and +1.799 ns
+       (rpt_ready) (R23)
+
+The reviewer found no failing case in the 0.542 ns lost per path, the
+SRAM read margins of 0.73 to 0.77 ns, the slot of 81,920 cycles and the
+side fill of 98,304, the window of 0.938 ms, the estimate of about
+40.7 mW and 2.3% with revision A's grid, the nine clk_core edges within
+the 80 ns reset, the utilization of about 46% in revision A's outline,
+or the missed-slot pattern at 16 cycles a sample.
+
+Stepping C section
+------------------
+
+The written section (Searcher specification, Stepping C) was reviewed
+against the requirements, the stepping C rows above and the reports of
+R23 and R24 by one reviewer who had no part in it. The reviewer
+recomputed every derivation and read each measured figure in its report,
+and ran no tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30
+
+   * - id
+     - severity
+     - finding
+     - change
+   * - SW-1
+     - serious
+     - The section called stepping C signed off on one working-build run
+       without ``--release``, where the specification asks for a release
+       run and a clean-checkout ``make signoff``.
+     - It states the working-build pass (R23), the release run that then
+       passed (31 checks) and the clean-checkout run R25.
+   * - SW-2
+     - minor
+     - One row bounded crossings and reset ports at 8.138 ns in both
+       modes. In shift the reset ports are tester inputs with removal
+       checked (+0.019 ns at the fast corner).
+     - Separate rows for crossings and for reset ports by mode.
+   * - SW-3
+     - minor
+     - The list loop's +0.683 ns from the flow's own report at 8.138 ns
+       was set against revision B's sign-off slack at 8.68 ns.
+     - Like with like at 8.138 ns: own report +0.683 against -0.304 ns,
+       sign-off at least +0.750 against +0.045 ns.
+   * - SW-4
+     - minor
+     - The power figure's capture part was called an upper bound, but the
+       power check leaves out glitch power.
+     - The section says that glitch power is left out, and no bound is
+       claimed.
+   * - SW-5
+     - minor
+     - Some limits were spoken of as the block's locked limits or caps.
+     - The specification's limits; the kit's fanout limit of 8.
+   * - SW-6
+     - editorial
+     - The power estimate starts from revision B's 38.2 mW while the
+       table's reference column was revision A's.
+     - Revision B's 38.2 mW and 2.17% in the table.
+   * - SW-7
+     - editorial
+     - "The ECO patches are gone", while the RTL patches still make
+       stepping C's source.
+     - The netlist ECOs and their detours are gone.
+   * - SW-8
+     - editorial
+     - "The plan's fallback" named a plan that the section does not
+       describe.
+     - The fallback is described where it is said not to be built.
+   * - SW-9
+     - editorial
+     - The feed points and the leaf loads named no run, and the path
+       report row measured only rpt_ready.
+     - Runs named; leaf loads counted on R23's netlist (1,210 of 1,215
+       nets at six loads or fewer, five at seven or eight, which the
+       integration notes now say too); rpt_valid +2.544 ns added.
+   * - SW-10
+     - editorial
+     - The profile SRAM's +0.750 ns was given three times.
+     - Once, under the sign-off table.
+   * - SW-11
+     - editorial
+     - Cross-references gave no section, and the drop-in claim did not
+       mention the abstract's antenna figures.
+     - Sections named; the 111 pins with other antenna figures are
+       stated.
+
+The reviewer found correct the clock and sample rates, the slot, side
+fill and window times, the nine clk_core edges in the reset, the 0.542 ns
+loss, the port, SRAM and test-port budgets, every measured slack and its
+endpoints, the power and drop estimates and measurements, the clock
+figures, the pool's make-up, budget and places, and SC-1 to SC-5 in the
+text.

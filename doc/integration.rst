@@ -710,6 +710,175 @@ fix elsewhere in the compact derivative therefore needs new base masks.
 
 .. include:: compact_compare.rst
 
+Stepping C
+----------
+
+Stepping C is an all-layer stepping with revision B's function, the
+threshold floor and the merge rule, synthesized whole and laid out anew
+on revision A's floorplan. It runs clk_core at 122.88 MHz and takes
+stepping B's slot, straps and routing unchanged. Its figures below are
+from its build and sign-off in R23 (SIGNOFF PASS), and its views come
+from ``make views-C`` into ``build/views/C``.
+
+What the chip sees change:
+
+- clk_core runs at 122.88 MHz (8.138 ns, 32 x chip rate). pclk, the
+  shift clocks, the port delays in ns and the 80 ns reset minimum are
+  unchanged. The crossing bounds and the bound on both reset ports are
+  8.138 ns. A sample arrives every 16 clk_core cycles.
+- Registers and reports are revision B's (Searcher interface, Revision
+  B). Firmware tells stepping C from revision A by THR_FLOOR as for
+  revision B, and no register tells it from revision B.
+- The LEF abstract has revision A's size, pins, shapes and obstructions,
+  so the floorplan, straps and routing to the block stay. The antenna
+  figures differ on 111 pins, so the chip runs its antenna check again
+  with stepping C's abstract.
+- The feed points written from stepping C's DEF equal revision A's (214
+  VDD, 208 VSS), so the chip's TopMetal2 straps and TopVia2 stay where
+  they are.
+- The static drop inside the block is 2.11% (25.4 mV on VDD) at
+  39.74 mW, against revision A's 2.17% (26.0 mV on VSS) at 38.0 mW (R19).
+  The chip's own drop adds to it.
+- The timing models differ from revision B's in 626 of the 962 tables at
+  the slow corner by more than 10 ps, because every path was laid out
+  anew. The generated list follows this section. The chip must time
+  stepping C with its own views.
+- Scan keeps nine chains, 783 flops in chain 0, 782 in chains 1 to 7 and
+  348 on pclk in chain 8 (shift run on the signed-off netlist, R23), so a
+  full load takes 783 shift cycles.
+
+The largest changes of the slow model against revision B (R23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - revision B
+     - stepping C
+   * - clk_core minimum period
+     - 8.442 ns
+     - 7.455 ns
+   * - clk_core clock tree paths
+     - 1.888 to 2.308 ns
+     - 110 to 176 ps later
+   * - smp_data setup and hold
+     -
+     - up to 0.62 ns apart from revision B's
+   * - APB inputs setup and hold
+     -
+     - up to 0.49 ns apart
+   * - rpt_data clock to output
+     -
+     - up to 0.26 ns earlier
+   * - rpt_valid clock to output
+     -
+     - up to 0.14 ns later
+
+clk_core figures of stepping C (R23, clock figures script over 6,263
+flops and 13 SRAM clock pins, each corner with its own extraction;
+insertion latest / earliest and skew, in ns), against revision B's of
+R14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - stepping C
+     - revision B
+   * - slow
+     - 2.119 / 1.777, skew 0.342
+     - 1.942 / 1.637, skew 0.305
+   * - typical
+     - 1.319 / 1.105, skew 0.214
+     - 1.205 / 1.020, skew 0.185
+   * - fast
+     - 0.872 / 0.717, skew 0.155
+     - 0.799 / 0.665, skew 0.134
+
+Stepping C's insertion is 0.18 ns longer at the slow corner, so the chip
+balances clk_core again with the rake and descrambler blocks. The sign-off
+command's own clocks check gives 1.948 ns of latency and 0.149 ns of skew
+at the slow corner (R23).
+
+Spare pool and metal-only changes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Stepping C carries a general pool of 316 cells and 88 tie cells placed
+after routing (Searcher specification, Stepping C): 22 clusters of common
+gates, repair buffers, a delay cell, an antenna diode and two scan flops
+each, with eight more diodes along the path list. The generated table by
+unit and type follows. A metal-only change
+rewires spares and keeps every base layer, and the chip's DRC and LVS run
+again on the merged GDS when the metal masks change.
+
+A spare flop has CLK, RESET_B, D, SCD and SCE on its cluster's tie. A
+metal-only change brings one into use as follows:
+
+- Cut its inputs from the tie, and clear dont_touch on it.
+- Join CLK to a clk_core leaf buffer with a spare load within reach. Of
+  the 1,215 leaf and tap nets of R23's netlist, 1,210 drive six loads or
+  fewer and can take two more below the fanout limit of 8; five drive
+  seven or eight.
+- Join RESET_B to the core reset net, the released output of
+  rst_core_n's synchronizer.
+- Put it on a scan chain by splicing SCD and SCE between two neighbours
+  of one clk_core chain, SCD from the first neighbour's Q and SCE from
+  scan_en, and the second neighbour's SCD from the new flop's Q. The
+  chain record is updated, so the floorplan check and the scan shift run
+  take the new length.
+- Route only the changed nets, and fix an antenna by a pooled diode.
+
+The pool cannot carry:
+
+- a change that needs more flops than the 44 spares, or more than the two
+  of one cluster in one place
+- a new SRAM port or a new clock gate
+- a change in logic beyond the cells near a cluster, or one repeated in
+  every lane (48 copies) or lane group (6 copies)
+- a drive above buf_4
+
+.. include:: spare_pool_revc.rst
+
+Stepping C carries the merge rule in its base netlist. If the merge rule
+is refused, the chip takes either a new all-layer stepping built from the
+floor-only RTL or stepping B base's masks (Stepping B with spare cells).
+No metal-only removal of the merge rule is planned.
+
+Stepping B at 122.88 MHz
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Revision B and B metal were timed at 8.138 ns on their routed layouts
+with stepping C's limits and SDC, by the sign-off command's timing checks
+alone (``make revb-at-8138``, R24). This is a record of what those parts
+do at the faster grade, not a sign-off of stepping B at that clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at 8.138 ns
+     - revision B
+     - B metal
+   * - func setup, slow corner, with OCV
+     - +0.045 ns
+     - +0.047 ns
+   * - worst hold or removal, every mode and corner
+     - +0.067 ns
+     - +0.067 ns
+   * - list loop, the flow's own report
+     - -0.304 ns
+     -
+
+The worst setup path of both is the list loop, from u_peak.cand_energy[4]
+through the energy compares into u_pathlist.delay_q[5][2]. Stepping B
+parts meet 122.88 MHz in the sign-off's timing with 45 ps to spare and no
+margin beyond it, while the flow's own report misses by 0.304 ns.
+Stepping C, laid out for the clock, has +0.750 ns at the same corner.
+
+Stepping C's views compared
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. include:: views_compare_revc.rst
+
 Pin positions
 -------------
 

@@ -1436,6 +1436,250 @@ kept and the changed masks are recorded. Its [frozen] table holds it to
 compact base, and its list loop must meet setup at the slow corner with
 OCV in its sign-off run: +0.458 ns (R21), against +0.589 ns in B metal.
 
+Stepping C
+----------
+
+Stepping C is the next all-layer stepping of the block in the mission's
+outline. It carries revision B's function, the threshold floor and the
+merge rule, in its base netlist, and runs clk_core at 122.88 MHz
+(8.138 ns, 32 x chip rate), the faster speed grade of the modem PLL.
+Revision B's RTL, made on a copy by the two patches in ``eco/``, is
+synthesized whole at 8.138 ns, so the netlist ECOs and their detours
+around locked cells are gone. Revision A's floorplan, grid, placement,
+clock tree and routing scripts lay it out anew in ``build/revc``, and a
+general spare pool is placed on the routed layout. Outline, pins, pin
+order and power grid are revision A's, so stepping C takes stepping B's
+slot. The abstract's antenna figures differ on 111 pins (R23,
+``make views-C``), and the integration notes (Stepping C) ask the chip to
+run its antenna check again. No RTL change of its own was needed.
+
+The sign-off configuration ``signoff/srch_revc.toml`` holds the
+specification's limits with clk_core and the longest ``set_max_delay`` at
+8.138 ns. pclk, the shift clocks, port delays, uncertainty, OCV and the
+IR-drop limit are unchanged. Stepping C has its own func and shift SDC,
+and revision A's files stay as they are. The bench and its cases are
+revision B's, and ``designs/srch_revc.json`` runs them with clk_core at
+8.138 ns. Run R23 built stepping C in the working build (36,765 cells
+and 6,615 flops in the synthesis log), and the sign-off command passed on
+it (SIGNOFF PASS, 30 checks), then passed its release run (31 checks).
+The clean-checkout ``make signoff`` of all configurations is R25.
+
+Clock and schedule
+~~~~~~~~~~~~~~~~~~
+
+At 32 x chip rate a sample arrives every 16 cycles instead of 15. A slot
+is 81,920 cycles (5,120 samples) and a side fills in 98,304 cycles (6,144
+samples). Pass and window cycle counts do not change (268 and 115,271 in
+the workload, R23), so a ten-symbol window takes 0.938 ms against
+1.001 ms at 115.2 MHz.
+
+The reset minimum stays 80 ns (four pclk cycles). It spans 9.8 clk_core
+periods, so clk_core sees at least nine edges in it, as before.
+
+The locked workload sends a sample every 15 cycles. At 8.138 ns that is
+8.19 Msample/s against the chip's 7.68, so the capture activity in the
+power figure below is about 7% above the real rate at 122.88 MHz. The
+figure leaves out glitch power, because the power check's activity comes
+from a run without cell delays.
+
+Budgets
+~~~~~~~
+
+Every path that fits in one clk_core cycle has 0.542 ns less than at
+8.68 ns. Port budgets are kept in ns and still count from the mean clock
+arrival at the port registers. Measured slacks are from the worst path of
+each class on the routed layout with the pool, at the slow corner with
+its own extraction (``make path-classes-revc``, R23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at 8.138 ns
+     - derivation
+     - measured slack (R23)
+   * - sample input
+     - 4.64 ns, 4.38 ns after uncertainty
+     - 8.138 - 3.5, less 0.26
+     - +2.517 ns (smp_valid to u_capture.sample_slot)
+   * - path report
+     - 4.24 ns, 3.98 ns after uncertainty
+     - 8.138 - 3.9, less 0.26, output and ready input alike
+     - +1.799 ns (rpt_ready to u_report.word[0]); rpt_valid output
+       +2.544 ns in the sign-off
+   * - SRAM read to register
+     - about 0.73 ns (512x64) and 0.77 ns (512x32) for wire and skew
+     - 1.27 and 1.31 ns at 8.68 ns, less 0.542
+     - +0.734 ns (u_sram_profile A_DOUT[63] to u_profile.old_word[63])
+   * - path-list loop
+     - one cycle
+     - insert and merge stay in one cycle
+     - +0.683 ns (u_peak.cand_delay[3] to u_pathlist.energy_q[5][22])
+   * - crossings
+     - set_max_delay 8.138 ns, no hold check
+     - one clk_core period in both modes
+     -
+   * - reset ports
+     - set_max_delay 8.138 ns, no hold check, in func; tester inputs at
+       25% of the period in shift, with removal checked
+     - one clk_core period
+     - +0.019 ns removal in shift at the fast corner (sign-off)
+   * - test ports on clk_core
+     - 2.0345 ns
+     - 25% of the period
+     -
+
+The read register of each SRAM stays beside its output pins, and each
+SRAM and its read register stay on one clock branch.
+
+Synthesized whole with the merge rule in, the energy compares and the
+distance test are built together. At placement the loop had +0.332 ns
+with ideal clocks (R23), so the fallback, registering the energy compares
+and tie term (or the distance bounds) in the idle cycle before an insert,
+was not built. After routing and the pool the loop's worst path starts at
+the candidate's delay. At 8.138 ns, like with like:
+
+- flow's own report: stepping C +0.683 ns (R23), revision B -0.304 ns
+  (R24)
+- sign-off: stepping C at least +0.750 ns (R23), revision B +0.045 ns
+  (R24), from u_peak.cand_energy[4] through the compares into
+  u_pathlist.delay_q[5][2]
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Revision A's grid is kept, so the abstract's supply pins and the chip's
+feed points do not change. We estimated that power rises with the clock,
+from revision B's 38.2 mW (R19) to about 40.7 mW (x 122.88 / 115.2), and
+that revision B's 2.17% drop (R19, the same grid as revision A's) rises
+with it to about 2.3% against the specification's 3% limit. The sign-off
+of R23 measures less:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - stepping C (R23)
+     - revision B (R19)
+   * - power, workload at the typical corner
+     - about 40.7 mW
+     - 39.74 mW
+     - 38.2 mW
+   * - worst static drop
+     - about 2.3%
+     - 2.11% (25.4 mV, VDD, at 2,583.81, 1,345.51 um)
+     - 2.17% (26.0 mV, VSS)
+   * - drop on the other rail
+     -
+     - 1.96% (23.6 mV, VSS)
+     -
+
+The feed points that ``make revc-feed-points`` writes from stepping C's
+DEF equal revision A's (214 VDD, 208 VSS, R23), and the sign-off's IR check
+uses them.
+
+Clock tree
+~~~~~~~~~~
+
+clk_core keeps revision A's trunk and spines, built anew for the new
+netlist by the same script with clusters of six loads. Of the 1,215 leaf
+and tap nets of R23's netlist, 1,210 drive six loads or fewer, two below
+the kit's fanout limit of 8, and five drive seven or eight. The clock figures script on the layout with
+the pool (R23, ``build/revc/spare_base``, each corner with its own
+extraction) covers 6,263 flops and 13 SRAM clock pins. It leaves out the
+44 spare flops, whose every input is tied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion latest / earliest (ns)
+     - skew (ns)
+   * - slow
+     - 2.119 / 1.777
+     - 0.342
+   * - typical
+     - 1.319 / 1.105
+     - 0.214
+   * - fast
+     - 0.872 / 0.717
+     - 0.155
+
+Every region stays within the specification's 3.0 ns insertion and
+0.6 ns skew limits. Revision B has
+1.942 ns and 0.305 ns at the slow corner (R14). The sign-off's clocks
+check gives 1.948 ns of mean latency and 0.149 ns of skew at the slow
+corner (R23).
+
+Spare pool
+~~~~~~~~~~
+
+After routing, B base's stage places a general pool on free filler sites
+(``flow/spare_plan.py --general``), and no old cell moves. The pool holds
+22 clusters of 14 cells, one each of nand2_1, nor2_1, a21oi_1, o21ai_1,
+mux2_1, xor2_1, buf_2, buf_4, dlygate4sd3_1 and an antenna diode, with two
+inv_1 and two sdfrbpq_1 scan flops. Clusters are placed as follows:
+
+- three beside the path list
+- one each at the peak search, energy unit, control unit, APB registers,
+  capture unit, code generator, profile logic, reader and report, and at
+  the tap line of each antenna
+- four in each lane band
+
+Eight more antenna diodes stand along the path list. Every spare input is
+held by one of 88 sg13g2_tielo cells. The pool is 316 cells and 88 ties,
+404 of a budget of 458 (1% of the 45,874 cells of the routed layout before
+it), and its cells stand 22.4 um on average and at most 219.9 um from
+their planned places (R23).
+
+The 44 spare flops have CLK, RESET_B, D, SCD and SCE tied low, so they sit
+in reset on no clock and no scan chain. The integration notes (Spare pool
+and metal-only changes) give how a metal-only change brings one into use.
+
+Sign-off timing
+~~~~~~~~~~~~~~~
+
+Worst slacks of the sign-off (R23), with extracted parasitics and 5% OCV.
+In shift mode the worst setup figure is a recovery check (the APB reset's
+release into the enable synchronizers) and the worst hold figure a removal
+check (rst_core_n at its synchronizer's first stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ns)
+     - hold (ns)
+   * - func
+     - slow
+     - +0.750
+     - +0.260
+   * - func
+     - typical
+     - +2.697
+     - +0.154
+   * - func
+     - fast
+     - +3.140
+     - +0.082
+   * - shift
+     - slow
+     - +4.587
+     - +0.172
+   * - shift
+     - typical
+     - +5.950
+     - +0.071
+   * - shift
+     - fast
+     - +6.745
+     - +0.019
+
+The func setup figure at the slow corner is the profile SRAM's read into
+u_profile.old_word[63].
+
 Verification
 ------------
 

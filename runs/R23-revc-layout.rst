@@ -73,7 +73,8 @@ cells and 88 ties, 404 of a 1% budget of 458, 44 of them flops.
 
 The own clock figures, floorplan check and shift run first failed on the
 pool: the spare flops are clocked by no clock and sit on no chain. Each
-of the three now leaves out a flop only if it is named spare_, every
+of the three now leaves out a flop only if its name begins with
+``spare_``, every
 input is on a tie cell and Q is unloaded, and counts the 44 that it
 leaves out. ``make spare-flops-fault-revc`` unties one spare's D pin and
 each check fails on it.
