@@ -1102,7 +1102,7 @@ revc-table:
 		$(MAKE) compact-regions REGIONS_OF=$$folder > /dev/null || exit 1; \
 	done
 	python3 flow/compact_table.py $(foreach rev,$(REVC_TABLE_REVS),--rev $(rev)) \
-		--pair B C --run "$(RUN)" --title "Revision B and stepping C compared" --made-by "make revc-table" \
+		--pair B C --run "$(RUN)" --title "Revision B and stepping C compared" --made-by "make revc-table" --cell-counts \
 		--out $(BUILD)/revc_compare.rst
 
 revc-table-doc: revc-table

@@ -29,6 +29,7 @@ class TableError(Exception):
 def cell_classes(def_path, sizes):
     design = read_def(def_path)
     areas = {"logic": 0.0, "buffers": 0.0, "hold delay cells": 0.0, "clock": 0.0, "spares": 0.0}
+    counts = dict.fromkeys(areas, 0)
     for name, component in design["components"].items():
         master = component["master"]
         if master.startswith(("sg13g2_fill", "sg13g2_decap")) or master.startswith("RM_IHPSG13"):
@@ -47,6 +48,8 @@ def cell_classes(def_path, sizes):
         else:
             kind = "logic"
         areas[kind] += width * height
+        counts[kind] += 1
+    areas["counts"] = counts
     return areas
 
 
@@ -122,7 +125,7 @@ def figure(revision, key, digits=3, scale=1.0):
     return f"{revision['figures'][key] * scale:,.{digits}f}"
 
 
-def rows(left, right):
+def rows(left, right, cell_counts=False):
     table = []
 
     def add(label, function):
@@ -136,6 +139,9 @@ def rows(left, right):
         add(f"density, {region}", lambda r, region=region: f"{r['regions'][region]:.1f}%")
     for kind in ("logic", "buffers", "hold delay cells", "clock", "spares"):
         add(f"cell area, {kind} (um2)", lambda r, kind=kind: f"{r['cells'][kind]:,.0f}")
+    if cell_counts:
+        for kind in ("logic", "buffers", "hold delay cells", "clock", "spares"):
+            add(f"cells, {kind}", lambda r, kind=kind: f"{r['cells']['counts'][kind]:,}")
     add("cell area, sign-off (um2)", lambda r: figure(r, "cell_area_um2", 0))
     add("wire length (m)", lambda r: figure(r, "wire_length_um", 3, 1e-6))
     add("global route overflow, first routes / final (tracks)",
@@ -167,6 +173,7 @@ def main():
     parser.add_argument("--title", required=True)
     parser.add_argument("--run", required=True, help="the run and commit that the build comes from")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--cell-counts", action="store_true", help="cell counts by class beside the areas")
     parser.add_argument("--made-by", default="make compact-table", help="the make target named in the table")
     args = parser.parse_args()
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -180,7 +187,7 @@ def main():
         for left, right in args.pair:
             if left not in revisions or right not in revisions:
                 raise TableError(f"pair {left}, {right}: not both given under --rev")
-            tables.append((left.replace("_", " "), right.replace("_", " "), rows(revisions[left], revisions[right])))
+            tables.append((left.replace("_", " "), right.replace("_", " "), rows(revisions[left], revisions[right], args.cell_counts)))
     except (OSError, KeyError, ValueError, TableError) as error:
         print(f"compact-table: {error}")
         return 2
