@@ -134,9 +134,11 @@ byte for byte. The release runs of the other five are those of release
 and ``make signoff`` holds the seven layouts of release 1.3 to their
 hashes in ``runs/release-1.3.sha256``.
 
-Stepping C ends SIGNOFF PASS in run R23 on the working build (30 checks
-passed). It has not yet been through a clean-checkout ``make signoff``
-or a release run.
+Release 1.4 is commit 21182ca. The clean-checkout run R25 ends SIGNOFF
+PASS for all eight configurations there, stepping C among them, with
+every own script (59 of 59 steps, 2 h 55 min (10,509 s)). Its stepping C layout is byte
+for byte that of R23's working build, on which ``signoff run --release``
+ended SIGNOFF PASS for stepping C (31 checks).
 
 Release 1.2 was commit 43f3efc: the clean-checkout run R19 ends SIGNOFF
 PASS for all five revisions there. ``signoff run --release`` ends SIGNOFF

@@ -278,6 +278,18 @@ from the placement. A dash means the stage was not reached.
      - as R19
      - as R19
 
+   * - R25
+     - 21182ca (clean checkout)
+     - 24
+     - eight configurations, whole sign-off PASS, release 1.4
+     - 0.000 (slack as R22 for the seven, +0.750 stepping C)
+     - 0.000
+     - as R22 for the seven, +0.019 stepping C
+     - 0
+     - 0
+     - as R22; 806,846 stepping C
+     - as R22; 46.12% stepping C
+
 Records
 -------
 
@@ -338,6 +350,9 @@ Records
   its sign-off on the working build.
 - ``R24-revb-at-8138.rst``: revision B and B metal timed at 8.138 ns
   with stepping C's limits and SDC.
+- ``R25-release-1.4-eight-configurations.rst``: ``make signoff`` from a
+  clean checkout, all eight configurations SIGNOFF PASS with every own
+  script.
 - ``timing_8138/``: the two sign-off configurations of R24.
 - ``release-1.3.sha256``: the final DEF and netlist of the seven
   configurations of release 1.3 (R22's build), written by ``make

@@ -26,7 +26,8 @@ east region.
 
 Figures of revisions A and B are from the clean-checkout run R19 (commit
 43f3efc), whose layouts R22 rebuilt byte for byte. Those of stepping C are
-from run R23 on the working build. Insertion and skew come from the
+from run R23 on the working build, whose layout R25 rebuilt byte for byte
+from a clean checkout. Insertion and skew come from the
 project's own clock figures (`clock-figures`, `eco-checks-merge`,
 `eco-checks-revc`), the rest from the sign-off command. Slacks include 5%
 OCV and the specification's uncertainty. The sign-off DRC runs without
@@ -47,19 +48,20 @@ the kit's density rules.
 | power, workload at typical | - | 38.0 mW | 38.2 mW | 39.7 mW |
 | DRC / LVS | clean | clean / clean | clean / clean | clean / clean |
 
-All eight configurations end SIGNOFF PASS, and no miss is pending. The
-first seven are release 1.3 (commit 9d8c22e).
+All eight configurations end SIGNOFF PASS in the clean-checkout run R25
+(commit 21182ca, release 1.4), and no miss is pending. The first seven
+are release 1.3 (commit 9d8c22e, R22), rebuilt byte for byte.
 
 | configuration | sign-off configuration | verdict | run | commit |
 |---|---|---|---|---|
-| revision A | `signoff/srch.toml` | SIGNOFF PASS | R22 | 9d8c22e |
-| B without the merge rule | `signoff/srch_revb_floor.toml` | SIGNOFF PASS | R22 | 9d8c22e |
-| revision B | `signoff/srch_revb.toml` | SIGNOFF PASS | R22 | 9d8c22e |
-| B base | `signoff/srch_revb_spare.toml` | SIGNOFF PASS | R22 | 9d8c22e |
-| B metal | `signoff/srch_revb_metal.toml` | SIGNOFF PASS | R22 | 9d8c22e |
-| compact base | `signoff/srch_compact.toml` | SIGNOFF PASS | R22 | 9d8c22e |
-| compact metal | `signoff/srch_compact_metal.toml` | SIGNOFF PASS | R22 | 9d8c22e |
-| stepping C | `signoff/srch_revc.toml` | SIGNOFF PASS | R23 | working build |
+| revision A | `signoff/srch.toml` | SIGNOFF PASS | R25 | 21182ca |
+| B without the merge rule | `signoff/srch_revb_floor.toml` | SIGNOFF PASS | R25 | 21182ca |
+| revision B | `signoff/srch_revb.toml` | SIGNOFF PASS | R25 | 21182ca |
+| B base | `signoff/srch_revb_spare.toml` | SIGNOFF PASS | R25 | 21182ca |
+| B metal | `signoff/srch_revb_metal.toml` | SIGNOFF PASS | R25 | 21182ca |
+| compact base | `signoff/srch_compact.toml` | SIGNOFF PASS | R25 | 21182ca |
+| compact metal | `signoff/srch_compact_metal.toml` | SIGNOFF PASS | R25 | 21182ca |
+| stepping C | `signoff/srch_revc.toml` | SIGNOFF PASS | R25 | 21182ca |
 
 The other configurations' figures, the layouts and views of each, the
 releases, the proofs and the remaining pictures are in
@@ -91,8 +93,8 @@ minutes here (at 82637db, ad2e59e, d51ba2c and, with `ci-compact`,
 signoff` builds and signs off all eight configurations and runs every own
 script of each, and holds release 1.3's seven layouts to
 `runs/release-1.3.sha256`. It fails unless every sign-off ends SIGNOFF
-PASS and every script passes. With the seven configurations of release
-1.3 it took 2 h 27 min from a clean checkout with `THREADS=8` (R22).
+PASS and every script passes. With all eight configurations it took
+2 h 55 min (10,509 s) from a clean checkout with `THREADS=8` (R25, 59 of 59 steps).
 `make release` then runs `signoff run --release` on the same build. `make
 views-A`, `views-B-floor`, `views-B`, `views-B-spare`, `views-B-metal`,
 `views-compact`, `views-compact-metal` and `views-C` write the hand-off
@@ -137,8 +139,13 @@ The compact derivative:
 
 Stepping C:
 
-- Its sign-off ran on the working build (R23). A clean-checkout `make
-  signoff` of all eight configurations has not run yet.
+- Its release run (`signoff run --release`, 31 checks) ran on the working
+  build (R23), whose layout R25 rebuilt byte for byte; it was not repeated
+  on R25's build.
+- A metal-only change that uses a spare flip-flop has not been tried on
+  the layout; the integration notes give the steps.
+- Its density rules were not run, and CI places it but does not run the
+  early sign-off check on that placement.
 - Its worst shift hold is small: +0.019 ns, the core reset input to its
   synchronizer at the fast corner (R23).
 - Its LEF abstract has revision A's size, pins and obstructions, but the
