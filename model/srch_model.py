@@ -8,7 +8,9 @@ Build the settings of a window and search a snapshot:
     words = report_words(result.paths, slot=3)
 
 The revision is a parameter: search(..., revision="A"), "B" (threshold
-floor and merge rule) or "B-floor" (revision B without the merge rule).
+floor and merge rule), "B-floor" (revision B without the merge rule) or
+"C-metal" (revision B with the report's OVERFLOW flag, which
+report_words(result.paths, overflow=result.overflow) puts in bit 54).
 result.profile, result.noise_mean, result.noise_threshold and
 result.threshold give the intermediate values, and result.events records
 what the path list did with each candidate.
@@ -324,12 +326,14 @@ REV_B = MergeRule(distance=24, candidate_wins_tie=False)
 class Revision:
     rule: MergeRule
     floor: bool
+    overflow: bool = False
 
 
 REVISIONS = {
     "A": Revision(REV_A, floor=False),
     "B": Revision(REV_B, floor=True),
     "B-floor": Revision(REV_A, floor=True),
+    "C-metal": Revision(REV_B, floor=True, overflow=True),
 }
 
 
@@ -398,6 +402,14 @@ def take_candidate(paths, delay, energy, rule=REV_A, size=LIST_SIZE):
     return Event(delay, energy, action, len(merge), tuple(merge[1:]))
 
 
+# A candidate that meets a full list with no path within the merge distance
+OVERFLOW_ACTIONS = ("replace_last", "drop_equal_last", "drop_weaker_last")
+
+
+def list_overflowed(events):
+    return any(event.action in OVERFLOW_ACTIONS for event in events)
+
+
 def build_path_list(candidates, rule=REV_A, size=LIST_SIZE):
     paths = []
     events = []
@@ -408,7 +420,8 @@ def build_path_list(candidates, rule=REV_A, size=LIST_SIZE):
 
 # REPORT
 
-def report_words(paths, slot=0):
+def report_words(paths, slot=0, overflow=False):
+    """Report words of a list. OVERFLOW (bit 54) is never set in the NO_PATH word."""
     if not paths:
         return [(1 << 53) | (1 << 52) | ((slot & 0xFF) << 56)]
     words = []
@@ -419,6 +432,7 @@ def report_words(paths, slot=0):
         word |= path.energy << 16
         word |= index << 48
         word |= int(index == len(paths) - 1) << 52
+        word |= int(overflow) << 54
         word |= (slot & 0xFF) << 56
         words.append(word)
     return words
@@ -435,6 +449,7 @@ class Result:
     paths: list
     events: list = field(default_factory=list)
     noise_threshold: int = 0
+    overflow: bool = False        # stepping C metal only
 
 
 def search(snapshot, settings, revision="A", wrap=True):
@@ -454,4 +469,5 @@ def search(snapshot, settings, revision="A", wrap=True):
         thr = floored_threshold(noise_thr, settings.thr_floor)
     candidates = find_candidates(profile, thr)
     paths, events = build_path_list(candidates, rule)
-    return Result(profile, mean, thr, candidates, paths, events, noise_thr)
+    overflow = REVISIONS[revision].overflow and list_overflowed(events)
+    return Result(profile, mean, thr, candidates, paths, events, noise_thr, overflow)
