@@ -46,7 +46,7 @@ endef
 all: gds
 
 # Each step runs even when an earlier one failed, and the last line counts them. The block is
-# signed off only when the sign-off command ends SIGNOFF PASS on all eight configurations and every
+# signed off only when the sign-off command ends SIGNOFF PASS on all nine configurations and every
 # own script passes. All layouts are built first; their sign-off runs then go side by side.
 SIGNOFF_STEPS := signoff-runs \
 	clock-figures scan-shift-final four-state check-floorplan-routed eq-routed views-A \
@@ -60,7 +60,10 @@ SIGNOFF_STEPS := signoff-runs \
 	eco-checks-compact-metal eq-compact-metal four-state-compact-metal compact-spare-picture views-compact-metal \
 	compare-views-compact compact-table \
 	eco-checks-revc eq-revc four-state-revc spare-sites-fault-revc revc-feed-points revc-picture \
-	spare-flops-fault-revc revc-spare-picture views-C compare-views-C revc-table revb-at-8138 path-classes-revc
+	spare-flops-fault-revc revc-spare-picture views-C compare-views-C revc-table revb-at-8138 path-classes-revc \
+	eco-checks-revc-metal cells-unchanged-revc-metal masks-revc-metal revc-metal-faults eq-revc-metal \
+	four-state-revc-metal spare-sites-fault-revc-metal revc-metal-feed-points revc-metal-picture views-C-metal \
+	compare-views-C-metal path-classes-revc-metal
 
 signoff: layouts
 	@passed=0; failed=0; \
@@ -72,8 +75,8 @@ signoff: layouts
 	test $$failed -eq 0
 
 # Revision A's routed layout, then both ECO stages on it, the spare pool and the metal step, the
-# synthesized netlists that the sign-off configurations of revisions B name, and the compact
-# derivative.
+# synthesized netlists that the sign-off configurations of revisions B name, the compact
+# derivative, stepping C and its metal stage.
 layouts: gds
 	$(MAKE) revb
 	$(MAKE) revb-synth
@@ -82,6 +85,7 @@ layouts: gds
 	$(MAKE) spare-layouts
 	$(MAKE) compact-layouts
 	$(MAKE) revc-layouts
+	$(MAKE) revc-metal-layouts
 
 # The five revisions' sign-off runs, at most SIGNOFF_PARALLEL at a time, each on SIGNOFF_JOBS cores
 # and in its own folder, the next one starting as soon as one ends. Five side by side ran out of the
@@ -92,7 +96,7 @@ SIGNOFF_PARALLEL ?= 3
 SIGNOFF_CONFIGS := srch:signoff/srch.toml srch_revb_floor:signoff/srch_revb_floor.toml srch_revb:signoff/srch_revb.toml \
 	srch_revb_spare:signoff/srch_revb_spare.toml srch_revb_metal:signoff/srch_revb_metal.toml \
 	srch_compact:signoff/srch_compact.toml srch_compact_metal:signoff/srch_compact_metal.toml \
-	srch_revc:signoff/srch_revc.toml
+	srch_revc:signoff/srch_revc.toml srch_revc_metal:signoff/srch_revc_metal.toml
 SIGNOFF_PREFIX := $(if $(RELEASE),release_,)
 
 signoff-runs:
@@ -459,6 +463,7 @@ early: place
 model-check:
 	python3 model/test_model.py
 	python3 model/gen_revb_reports.py --check
+	python3 model/gen_revc_metal_reports.py --check
 
 # The sign-off command's function checks on the RTL and the testbench.
 bench:
@@ -484,7 +489,7 @@ floorplan-fault-routed: final
 # Each step runs even when an earlier one failed, and the last line counts them.
 
 CI_STEPS := tools-present model-check bench bench-revb tb-revb-floor floor-faults four-state ci-flow floorplan-fault scan-shift \
-	ci-compact ci-revc
+	ci-compact ci-revc tb-revc-metal
 
 tools-present:
 	@$(TOOLS_PRESENT)
@@ -691,22 +696,23 @@ release-hashes:
 	cd $(BUILD) && sha256sum $(RELEASE_FILES) > $(CURDIR)/runs/release-1.0.sha256
 
 # RELEASED LAYOUTS
-# The final DEF and netlist of each of the seven configurations of release 1.3 (revision A, B without
-# the merge rule, B, B base, B metal, compact base and compact metal) must stay byte for byte those
-# of its clean-checkout run R22 at THREADS=8. runs/release-1.3.sha256 was written by make
-# released-hashes on a build whose files equal R22's; runs/release-1.2.sha256 holds the five of
-# release 1.2, which are the same files.
+# The final DEF and netlist of each of the eight configurations of release 1.4 (revision A, B without
+# the merge rule, B, B base, B metal, compact base, compact metal and stepping C) must stay byte for
+# byte those of its clean-checkout run R25 at THREADS=8. runs/release-1.4.sha256 was written by make
+# released-hashes on a build whose files equal R25's: the seven of release 1.3 are checked against
+# runs/release-1.3.sha256 as well, and stepping C's were built from release 1.4's committed files.
+# runs/release-1.2.sha256 holds the five of release 1.2, which are the same files.
 RELEASED_FILES := final/srch.def final/srch.v revb_floor/final/srch.def revb_floor/final/srch.v \
 	revb/final/srch.def revb/final/srch.v revb_spare/final/srch.def revb_spare/final/srch.v \
 	revb_metal/final/srch.def revb_metal/final/srch.v compact/base/srch.def compact/base/srch.v \
-	compact_metal/final/srch.def compact_metal/final/srch.v
+	compact_metal/final/srch.def compact_metal/final/srch.v revc/routed/srch.def revc/routed/srch.v
 
 released-unchanged:
-	@test "$(THREADS)" = 8 || { echo "released-unchanged: release 1.3 was built at THREADS=8, not $(THREADS)"; exit 1; }
-	cd $(BUILD) && sha256sum -c $(CURDIR)/runs/release-1.3.sha256
+	@test "$(THREADS)" = 8 || { echo "released-unchanged: release 1.4 was built at THREADS=8, not $(THREADS)"; exit 1; }
+	cd $(BUILD) && sha256sum -c $(CURDIR)/runs/release-1.3.sha256 && sha256sum -c $(CURDIR)/runs/release-1.4.sha256
 
 released-hashes:
-	cd $(BUILD) && sha256sum $(RELEASED_FILES) > $(CURDIR)/runs/release-1.3.sha256
+	cd $(BUILD) && sha256sum $(RELEASED_FILES) > $(CURDIR)/runs/release-1.4.sha256
 
 # STEPPING B WITH SPARE CELLS
 # Revision B base is the floor stage with a spare pool added (an all-layer step). Its targeted part
@@ -1142,3 +1148,152 @@ path-classes-revc:
 		$(call RUN_LAYOUT,$(REVC)/path_classes.log,flow/path_classes.tcl)
 	export SRCH_IN=$(ROUTED_B)/srch.odb SRCH_SPEF_DIR=$(BUILD)/eco_merge SRCH_OUT=$(REVB)/path_classes_8138 SRCH_SDC=$(REVC_FUNC_SDC); \
 		$(call RUN_LAYOUT,$(REVB)/path_classes_8138.log,flow/path_classes.tcl)
+
+# STEPPING C METAL
+# The report's OVERFLOW flag (bit 54) on stepping C's routed database by metal and vias alone: one
+# spare flop and pooled gates of the path list's and the report's clusters are wired in, and only
+# the new connections are routed, with every other wire held. The RTL is stepping C's with
+# eco/overflow_rtl.patch, synthesized in build/revc_metal as the equivalence reference.
+REVCM := $(BUILD)/revc_metal
+REVCM_STAGE := $(REVCM)/stage
+ROUTED_C-metal := $(REVCM)/final
+REVCM_RTL = $(sort $(wildcard $(REVCM)/src/rtl/*.sv))
+REVCM_MAKE = $(MAKE) BUILD=$(REVCM) RTL="$(REVCM_RTL)" FUNC_SDC=$(REVC_FUNC_SDC) SHIFT_SDC=$(REVC_SHIFT_SDC)
+REVCM_REGISTER := u_pathlist.overflow_q
+REVCM_SCRIPTS := flow/setup.tcl flow/eco_rectify.py flow/eco_merge_points.py flow/overflow_points.py \
+	flow/overflow_metal.tcl flow/trim_def.py flow/overflow_route.tcl flow/splice_def.py flow/overflow_finish.tcl \
+	flow/mask_count.py flow/cells_unchanged.py
+# The new wiring's layers. Its masks are Metal1 to Metal3 with Via1 and Via2, and Via3 where a
+# branch lands on a net's Metal4 wire (runs/ has the attempts and the net). A branch of a net with
+# wiring above Metal3 is routed with every layer up to stepping C's top signal layer open.
+REVCM_LAYERS := Metal1-Metal3
+REVCM_MASKS := Metal1,Via1,Metal2,Via2,Metal3,Via3
+REVCM_ENV = SRCH_THREADS=$(THREADS) SRCH_SDC=$(REVC_FUNC_SDC) SRCH_LAYERS=$(REVCM_LAYERS) \
+	SRCH_TOP_LAYER=$(lastword $(subst -, ,$(REVCM_LAYERS))) SRCH_DEEP_TOP=Metal5 SRCH_ROUTE_MODE=held SRCH_ROUTE_NETS=$(REVCM_STAGE)/edit/route_nets.txt
+
+.PHONY: revc-metal-sources revc-metal-synth revc-metal-stage revc-metal-final revc-metal-layouts eco-checks-revc-metal \
+	cells-unchanged-revc-metal masks-revc-metal revc-metal-faults eq-revc-metal four-state-revc-metal \
+	spare-sites-fault-revc-metal revc-metal-feed-points revc-metal-picture revc-metal-picture-doc compare-views-C-metal \
+	path-classes-revc-metal bench-revc-metal tb-revc-metal ci-revc-metal
+
+revc-metal-sources:
+	$(MAKE) revb-sources REVB_ECOS="floor merge overflow" REVB_NAME=revc_metal
+
+revc-metal-synth: revc-metal-sources
+	$(REVCM_MAKE) synth
+
+# Points, edits, the trim of the nets that lose a pin, the two routing passes each spliced into the
+# DEF, the checks and the database, then extraction, timing, the GDS and the masks against stepping C.
+revc-metal-stage: FUNC_SDC := $(REVC_FUNC_SDC)
+revc-metal-stage: SHIFT_SDC := $(REVC_SHIFT_SDC)
+revc-metal-stage:
+	@for file in srch.odb srch.def srch.v srch.gds scan_chains.txt srch_settings.json; do \
+		test -s $(ROUTED_C)/$$file || { echo "revc-metal-stage: $(ROUTED_C)/$$file is missing"; exit 1; }; \
+	done
+	$(call stage,revc_metal/stage,$(REVCM_SCRIPTS) $(FINISH_SCRIPTS) $(REVC_FUNC_SDC) $(REVC_SHIFT_SDC) \
+		$(addprefix $(ROUTED_C)/,srch.odb srch.def srch.v srch.gds scan_chains.txt srch_settings.json),THREADS=$(THREADS),\
+		python3 flow/overflow_points.py --start $(ROUTED_C)/srch.v $(addprefix --lib ,$(SLOW_LIBS)) \
+			--out $(REVCM_STAGE)/points.txt > $(REVCM_STAGE)/points.log || { tail -n 5 $(REVCM_STAGE)/points.log; exit 1; }; \
+		export $(REVCM_ENV); \
+		SRCH_IN=$(ROUTED_C)/srch.odb SRCH_OUT=$(REVCM_STAGE)/edit SRCH_POINTS=$(REVCM_STAGE)/points.txt \
+			SRCH_CHAINS=$(ROUTED_C)/scan_chains.txt SRCH_REGISTER=$(REVCM_REGISTER) \
+			$(call RUN_LAYOUT,$(REVCM_STAGE)/edit.log,flow/overflow_metal.tcl); \
+		python3 flow/trim_def.py $(REVCM_STAGE)/edit/edited.def $(REVCM_STAGE)/edit/trim_pins.txt \
+			--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --out $(REVCM_STAGE)/trimmed.def; \
+		start=$(REVCM_STAGE)/trimmed.def; \
+		for pass in deep shallow; do \
+			SRCH_PASS=$$pass SRCH_EDITED_DEF=$$start SRCH_OUT=$(REVCM_STAGE)/$$pass \
+				$(call RUN_LAYOUT,$(REVCM_STAGE)/route_$$pass.log,flow/overflow_route.tcl); \
+			python3 flow/splice_def.py $$start $(REVCM_STAGE)/$$pass/routed_nets.def $(REVCM_STAGE)/$$pass/routed.txt \
+				--out $(REVCM_STAGE)/spliced_$$pass.def || exit 1; \
+			start=$(REVCM_STAGE)/spliced_$$pass.def; \
+		done; \
+		SRCH_SPLICED_DEF=$$start SRCH_SETTINGS=$(ROUTED_C)/srch_settings.json SRCH_OUT=$(REVCM_STAGE) \
+			$(call RUN_LAYOUT,$(REVCM_STAGE)/finish.log,flow/overflow_finish.tcl); \
+		cp $(REVCM_STAGE)/edit/scan_chains.txt $(REVCM_STAGE)/scan_chains.txt; \
+		$(call FINISH_STAGE,$(REVCM_STAGE)); \
+		head -n 11 $(REVCM_STAGE)/edit/edits.txt; \
+		cat $(REVCM_STAGE)/finish.txt; \
+		python3 flow/mask_diff.py $(ROUTED_C)/srch.def $(REVCM_STAGE)/srch.def --out $(REVCM_STAGE)/mask_diff.txt | tail -n 3; \
+		$(KLAYOUT_PYTHON) flow/mask_count.py $(ROUTED_C)/srch.gds $(REVCM_STAGE)/srch.gds --allow $(REVCM_MASKS) \
+			--threads $(THREADS) --out $(REVCM_STAGE)/masks.txt)
+
+revc-metal-final:
+	$(call COPY_FINAL,$(REVCM_STAGE),$(ROUTED_C-metal))
+
+revc-metal-layouts: revc-metal-synth
+	$(MAKE) revc-metal-stage
+	$(MAKE) revc-metal-final
+
+# OWN CHECKS OF STEPPING C METAL
+# The ECO checks against stepping C: the cell count takes the used flop, which changes its name, as
+# one cell removed and one added, so its budget is 2; the exact check of every cell's master and
+# place with the rename is cells-unchanged-revc-metal. The masks check fails on any mask outside
+# REVCM_MASKS.
+eco-checks-revc-metal:
+	$(MAKE) eco-checks STAGE=revc_metal/stage FROM=revc/routed ECO_COUNT_ARGS="--budget 2" \
+		FUNC_SDC=$(REVC_FUNC_SDC) SHIFT_SDC=$(REVC_SHIFT_SDC) FLOORPLAN_ARGS="--order-of $(CURDIR)/$(BUILD)/final/srch.def"
+
+cells-unchanged-revc-metal:
+	python3 flow/cells_unchanged.py $(ROUTED_C)/srch.def $(ROUTED_C-metal)/srch.def \
+		--rename $$(sed -n 's/^flop: \([^ ]*\) as \([^ ]*\),.*/\1=\2/p' $(REVCM_STAGE)/edit/edits.txt)
+
+masks-revc-metal:
+	$(KLAYOUT_PYTHON) flow/mask_count.py $(ROUTED_C)/srch.gds $(ROUTED_C-metal)/srch.gds --allow $(REVCM_MASKS) \
+		--threads $(THREADS)
+
+# Both own checks of the stage on bad inputs: a cell moved by one site, and a box on Metal5.
+revc-metal-faults:
+	sh tests/metal_stage_faults.sh "$(KLAYOUT_PYTHON)" $(ROUTED_C) $(ROUTED_C-metal) $(REVCM)/faults $(REVCM_MASKS)
+
+# The sign-off command's function checks on stepping C metal's patched RTL and bench, and the same
+# bench in Verilator and in the simulator.
+bench-revc-metal: revc-metal-sources
+	signoff run signoff/srch_revc_metal.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revc_metal
+
+tb-revc-metal: revc-metal-sources
+	TB_ROOT=$(CURDIR) TB_DESIGN=designs/srch_revc_metal.json TB_JOBS=$(THREADS) TB_WORK=$(CURDIR)/$(REVCM)/tb \
+		bash $(REVCM)/src/tb/run_bench.sh all
+
+eq-revc-metal: revc-metal-synth
+	$(MAKE) eco-eq-run BUILD=$(REVCM) RTL="$(REVCM_RTL)" ECO_NETLIST=$(CURDIR)/$(ROUTED_C-metal)/srch.v EQ_DIR=$(BUILD)/eq_revc_metal
+
+four-state-revc-metal: revc-metal-sources
+	TB_ROOT=$(CURDIR) TB_DESIGN=designs/srch_revc_metal.json TB_JOBS=$(THREADS) TB_WORK=$(CURDIR)/$(REVCM)/four_state \
+		bash $(REVCM)/src/tb/run_bench.sh team "+test=resets +seed=1"
+
+spare-sites-fault-revc-metal:
+	$(MAKE) spare-sites-fault SPARE_START=$(ROUTED_C-metal) BUILD=$(REVCM)
+
+revc-metal-feed-points:
+	@mkdir -p $(REVCM)/power
+	python3 flow/power_sources.py $(ROUTED_C-metal)/srch.def $(REVCM)/power/srch_power.toml
+	diff <(tail -n +2 signoff/srch_power.toml) <(tail -n +2 $(REVCM)/power/srch_power.toml)
+	@echo "feed points: stepping C metal's equal revision A's"
+
+# doc/images/srch_revc_metal_change.png is a copy of this.
+revc-metal-picture:
+	@mkdir -p $(REVCM)/picture
+	export SRCH_IN=$(ROUTED_C-metal)/srch.def SRCH_OUT=$(REVCM)/picture SRCH_ROUTE_NETS=$(REVCM_STAGE)/edit/route_nets.txt \
+		QT_QPA_PLATFORM=offscreen; \
+		openroad -no_init -no_splash -exit flow/overflow_picture.tcl > $(REVCM)/picture/picture.log 2>&1 \
+			|| { tail -n 25 $(REVCM)/picture/picture.log; exit 1; }
+	@grep '^picture:' $(REVCM)/picture/picture.log
+
+revc-metal-picture-doc: revc-metal-picture
+	cp $(REVCM)/picture/srch_revc_metal_change.png doc/images/srch_revc_metal_change.png
+
+views-C-metal: FUNC_SDC := $(REVC_FUNC_SDC)
+views-C-metal: SHIFT_SDC := $(REVC_SHIFT_SDC)
+views-C-metal: export SRCH_SDC := $(REVC_FUNC_SDC)
+
+# Stepping C metal's abstract must equal stepping C's; the slow models are compared arc by arc.
+compare-views-C-metal:
+	@mkdir -p $(COMPARE_VIEWS)
+	python3 flow/compare_views.py --rev C=$(BUILD)/views/C --rev C-metal=$(BUILD)/views/C-metal \
+		--corner slow --out $(COMPARE_VIEWS)/revc_metal.rst --title "Stepping C and stepping C metal" \
+		--made-by "make compare-views-C-metal"
+
+path-classes-revc-metal:
+	export SRCH_IN=$(ROUTED_C-metal)/srch.odb SRCH_SPEF_DIR=$(REVCM_STAGE) SRCH_OUT=$(REVCM)/path_classes SRCH_SDC=$(REVC_FUNC_SDC); \
+		$(call RUN_LAYOUT,$(REVCM)/path_classes.log,flow/path_classes.tcl)
