@@ -1159,7 +1159,9 @@ REVCM_STAGE := $(REVCM)/stage
 ROUTED_C-metal := $(REVCM)/final
 REVCM_RTL = $(sort $(wildcard $(REVCM)/src/rtl/*.sv))
 REVCM_MAKE = $(MAKE) BUILD=$(REVCM) RTL="$(REVCM_RTL)" FUNC_SDC=$(REVC_FUNC_SDC) SHIFT_SDC=$(REVC_SHIFT_SDC)
-REVCM_REGISTER := u_pathlist.overflow_q
+# The used flop takes the name that synthesis of the patched RTL gives the register, and its
+# output net the register's name.
+REVCM_REGISTER := u_pathlist.overflow_q$$_DFFE_PP0P_
 REVCM_SCRIPTS := flow/setup.tcl flow/eco_rectify.py flow/eco_merge_points.py flow/overflow_points.py \
 	flow/overflow_metal.tcl flow/trim_def.py flow/overflow_route.tcl flow/splice_def.py flow/overflow_finish.tcl \
 	flow/mask_count.py flow/cells_unchanged.py
@@ -1196,7 +1198,7 @@ revc-metal-stage:
 			--out $(REVCM_STAGE)/points.txt > $(REVCM_STAGE)/points.log || { tail -n 5 $(REVCM_STAGE)/points.log; exit 1; }; \
 		export $(REVCM_ENV); \
 		SRCH_IN=$(ROUTED_C)/srch.odb SRCH_OUT=$(REVCM_STAGE)/edit SRCH_POINTS=$(REVCM_STAGE)/points.txt \
-			SRCH_CHAINS=$(ROUTED_C)/scan_chains.txt SRCH_REGISTER=$(REVCM_REGISTER) \
+			SRCH_CHAINS=$(ROUTED_C)/scan_chains.txt SRCH_REGISTER='$(REVCM_REGISTER)' \
 			$(call RUN_LAYOUT,$(REVCM_STAGE)/edit.log,flow/overflow_metal.tcl); \
 		python3 flow/trim_def.py $(REVCM_STAGE)/edit/edited.def $(REVCM_STAGE)/edit/trim_pins.txt \
 			--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --out $(REVCM_STAGE)/trimmed.def; \
