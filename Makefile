@@ -1164,7 +1164,7 @@ REVCM_MAKE = $(MAKE) BUILD=$(REVCM) RTL="$(REVCM_RTL)" FUNC_SDC=$(REVC_FUNC_SDC)
 REVCM_REGISTER := u_pathlist.overflow_q$$_DFFE_PP0P_
 REVCM_SCRIPTS := flow/setup.tcl flow/eco_rectify.py flow/eco_merge_points.py flow/overflow_points.py \
 	flow/overflow_metal.tcl flow/trim_def.py flow/overflow_route.tcl flow/splice_def.py flow/overflow_finish.tcl \
-	flow/mask_count.py flow/cells_unchanged.py
+	flow/mask_count.py flow/mask_diff.py flow/cells_unchanged.py
 # The new wiring's layers. Its masks are Metal1 to Metal3 with Via1 and Via2, and Via3 where a
 # branch lands on a net's Metal4 wire (runs/ has the attempts and the net). A branch of a net with
 # wiring above Metal3 is routed with every layer up to stepping C's top signal layer open.
@@ -1176,7 +1176,7 @@ REVCM_ENV = SRCH_THREADS=$(THREADS) SRCH_SDC=$(REVC_FUNC_SDC) SRCH_LAYERS=$(REVC
 .PHONY: revc-metal-sources revc-metal-synth revc-metal-stage revc-metal-final revc-metal-layouts eco-checks-revc-metal \
 	cells-unchanged-revc-metal masks-revc-metal revc-metal-faults eq-revc-metal four-state-revc-metal \
 	spare-sites-fault-revc-metal revc-metal-feed-points revc-metal-picture revc-metal-picture-doc compare-views-C-metal \
-	path-classes-revc-metal bench-revc-metal tb-revc-metal ci-revc-metal
+	path-classes-revc-metal bench-revc-metal tb-revc-metal compare-views-C-metal-doc
 
 revc-metal-sources:
 	$(MAKE) revb-sources REVB_ECOS="floor merge overflow" REVB_NAME=revc_metal
@@ -1295,6 +1295,9 @@ compare-views-C-metal:
 	python3 flow/compare_views.py --rev C=$(BUILD)/views/C --rev C-metal=$(BUILD)/views/C-metal \
 		--corner slow --out $(COMPARE_VIEWS)/revc_metal.rst --title "Stepping C and stepping C metal" \
 		--made-by "make compare-views-C-metal"
+
+compare-views-C-metal-doc: compare-views-C-metal
+	cp $(COMPARE_VIEWS)/revc_metal.rst doc/views_compare_revc_metal.rst
 
 path-classes-revc-metal:
 	export SRCH_IN=$(ROUTED_C-metal)/srch.odb SRCH_SPEF_DIR=$(REVCM_STAGE) SRCH_OUT=$(REVCM)/path_classes SRCH_SDC=$(REVC_FUNC_SDC); \

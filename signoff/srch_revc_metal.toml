@@ -17,8 +17,8 @@ gds = "build/revc_metal/final/srch.gds"
 start = "build/revc/routed/srch.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["u_pathlist.overflow_q*"]
-reason = "the spare flop that becomes the register u_pathlist.overflow_q joins a clk_core leaf buffer as a new sink; the tree's buffers, places and other sinks are unchanged"
+except = ["u_pathlist.overflow_q*", "spare_report_12"]
+reason = "one flop under its two names: the spare flop spare_report_12 of the report's cluster becomes the register u_pathlist.overflow_q and joins a clk_core leaf buffer as a new sink; the tree's buffers, places and other sinks are unchanged"
 
 # METAL-ONLY CHANGE
 [[goal]]
