@@ -119,3 +119,18 @@ srch_revc,setup_slack_ns,0.750118
 srch_revc,synth_cells,36752
 srch_revc,timed_endpoints,41075
 srch_revc,wire_length_um,2.34533e+06
+srch_revc_metal,bench_pass_cycles,268
+srch_revc_metal,bench_window_cycles,115271
+srch_revc_metal,cell_area_um2,806846
+srch_revc_metal,core_area_um2,4.14911e+06
+srch_revc_metal,die_area_um2,4.24047e+06
+srch_revc_metal,excepted_endpoints,670
+srch_revc_metal,exceptions,12
+srch_revc_metal,hold_slack_ns,0.018518
+srch_revc_metal,max_delays_ns,8.138
+srch_revc_metal,period_ns,8.138
+srch_revc_metal,power_mw,39.7418
+srch_revc_metal,setup_slack_ns,0.372381
+srch_revc_metal,synth_cells,36634
+srch_revc_metal,timed_endpoints,41083
+srch_revc_metal,wire_length_um,2.34661e+06
