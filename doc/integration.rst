@@ -879,6 +879,58 @@ Stepping C's views compared
 
 .. include:: views_compare_revc.rst
 
+Stepping C metal
+----------------
+
+Stepping C metal is stepping C with one metal-only change: bit 54 of the
+path report becomes OVERFLOW (Searcher interface, Path report). The rake
+finger manager can read from it that a window held more separate rays
+above threshold than the list's 16 entries and that the weakest were
+lost, and can then widen its own search or take the window's paths as
+incomplete. Every earlier part, stepping C included, reports 0 in bit 54.
+No register tells stepping C metal from stepping C, so software that must
+tell a 0 of stepping C metal from the 0 of an earlier part learns the part
+from the chip, not from this block.
+
+What the chip sees change:
+
+- Six masks change: Metal1, Via1, Metal2, Via2, Metal3 and Via3 (R26).
+  Every front-end mask, Cont, and Metal4 to TopMetal2 with their other
+  vias are stepping C's, and no cell is added, moved or resized. The chip
+  runs its DRC and LVS again on the merged GDS.
+- rpt_data[54] becomes a registered output of clk_core under the report's
+  3.9 ns output delay, where it was a constant 0. The timing models gain
+  its arc, and the chip times it with the rest of the report.
+- The list loop's slack falls, and the slow model's clk_core minimum
+  period rises from 7.455 ns to 8.074 ns, still below 8.138 ns. No other
+  table of the slow model differs from stepping C's by more than 10 ps.
+  The generated comparison follows this section.
+- The LEF abstract has stepping C's size, pins and obstructions, so the
+  floorplan, straps and routing to the block stay.
+- Registers, clocks, resets, the SDC and every other port are stepping
+  C's.
+
+Scan grows by one flop. The used flop joins clk_core chain 7 between
+u_pathlist.energy_q[15][31] and u_pathlist.energy_q[4][26], so chains 0
+and 7 now hold 783 flops, chains 1 to 6 hold 782 and chain 8 keeps 348 on
+pclk. A full load still takes 783 shift cycles. The test patterns change,
+and every pattern that loads chain 7 is generated again from stepping C
+metal's netlist and chain record (``build/revc_metal/final/srch.v`` and
+``scan_chains.txt``).
+
+Of the pool, the report's cluster gave one scan flop (spare_report_12),
+its nand2_1, nor2_1, a21oi_1, buf_4 and one inv_1, and the path list's
+cluster at spare_pathlist_17 its nor2_1. 43 spare flops are left, one of
+them in the report's cluster and six in the path list's three clusters,
+and every other spare keeps its tie. The clusters beside the path list
+now hold two nor2_1 of the three they had, so a later change there has
+fewer NOR gates to use.
+
+Stepping C metal's views compared
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. include:: views_compare_revc_metal.rst
+
 Pin positions
 -------------
 

@@ -338,12 +338,28 @@ An empty list sends one word with NO_PATH and LAST set, INDEX 0.
    * - 53
      - NO_PATH
      - the list is empty
-   * - 55:54
+   * - 54
+     - OVERFLOW
+     - paths were lost to a full list (stepping C metal, 0 in every other
+       configuration)
+   * - 55
      -
      - 0
    * - 63:56
      - SLOT
      - slot number of the searched snapshot
+
+In stepping C metal OVERFLOW is set in every word of a window in which at
+least one candidate met a full list (16 valid entries) with no listed path
+within the merge distance, so that the candidate was dropped or the last
+path was pushed out. A candidate that merges into a listed path, and a list
+that fills to exactly 16 entries with no further candidate, leave it 0.
+The flag is cleared by rst_core_n and when the list is cleared at the
+start of the peak scan. The NO_PATH word carries 0, since a list that has
+been full is not empty. The flag holds still while a report is out,
+because the next peak scan waits for the last word to be taken. Between
+reports bit 54 follows the next window's peak scan, while the other bits
+keep the last word.
 
 rpt_valid rises when a word is ready and stays high, with rpt_data
 unchanged, until the word is taken. Back-pressure holds the report as long

@@ -1680,6 +1680,243 @@ check (rst_core_n at its synchronizer's first stage).
 The func setup figure at the slow corner is the profile SRAM's read into
 u_profile.old_word[63].
 
+Stepping C metal
+----------------
+
+Stepping C metal is a metal-only functional change of stepping C. It adds
+OVERFLOW, bit 54 of the path report, whose rule is given in the Searcher
+interface (Path report). The rake finger manager can tell from it that a
+window held more separate rays above threshold than the list's 16
+entries and that the weakest were lost. It is built from stepping C's
+routed database with cells of the general pool, one spare scan flop among
+them, and changes only metal and via masks. Stepping C and every earlier
+configuration stay as they are.
+
+The RTL is stepping C's with ``eco/overflow_rtl.patch`` applied to a copy,
+and the same patch synthesized at 8.138 ns is the sign-off's equivalence
+reference. The sign-off configuration ``signoff/srch_revc_metal.toml``
+includes stepping C's limits and uses stepping C's func and shift SDC
+unchanged. Its run of R26 passes every check but one goal: the frozen
+figures count cells by name, so the used spare flop, renamed to its
+register, counts as one cell added and one removed. That goal stands as a
+pending tool row, and the own cell check with the rename stands in.
+
+Flag
+~~~~
+
+One clk_core register, ``u_pathlist.overflow_q``, holds the flag, with
+the core reset. The list's clear has priority over the set term
+``cand_valid & list_full & ~any_near``, where list_full is ``valid_q[15]``
+and any_near is the merge rule's test against every listed path. The
+report drives ``rpt_data[54]`` from the register directly.
+
+Synthesis keeps no net of any_near. The valid entries always form a
+prefix of the list, so with ``valid_q[15]`` set any_near is the OR of two
+nets that stepping C's netlist does carry: the merge set above the last
+entry (near in entries 0 to 14) and the last entry's distance test. The
+pooled gates of the flag and its output are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - inputs
+     - output
+   * - nand2_1
+     - cand_valid, valid_q[15]
+     - not (valid and full)
+   * - inv_1
+     - the nand2's output
+     - valid and full
+   * - nor2_1
+     - merge set above the last entry, last entry's distance test
+     - no listed path near (on a full list)
+   * - a21oi_1
+     - valid and full, no path near, overflow_q
+     - not (set or overflow_q)
+   * - nor2_1
+     - clear, the a21oi's output
+     - D, which is not clear and (set or overflow_q)
+   * - buf_4
+     - overflow_q
+     - the input of rpt_data[54]'s port buffer, which was tied low
+
+The nets that carry cand_valid, valid_q[15], the two compares and clear
+are found by simulation of stepping C's routed netlist against the same
+functions of a model of the list (``flow/overflow_points.py``, 8,192
+vectors). The routed netlist with the change is proved equal to the
+patched RTL.
+
+Output budget
+~~~~~~~~~~~~~
+
+rpt_data[54] was a constant and becomes a registered output with the
+report's output delay. Its budget is stepping C's path report row (Stepping
+C, Budgets), 3.98 ns after uncertainty, counted from the mean clock
+arrival at the port registers. The flag's flop may sit on the latest
+leaf, 2.119 ns at the slow corner against the sign-off's mean latency of
+1.948 ns (R23), so 0.17 ns later. OCV of 5% on the launch path and on the
+reference path, less their common part, takes up to about 0.2 ns more.
+About 3.6 ns are left for clock to output, the pooled buffer, the port
+buffer and the wire to the east edge.
+
+Metal stage
+~~~~~~~~~~~
+
+``make revc-metal-stage`` works on a copy of stepping C's final database
+in ``build/revc_metal/stage``:
+
+1. Edit (``flow/overflow_metal.tcl``). Each of the eight free scan flops
+   of the path list's and the report's clusters is tried with the free
+   gates of each kind nearest to it, and the one with the shortest total
+   of set-term and output wiring is used. Its inputs are cut from the
+   tie, its dont_touch is cleared and it takes the register's name. Of
+   each function the copy nearest the gate with a load to spare is taken.
+   A net whose wiring reaches above Metal3 counts 1,000 um more, because
+   a branch of it needs a router that may touch the upper layers. CLK
+   joins the nearest ungated clk_core leaf with fewer than eight loads,
+   RESET_B the nearest core reset net of the path list with fewer than
+   eight, and SCD and SCE are spliced into a clk_core chain of 782 flops
+   where the detour is shortest. The chain record grows by one.
+2. Trim (``flow/trim_def.py``). A net that loses a pin keeps its wiring
+   but for the stub that led to that pin. The pool's ties that stay on
+   Metal1 to Metal3 are routed again whole instead. Their wiring crowds
+   the tracks around the cells that come into use.
+3. Route (``flow/overflow_route.tcl``) in a scratch database read from
+   the DEF, where every wire that stays becomes a fixed special wire. A
+   branch of a net whose wiring reaches above Metal3 goes first, with the
+   upper layers open to the router, because the router strips wiring
+   above its top layer. Every other new connection follows with the top
+   layer at Metal3. After each pass the routed nets are spliced into the
+   DEF (``flow/splice_def.py``).
+4. Check and save (``flow/overflow_finish.tcl``). Antenna, DRC and wiring
+   checks, a check that every net with loads has wiring, then the
+   database, netlist and SDC. The stage's finish then extracts each
+   corner, times both modes and writes the GDS, and
+   ``flow/mask_count.py`` compares the GDS with stepping C's by layer and
+   fails the stage on any mask outside Metal1 to Metal3 and Via1 to Via3.
+
+Masks
+~~~~~
+
+The flop's and the gates' pins are on Metal1, and the runs between the
+clusters, the path list's nets and the port buffer need Metal2 and
+Metal3, so Metal1, Via1, Metal2, Via2 and Metal3 are the masks that the
+new wires need. Stepping C metal changes six (R26):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mask
+     - change
+   * - Metal1, Via1, Metal2, Via2, Metal3
+     - the new nets, the branches and the trims
+   * - Via3
+     - one via at (2,406.72, 1,113.84) um, where the branch of net
+       ``_04170_`` lands on its own Metal4 wire. This net is the only one
+       that carries the last entry's distance test, and its wiring runs on
+       Metal4 and Metal5
+   * - Metal4 and above
+     - unchanged
+
+The count is an XOR of the two GDS files. The DEF comparison that the
+stage also prints counts Metal4 as well, because the router writes
+``_04170_``'s Metal4 wire as two segments where the new via lands. The
+attempts that led here, with their masks and rerouted nets, are in run
+R26. The sign-off counts 22 rerouted nets, the new ones and the branches,
+trims and ties among them.
+
+.. image:: images/srch_revc_metal_change.png
+   :width: 100%
+
+The changed area (``make revc-metal-picture``, R26): new nets in the
+first highlight colour, the nets that gained a branch with their whole
+wiring in the second, and the cells that came into use in the third.
+
+Timing and clock
+~~~~~~~~~~~~~~~~
+
+The set term loads nets of the list loop, so the loop is given at its own
+endpoints, in the flow's path classes (slow corner, the stage's own
+extraction) and in the sign-off (R26):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - stepping C (R23)
+     - stepping C metal (R26)
+   * - list loop, flow
+     - +0.683 ns (u_peak.cand_delay[3] to u_pathlist.energy_q[5][22])
+     - +0.064 ns (u_peak.cand_delay[2] to u_pathlist.energy_q[14][16])
+   * - list loop, sign-off
+     - at least +0.750 ns
+     - +0.372 ns (same endpoints)
+   * - the new register's input, sign-off
+     -
+     - +1.254 ns (u_peak.cand_delay[2] to u_pathlist.overflow_q)
+   * - rpt_data[54], sign-off
+     - constant
+     - +3.147 ns
+
+The loop loses 0.62 ns in the flow because the merge set above the last
+entry ends on a nand4_1, which now drives a 150 um branch to the report's
+cluster. In the sign-off the loop becomes the block's worst func setup
+path at the slow corner, where stepping C's was the profile SRAM read.
+Three other plans were routed and are recorded in R26. Taking the nor2
+nearest the merge set's driver gave +0.373 ns in the flow and taking the
+merge set in its inverted copy +0.675 ns, but both branch from nets with
+wiring above Metal3, where the router added wires (nine masks). A pooled
+buffer beside the driver moved every gate to the path list's clusters,
+where three DRC markers were left. The specification's limit is met, so
+the six-mask layout is kept.
+
+Worst slacks of the sign-off (R26), with extracted parasitics and 5% OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ns)
+     - hold (ns)
+   * - func
+     - slow
+     - +0.372
+     - +0.260
+   * - func
+     - typical
+     - +2.697
+     - +0.154
+   * - func
+     - fast
+     - +3.140
+     - +0.082
+   * - shift
+     - slow
+     - +4.587
+     - +0.172
+   * - shift
+     - typical
+     - +5.950
+     - +0.071
+   * - shift
+     - fast
+     - +6.745
+     - +0.019
+
+Every figure but func setup at the slow corner equals stepping C's. The
+sign-off's clocks check gives 1.948 ns of mean latency and 0.149 ns of
+skew at the slow corner, and the own clock figures over 6,264 flops, the
+used one among them, give stepping C's insertion and skew at every corner
+(2.119 ns and 0.342 ns at slow). Power is 39.74 mW and the worst static
+drop 2.11% (25.4 mV), stepping C's to within 0.01 mW.
+
+The leaf that takes the flop, clknet_leaf_5_clock_tap_u_9_net, goes from
+six loads to seven, and the core reset net that takes RESET_B from six to
+seven. Chain 7 grows from 782 to 783 flops, the length of chain 0, and the
+clk_core chains stay within one of each other.
+
 Verification
 ------------
 

@@ -66,6 +66,11 @@ Configurations
      - ``build/views/C``
      - stepping C, an all-layer stepping that replaces stepping B at
        122.88 MHz
+   * - stepping C metal
+     - ``signoff/srch_revc_metal.toml``
+     - ``build/revc_metal/final``
+     - ``build/views/C-metal``
+     - stepping C's metal and via masks with the report's OVERFLOW flag
 
 Revision B adds the threshold floor (ECO 2, THR_FLOOR at 0x01C) and the
 merge rule (ECO 1, merge distance 24, smaller delay kept on equal energy).
@@ -114,6 +119,15 @@ keeps revision A's outline, pins, pin order and power grid, so it can
 replace stepping B in the chip at the faster grade of the modem PLL. A
 general pool of spare cells is added after routing by B base's stages,
 with no old cell moved.
+
+Stepping C metal adds OVERFLOW (bit 54 of the path report) to stepping C
+by metal and vias alone: one spare scan flop and six pooled gates of the
+report's and the path list's clusters are wired into the path list's
+nets, with no cell added, removed, resized or moved. Only the new
+connections are routed, with every other wire held, and six masks change
+(Metal1 to Metal3 and Via1 to Via3) against eight when every changed net
+is routed again whole as in B metal (R26). Its RTL and bench changes are
+``eco/overflow_rtl.patch`` and ``eco/overflow_tb.patch``.
 
 Releases
 --------

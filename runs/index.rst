@@ -353,7 +353,14 @@ Records
 - ``R25-release-1.4-eight-configurations.rst``: ``make signoff`` from a
   clean checkout, all eight configurations SIGNOFF PASS with every own
   script.
+- ``R26-revc-metal-stage.rst``: stepping C metal, the metal stage's
+  attempts at holding the wiring, the masks, the timing plans and the
+  sign-off on the working build.
 - ``timing_8138/``: the two sign-off configurations of R24.
+- ``release-1.4.sha256``: the final DEF and netlist of the eight
+  configurations of release 1.4, written by ``make released-hashes`` on
+  R26's working build, whose seven of release 1.3 match
+  ``release-1.3.sha256``.
 - ``release-1.3.sha256``: the final DEF and netlist of the seven
   configurations of release 1.3 (R22's build), written by ``make
   released-hashes``.

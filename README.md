@@ -12,7 +12,9 @@ Revision A is the frozen design. The revisions B take two functional ECOs
 (a threshold floor and a new merge rule) on its routed database, with and
 without a spare pool, and the compact derivative lays the same function
 out in a smaller slot. Stepping C synthesizes revision B's function whole
-and runs clk_core at 122.88 MHz in revision A's outline and pins.
+and runs clk_core at 122.88 MHz in revision A's outline and pins. Stepping
+C metal adds the report's OVERFLOW flag to stepping C by a metal-only
+change on its spare pool.
 
 ![routed layout, run R06](doc/images/srch_routed.png)
 
@@ -27,29 +29,33 @@ east region.
 Figures of revisions A and B are from the clean-checkout run R19 (commit
 43f3efc), whose layouts R22 rebuilt byte for byte. Those of stepping C are
 from run R23 on the working build, whose layout R25 rebuilt byte for byte
-from a clean checkout. Insertion and skew come from the
+from a clean checkout, and those of stepping C metal from run R26 on the
+working build (commit a87c816). Insertion and skew come from the
 project's own clock figures (`clock-figures`, `eco-checks-merge`,
 `eco-checks-revc`), the rest from the sign-off command. Slacks include 5%
 OCV and the specification's uncertainty. The sign-off DRC runs without
 the kit's density rules.
 
-| target | specification | revision A | revision B | stepping C |
-|---|---|---|---|---|
-| clk_core | 115.2 MHz (8.68 ns), stepping C 122.88 MHz (8.138 ns) | 8.68 ns | 8.68 ns | 8.138 ns |
-| ten-symbol window | 116,736 cycles at most at 24 lanes | 115,271 | 115,271 | 115,271 |
-| setup, func, worst (slow) | met | +1.208 ns | +0.587 ns | +0.750 ns |
-| hold, func, worst (fast) | met | +0.083 ns | +0.083 ns | +0.082 ns |
-| setup, shift, worst (slow) | met | +6.464 ns | +6.445 ns | +4.587 ns |
-| hold, shift, worst (fast) | met | +0.066 ns | +0.067 ns | +0.019 ns |
-| clk_core insertion, slow / typ / fast | 3.0 ns at most | 1.941 / 1.205 / 0.799 ns | 1.942 / 1.205 / 0.799 ns | 2.119 / 1.319 / 0.872 ns |
-| clk_core skew, slow / typ / fast | 0.6 ns at most | 0.305 / 0.185 / 0.134 ns | 0.305 / 0.185 / 0.134 ns | 0.342 / 0.214 / 0.155 ns |
-| static IR drop, worst rail | 3% per rail | 2.17% (26.0 mV) | 2.17% (26.0 mV) | 2.11% (25.4 mV) |
-| utilization | 46% at RTL freeze | 45.68% | 45.82% | 46.12% |
-| power, workload at typical | - | 38.0 mW | 38.2 mW | 39.7 mW |
-| DRC / LVS | clean | clean / clean | clean / clean | clean / clean |
+| target | specification | revision A | revision B | stepping C | stepping C metal |
+|---|---|---|---|---|---|
+| clk_core | 115.2 MHz (8.68 ns), stepping C 122.88 MHz (8.138 ns) | 8.68 ns | 8.68 ns | 8.138 ns | 8.138 ns |
+| ten-symbol window | 116,736 cycles at most at 24 lanes | 115,271 | 115,271 | 115,271 | 115,271 |
+| setup, func, worst (slow) | met | +1.208 ns | +0.587 ns | +0.750 ns | +0.372 ns |
+| hold, func, worst (fast) | met | +0.083 ns | +0.083 ns | +0.082 ns | +0.082 ns |
+| setup, shift, worst (slow) | met | +6.464 ns | +6.445 ns | +4.587 ns | +4.587 ns |
+| hold, shift, worst (fast) | met | +0.066 ns | +0.067 ns | +0.019 ns | +0.019 ns |
+| clk_core insertion, slow / typ / fast | 3.0 ns at most | 1.941 / 1.205 / 0.799 ns | 1.942 / 1.205 / 0.799 ns | 2.119 / 1.319 / 0.872 ns | 2.119 / 1.319 / 0.872 ns |
+| clk_core skew, slow / typ / fast | 0.6 ns at most | 0.305 / 0.185 / 0.134 ns | 0.305 / 0.185 / 0.134 ns | 0.342 / 0.214 / 0.155 ns | 0.342 / 0.214 / 0.155 ns |
+| static IR drop, worst rail | 3% per rail | 2.17% (26.0 mV) | 2.17% (26.0 mV) | 2.11% (25.4 mV) | 2.11% (25.4 mV) |
+| utilization | 46% at RTL freeze | 45.68% | 45.82% | 46.12% | 46.12% |
+| power, workload at typical | - | 38.0 mW | 38.2 mW | 39.7 mW | 39.7 mW |
+| DRC / LVS | clean | clean / clean | clean / clean | clean / clean | clean / clean |
 
-All eight configurations end SIGNOFF PASS in the clean-checkout run R25
-(commit 21182ca, release 1.4), and no miss is pending. The first seven
+All eight configurations of release 1.4 end SIGNOFF PASS in the
+clean-checkout run R25 (commit 21182ca). Stepping C metal is not signed
+off yet: its working sign-off (R26) passes every check but the goal
+cells_added, which stands as a pending tool row, and no clean-checkout or
+release run of it has been made. The first seven
 are release 1.3 (commit 9d8c22e, R22), rebuilt byte for byte.
 
 | configuration | sign-off configuration | verdict | run | commit |
@@ -62,6 +68,7 @@ are release 1.3 (commit 9d8c22e, R22), rebuilt byte for byte.
 | compact base | `signoff/srch_compact.toml` | SIGNOFF PASS | R25 | 21182ca |
 | compact metal | `signoff/srch_compact_metal.toml` | SIGNOFF PASS | R25 | 21182ca |
 | stepping C | `signoff/srch_revc.toml` | SIGNOFF PASS | R25 | 21182ca |
+| stepping C metal | `signoff/srch_revc_metal.toml` | not signed off: one pending tool row (below) | R26 | a87c816 |
 
 The other configurations' figures, the layouts and views of each, the
 releases, the proofs and the remaining pictures are in
@@ -90,14 +97,18 @@ minutes here (at 82637db, ad2e59e, d51ba2c and, with `ci-compact`,
 7c20f3d in 17.6 minutes), which was before `ci-revc` was added.
 
 `make` builds the routed GDS of revision A in `build/final/`. `make
-signoff` builds and signs off all eight configurations and runs every own
-script of each, and holds release 1.3's seven layouts to
-`runs/release-1.3.sha256`. It fails unless every sign-off ends SIGNOFF
+signoff` builds and signs off all nine configurations and runs every own
+script of each, and holds release 1.4's eight layouts to
+`runs/release-1.4.sha256` (and release 1.3's seven to
+`runs/release-1.3.sha256`). With stepping C metal it has not yet been run
+from a clean checkout, and its pending tool row makes it fail there until
+the row is resolved. It fails unless every sign-off ends SIGNOFF
 PASS and every script passes. With all eight configurations it took
-2 h 55 min (10,509 s) from a clean checkout with `THREADS=8` (R25, 59 of 59 steps).
+2 h 55 min (10,509 s) from a clean checkout with `THREADS=8` (R25, 59 of 59 steps),
+before stepping C metal joined it.
 `make release` then runs `signoff run --release` on the same build. `make
 views-A`, `views-B-floor`, `views-B`, `views-B-spare`, `views-B-metal`,
-`views-compact`, `views-compact-metal` and `views-C` write the hand-off
+`views-compact`, `views-compact-metal`, `views-C` and `views-C-metal` write the hand-off
 views of each configuration to `build/views/`.
 
 ## Open
@@ -142,8 +153,6 @@ Stepping C:
 - Its release run (`signoff run --release`, 31 checks) ran on the working
   build (R23), whose layout R25 rebuilt byte for byte; it was not repeated
   on R25's build.
-- A metal-only change that uses a spare flip-flop has not been tried on
-  the layout; the integration notes give the steps.
 - Its density rules were not run, and CI places it but does not run the
   early sign-off check on that placement.
 - Its worst shift hold is small: +0.019 ns, the core reset input to its
@@ -157,3 +166,24 @@ Stepping C:
   metal +0.047 ns), and the flow's own report gives -0.304 ns for its list
   loop (R24). Stepping B parts therefore have 45 ps to spare at
   122.88 MHz, and no more.
+
+Stepping C metal (R26):
+
+- Pending, `tool:`: the sign-off's frozen figures count cells by name, so
+  the spare flop renamed to its register (same master and place, with the
+  base layers check passing) counts as one cell added and one removed,
+  and the goal cells_added at 0 fails. The own check `make
+  cells-unchanged-revc-metal` stands in: every cell of stepping C, fill
+  and macros included, keeps its master, place and orientation.
+- The clean-checkout `make signoff` of all nine configurations and the
+  release run of stepping C metal have not been made.
+- Six masks change, one more than the aim: a single Via3 where the branch
+  of `_04170_`, the only net that carries the last entry's distance test,
+  lands on its Metal4 wire.
+- The list loop's slack falls from at least +0.750 ns to +0.372 ns in the sign-off
+  (+0.683 to +0.064 ns in the flow), because the merge set's weak driver
+  takes a 150 um branch. The plans that kept more slack changed nine masks.
+- No sign-off mutant landed in the new logic. Two hand-planted faults
+  (cand_valid dropped from the set term, set given priority over clear)
+  survive the bench, and are reasoned unobservable at the ports, not
+  proved.
