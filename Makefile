@@ -210,8 +210,10 @@ REVB_BENCH_ENV = TB_ROOT=$(CURDIR) TB_DESIGN=designs/srch_revb.json TB_JOBS=$(TH
 REVB_FLOOR_BENCH_ENV = TB_ROOT=$(CURDIR) TB_DESIGN=designs/srch_revb_floor.json TB_JOBS=$(THREADS)
 REVB_FLOOR := $(BUILD)/revb_floor/src
 
+# The function checks take every core by default, as bench does. At THREADS=4 revision B's took
+# 471 s of CI's time against 241 s, with the same mutant and coverage figures.
 bench-revb: revb-sources
-	signoff run signoff/srch_revb.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revb
+	signoff run signoff/srch_revb.toml --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revb
 
 bench-revb-floor: revb-floor-sources
 	signoff run signoff/srch_revb_floor.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revb_floor
@@ -1251,7 +1253,7 @@ revc-metal-faults:
 # The sign-off command's function checks on stepping C metal's patched RTL and bench, and the same
 # bench in Verilator and in the simulator.
 bench-revc-metal: revc-metal-sources
-	signoff run signoff/srch_revc_metal.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revc_metal
+	signoff run signoff/srch_revc_metal.toml --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revc_metal
 
 tb-revc-metal: revc-metal-sources
 	TB_ROOT=$(CURDIR) TB_DESIGN=designs/srch_revc_metal.json TB_JOBS=$(THREADS) TB_WORK=$(CURDIR)/$(REVCM)/tb \

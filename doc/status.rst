@@ -575,6 +575,14 @@ Stepping C's pool (R23, ``make revc-spare-picture``). No spare is used,
 so all 316 are yellow: clusters in both lane bands and at the units, and
 the path list's three clusters and diodes in the east region.
 
+Stepping C metal
+^^^^^^^^^^^^^^^^
+
+`The changed area <images/srch_revc_metal_change.png>`_ (R26, ``make
+revc-metal-picture``) shows the seven new nets, the nine nets that gained
+a branch and the nine cells that came into use, from the path list's
+cluster in the west to the port buffer at the east edge.
+
 Building
 --------
 
