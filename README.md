@@ -92,9 +92,11 @@ run, the flow through placement with its floorplan check, equivalence
 proof and early sign-off, the scan shift test, the fault tests of these
 checks, and the compact derivative's placement (`make ci-compact`). It now
 also synthesizes and places stepping C, checked against revision A's
-floorplan targets and pin order (`make ci-revc`). It took 16 to 20
-minutes here (at 82637db, ad2e59e, d51ba2c and, with `ci-compact`,
-7c20f3d in 17.6 minutes), which was before `ci-revc` was added.
+floorplan targets and pin order (`make ci-revc`), and runs stepping C
+metal's bench on its patched RTL in Verilator and in the simulator (`make
+tb-revc-metal`). With all of these it took 1,219 s (20.3 minutes) from a
+fresh clone with an empty HOME at a87c816, and 1,062 s (17.7 minutes) at
+ce806ea, where revision B's function checks take every core.
 
 `make` builds the routed GDS of revision A in `build/final/`. `make
 signoff` builds and signs off all nine configurations and runs every own
