@@ -199,6 +199,20 @@ flop's names failed the frozen check on ``spare_report_12 (removed)``, and
 one before that stopped at the netlist reader, because the flop had taken
 the plain register name that its output net also had.
 
+With the row in ``signoff/pending`` the same configuration was run again
+on the same build (commit ce806ea), and the record check compared its
+figures with the first run's:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2219 s
+   OPEN  goals        5 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN srch_revc_metal (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+
+Stepping C metal is therefore not signed off. ``signoff run --release``
+was not run, since it fails with any row open.
+
 Worst slacks: func setup +0.372 ns at slow (the list loop), func hold
 +0.082 ns at fast, shift setup +4.587 ns, shift hold +0.019 ns. Power
 39.74 mW, worst static drop 2.11% (25.35 mV). Clocks check: 1.948 ns mean
@@ -219,6 +233,11 @@ corner and region), ``eq-revc-metal`` (EQUIVALENT), ``four-state-revc-metal``,
 ``views-C-metal`` and ``compare-views-C-metal`` all passed. The slow
 models differ only in the new arc of rpt_data[54] and in clk_core's
 minimum period (7.455 to 8.074 ns).
+
+CI from a fresh clone with an empty HOME, with ``tb-revc-metal`` added,
+passed in 1,219 s at a87c816 and in 1,062 s at ce806ea, after revision B's
+function checks were given every core (241 s against 471 s for that step,
+with the same figures).
 
 Not run: the clean-checkout ``make signoff`` with nine configurations, and
 ``signoff run --release`` on stepping C metal.

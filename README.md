@@ -68,7 +68,7 @@ are release 1.3 (commit 9d8c22e, R22), rebuilt byte for byte.
 | compact base | `signoff/srch_compact.toml` | SIGNOFF PASS | R25 | 21182ca |
 | compact metal | `signoff/srch_compact_metal.toml` | SIGNOFF PASS | R25 | 21182ca |
 | stepping C | `signoff/srch_revc.toml` | SIGNOFF PASS | R25 | 21182ca |
-| stepping C metal | `signoff/srch_revc_metal.toml` | not signed off: one pending tool row (below) | R26 | a87c816 |
+| stepping C metal | `signoff/srch_revc_metal.toml` | SIGNOFF OPEN (30 passed, one pending tool row, below) | R26 | ce806ea |
 
 The other configurations' figures, the layouts and views of each, the
 releases, the proofs and the remaining pictures are in
