@@ -154,6 +154,15 @@ every own script (59 of 59 steps, 2 h 55 min (10,509 s)). Its stepping C layout 
 for byte that of R23's working build, on which ``signoff run --release``
 ended SIGNOFF PASS for stepping C (31 checks).
 
+Release 1.5 (stepping C metal) is not signed off. The clean-checkout run
+R27 (commit 218e2c0, 3 h 3 min (10,961 s) at 8 threads) ends SIGNOFF PASS
+for the eight configurations of release 1.4, byte for byte those of R25,
+and SIGNOFF OPEN for stepping C metal on its one pending tool row, the
+goal cells_added, so ``make signoff`` fails there (70 of 71 steps
+passing). Stepping C metal's layout is byte for byte that of R26's
+working build, and its release run on R27's build ends SIGNOFF FAIL on
+the same goal, with every other check passing under the release bars.
+
 Release 1.2 was commit 43f3efc: the clean-checkout run R19 ends SIGNOFF
 PASS for all five revisions there. ``signoff run --release`` ends SIGNOFF
 PASS for B base and B metal on the same layouts (R18's build, byte for
@@ -662,10 +671,11 @@ steps, each even when an earlier one failed:
   ``path-classes-revc`` (worst setup path by class at the slow corner, on
   stepping C and on revision B at 8.138 ns).
 
-It fails unless all eight sign-offs end SIGNOFF PASS and every script
+It fails unless all nine sign-offs end SIGNOFF PASS and every script
 passes. With the seven configurations of release 1.3, from a clean
 checkout with ``THREADS=8``, it took 2 h 27 min (R22), about 15 cores
-while the sign-offs ran. ``make release`` then runs ``signoff run
+while the sign-offs ran; with nine, 3 h 3 min (R27), where it failed on
+stepping C metal's SIGNOFF OPEN alone. ``make release`` then runs ``signoff run
 --release`` for every configuration, three at a time, on the same build.
 The views (``build/views/A``, ``B-floor``, ``B``, ``B-spare``,
 ``B-metal``, ``compact``, ``compact-metal`` and ``C``) are GDS, LEF

@@ -356,6 +356,11 @@ Records
 - ``R26-revc-metal-stage.rst``: stepping C metal, the metal stage's
   attempts at holding the wiring, the masks, the timing plans and the
   sign-off on the working build.
+- ``R27-nine-configurations-clean-checkout.rst``: ``make signoff`` from
+  a clean checkout with nine configurations, eight SIGNOFF PASS and
+  stepping C metal SIGNOFF OPEN on its pending tool row; the tool row
+  tried again; stepping C metal's release run (SIGNOFF FAIL on that goal
+  alone).
 - ``timing_8138/``: the two sign-off configurations of R24.
 - ``release-1.4.sha256``: the final DEF and netlist of the eight
   configurations of release 1.4, written by ``make released-hashes`` on

@@ -30,7 +30,8 @@ Figures of revisions A and B are from the clean-checkout run R19 (commit
 43f3efc), whose layouts R22 rebuilt byte for byte. Those of stepping C are
 from run R23 on the working build, whose layout R25 rebuilt byte for byte
 from a clean checkout, and those of stepping C metal from run R26 on the
-working build (commit a87c816). Insertion and skew come from the
+working build (commit a87c816), whose layout the clean-checkout run R27
+rebuilt byte for byte with the same sign-off figures. Insertion and skew come from the
 project's own clock figures (`clock-figures`, `eco-checks-merge`,
 `eco-checks-revc`), the rest from the sign-off command. Slacks include 5%
 OCV and the specification's uncertainty. The sign-off DRC runs without
@@ -51,24 +52,24 @@ the kit's density rules.
 | power, workload at typical | - | 38.0 mW | 38.2 mW | 39.7 mW | 39.7 mW |
 | DRC / LVS | clean | clean / clean | clean / clean | clean / clean | clean / clean |
 
-All eight configurations of release 1.4 end SIGNOFF PASS in the
-clean-checkout run R25 (commit 21182ca). Stepping C metal is not signed
-off yet: its working sign-off (R26) passes every check but the goal
-cells_added, which stands as a pending tool row, and no clean-checkout or
-release run of it has been made. The first seven
-are release 1.3 (commit 9d8c22e, R22), rebuilt byte for byte.
+The eight configurations of release 1.4 end SIGNOFF PASS in the
+clean-checkout run R27 (commit 218e2c0), as they did in R25 (commit
+21182ca), byte for byte. Stepping C metal is not signed off: in R27 it
+passes every check but the goal cells_added, which stands as a pending
+tool row, and its release run fails on that goal alone (R27). The first
+seven are release 1.3 (commit 9d8c22e, R22), rebuilt byte for byte.
 
 | configuration | sign-off configuration | verdict | run | commit |
 |---|---|---|---|---|
-| revision A | `signoff/srch.toml` | SIGNOFF PASS | R25 | 21182ca |
-| B without the merge rule | `signoff/srch_revb_floor.toml` | SIGNOFF PASS | R25 | 21182ca |
-| revision B | `signoff/srch_revb.toml` | SIGNOFF PASS | R25 | 21182ca |
-| B base | `signoff/srch_revb_spare.toml` | SIGNOFF PASS | R25 | 21182ca |
-| B metal | `signoff/srch_revb_metal.toml` | SIGNOFF PASS | R25 | 21182ca |
-| compact base | `signoff/srch_compact.toml` | SIGNOFF PASS | R25 | 21182ca |
-| compact metal | `signoff/srch_compact_metal.toml` | SIGNOFF PASS | R25 | 21182ca |
-| stepping C | `signoff/srch_revc.toml` | SIGNOFF PASS | R25 | 21182ca |
-| stepping C metal | `signoff/srch_revc_metal.toml` | SIGNOFF OPEN (30 passed, one pending tool row, below) | R26 | ce806ea |
+| revision A | `signoff/srch.toml` | SIGNOFF PASS | R27 | 218e2c0 |
+| B without the merge rule | `signoff/srch_revb_floor.toml` | SIGNOFF PASS | R27 | 218e2c0 |
+| revision B | `signoff/srch_revb.toml` | SIGNOFF PASS | R27 | 218e2c0 |
+| B base | `signoff/srch_revb_spare.toml` | SIGNOFF PASS | R27 | 218e2c0 |
+| B metal | `signoff/srch_revb_metal.toml` | SIGNOFF PASS | R27 | 218e2c0 |
+| compact base | `signoff/srch_compact.toml` | SIGNOFF PASS | R27 | 218e2c0 |
+| compact metal | `signoff/srch_compact_metal.toml` | SIGNOFF PASS | R27 | 218e2c0 |
+| stepping C | `signoff/srch_revc.toml` | SIGNOFF PASS | R27 | 218e2c0 |
+| stepping C metal | `signoff/srch_revc_metal.toml` | SIGNOFF OPEN (29 passed, one pending tool row, below); release run SIGNOFF FAIL on that goal | R27 | 218e2c0 |
 
 The other configurations' figures, the layouts and views of each, the
 releases, the proofs and the remaining pictures are in
@@ -96,18 +97,20 @@ floorplan targets and pin order (`make ci-revc`), and runs stepping C
 metal's bench on its patched RTL in Verilator and in the simulator (`make
 tb-revc-metal`). With all of these it took 1,219 s (20.3 minutes) from a
 fresh clone with an empty HOME at a87c816, and 1,062 s (17.7 minutes) at
-ce806ea, where revision B's function checks take every core.
+ce806ea, where revision B's function checks take every core. CI on the
+landed commit 218e2c0 passed in 748 s (12.5 minutes).
 
 `make` builds the routed GDS of revision A in `build/final/`. `make
 signoff` builds and signs off all nine configurations and runs every own
 script of each, and holds release 1.4's eight layouts to
 `runs/release-1.4.sha256` (and release 1.3's seven to
-`runs/release-1.3.sha256`). With stepping C metal it has not yet been run
-from a clean checkout, and its pending tool row makes it fail there until
-the row is resolved. It fails unless every sign-off ends SIGNOFF
-PASS and every script passes. With all eight configurations it took
-2 h 55 min (10,509 s) from a clean checkout with `THREADS=8` (R25, 59 of 59 steps),
-before stepping C metal joined it.
+`runs/release-1.3.sha256`). It fails unless every sign-off ends SIGNOFF
+PASS and every script passes. With all nine configurations it took
+3 h 3 min (10,961 s) from a clean checkout with `THREADS=8` (R27) and
+failed, as it must while stepping C metal's tool row is open: 70 of 71
+steps passed, and the one that failed is the sign-off runs' step, on
+stepping C metal's SIGNOFF OPEN alone. With the eight configurations of
+release 1.4 it took 2 h 55 min (10,509 s, R25, 59 of 59 steps).
 `make release` then runs `signoff run --release` on the same build. `make
 views-A`, `views-B-floor`, `views-B`, `views-B-spare`, `views-B-metal`,
 `views-compact`, `views-compact-metal`, `views-C` and `views-C-metal` write the hand-off
@@ -177,8 +180,11 @@ Stepping C metal (R26):
   and the goal cells_added at 0 fails. The own check `make
   cells-unchanged-revc-metal` stands in: every cell of stepping C, fill
   and macros included, keeps its master, place and orientation.
-- The clean-checkout `make signoff` of all nine configurations and the
-  release run of stepping C metal have not been made.
+- Therefore the clean-checkout `make signoff` of all nine configurations
+  fails on stepping C metal's SIGNOFF OPEN (R27, every other step
+  passing), and its release run ends SIGNOFF FAIL on the same goal, with
+  every other check passing under the release bars (R27). The row was
+  tried again with the sign-off command 1.6d, with the same count (R27).
 - Six masks change, one more than the aim: a single Via3 where the branch
   of `_04170_`, the only net that carries the last entry's distance test,
   lands on its Metal4 wire.
