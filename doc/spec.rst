@@ -1697,10 +1697,11 @@ and the same patch synthesized at 8.138 ns is the sign-off's equivalence
 reference. The sign-off configuration ``signoff/srch_revc_metal.toml``
 includes stepping C's limits and uses stepping C's func and shift SDC
 unchanged. Its runs of R26 and of the clean checkout R27 pass every
-check but one goal: the frozen figures count cells by name, so the used spare flop, renamed to its
-register, counts as one cell added and one removed. That goal stands as a
-pending tool row, and the own cell check with the rename stands in. Its
-release run (R27), which takes no pending row, fails on that goal alone.
+check but one goal: the frozen figures count cells by name, so the used
+spare flop, renamed to its register, counts as one cell added and one
+removed. That goal stands as a pending tool row, and the own cell check
+with the rename stands in. Its release run (R27), which takes no pending
+row, fails on that goal alone.
 
 Flag
 ~~~~
