@@ -63,7 +63,7 @@ SIGNOFF_STEPS := signoff-runs \
 	spare-flops-fault-revc revc-spare-picture views-C compare-views-C revc-table revb-at-8138 path-classes-revc \
 	eco-checks-revc-metal cells-unchanged-revc-metal masks-revc-metal revc-metal-faults eq-revc-metal \
 	four-state-revc-metal spare-sites-fault-revc-metal revc-metal-feed-points revc-metal-picture views-C-metal \
-	compare-views-C-metal path-classes-revc-metal
+	compare-views-C-metal path-classes-revc-metal overflow-premises-fault
 
 signoff: layouts
 	@passed=0; failed=0; \
@@ -491,7 +491,7 @@ floorplan-fault-routed: final
 # Each step runs even when an earlier one failed, and the last line counts them.
 
 CI_STEPS := tools-present model-check bench bench-revb tb-revb-floor floor-faults four-state ci-flow floorplan-fault scan-shift \
-	ci-compact ci-revc tb-revc-metal
+	ci-compact ci-revc tb-revc-metal overflow-premises
 
 tools-present:
 	@$(TOOLS_PRESENT)
@@ -1178,7 +1178,7 @@ REVCM_ENV = SRCH_THREADS=$(THREADS) SRCH_SDC=$(REVC_FUNC_SDC) SRCH_LAYERS=$(REVC
 .PHONY: revc-metal-sources revc-metal-synth revc-metal-stage revc-metal-final revc-metal-layouts eco-checks-revc-metal \
 	cells-unchanged-revc-metal masks-revc-metal revc-metal-faults eq-revc-metal four-state-revc-metal \
 	spare-sites-fault-revc-metal revc-metal-feed-points revc-metal-picture revc-metal-picture-doc compare-views-C-metal \
-	path-classes-revc-metal bench-revc-metal tb-revc-metal compare-views-C-metal-doc
+	path-classes-revc-metal bench-revc-metal tb-revc-metal compare-views-C-metal-doc overflow-premises overflow-premises-fault
 
 revc-metal-sources:
 	$(MAKE) revb-sources REVB_ECOS="floor merge overflow" REVB_NAME=revc_metal
@@ -1258,6 +1258,16 @@ bench-revc-metal: revc-metal-sources
 tb-revc-metal: revc-metal-sources
 	TB_ROOT=$(CURDIR) TB_DESIGN=designs/srch_revc_metal.json TB_JOBS=$(THREADS) TB_WORK=$(CURDIR)/$(REVCM)/tb \
 		bash $(REVCM)/src/tb/run_bench.sh all
+
+# The premises of the two surviving faults of the OVERFLOW register, counted by a monitor bound into
+# the path list over the bench's Verilator runs, and two planted RTL faults that must make it fail.
+overflow-premises: revc-metal-sources
+	@mkdir -p $(REVCM)/premises
+	TB_JOBS=$(THREADS) bash tests/overflow_premises.sh $(REVCM)/premises
+
+overflow-premises-fault: revc-metal-sources
+	@mkdir -p $(REVCM)/premises_fault
+	TB_JOBS=$(THREADS) bash tests/overflow_premises.sh $(REVCM)/premises_fault --faults
 
 eq-revc-metal: revc-metal-synth
 	$(MAKE) eco-eq-run BUILD=$(REVCM) RTL="$(REVCM_RTL)" ECO_NETLIST=$(CURDIR)/$(ROUTED_C-metal)/srch.v EQ_DIR=$(BUILD)/eq_revc_metal

@@ -361,6 +361,9 @@ Records
   stepping C metal SIGNOFF OPEN on its pending tool row; the tool row
   tried again; stepping C metal's release run (SIGNOFF FAIL on that goal
   alone).
+- ``R28-overflow-premises.rst``: a monitor of the cycles in which the
+  two surviving OVERFLOW faults could act, over stepping C metal's bench
+  runs, and its fault test.
 - ``timing_8138/``: the two sign-off configurations of R24.
 - ``release-1.4.sha256``: the final DEF and netlist of the eight
   configurations of release 1.4, written by ``make released-hashes`` on

@@ -95,7 +95,8 @@ checks, and the compact derivative's placement (`make ci-compact`). It now
 also synthesizes and places stepping C, checked against revision A's
 floorplan targets and pin order (`make ci-revc`), and runs stepping C
 metal's bench on its patched RTL in Verilator and in the simulator (`make
-tb-revc-metal`). With all of these it took 1,219 s (20.3 minutes) from a
+tb-revc-metal`), and the monitor of its OVERFLOW register's premises
+(`make overflow-premises`, R28). With all of these it took 1,219 s (20.3 minutes) from a
 fresh clone with an empty HOME at a87c816, and 1,062 s (17.7 minutes) at
 ce806ea, where revision B's function checks take every core. CI on the
 landed commit 218e2c0 passed in 748 s (12.5 minutes).
@@ -194,4 +195,7 @@ Stepping C metal (R26):
 - No sign-off mutant landed in the new logic. Two hand-planted faults
   (cand_valid dropped from the set term, set given priority over clear)
   survive the bench, and are reasoned unobservable at the ports, not
-  proved.
+  proved. The cycles in which they could act never come in the bench's
+  twelve runs (`make overflow-premises`, a monitor bound into the path
+  list, which fails on two planted RTL faults; R28): evidence over those
+  runs, not a proof.
