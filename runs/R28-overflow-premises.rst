@@ -12,7 +12,8 @@ sums them and fails on any, on a run that fails, on a missing or
 unparsed monitor line, and when the runs never set the flag or never hold
 a full list without a candidate.
 
-On the working build (commit 08694c1's sources, ``THREADS=8``):
+On the working build (``THREADS=8``; stepping C metal's sources are those of R27, and the
+monitor and script are those of commit 71a74a1):
 
 .. code-block:: text
 
