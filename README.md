@@ -99,7 +99,9 @@ tb-revc-metal`), and the monitor of its OVERFLOW register's premises
 (`make overflow-premises`, R28). With all of these it took 1,219 s (20.3 minutes) from a
 fresh clone with an empty HOME at a87c816, and 1,062 s (17.7 minutes) at
 ce806ea, where revision B's function checks take every core. CI on the
-landed commit 218e2c0 passed in 748 s (12.5 minutes).
+landed commit 218e2c0 passed in 748 s (12.5 minutes), and with `make
+overflow-premises` it took 1,183 s (19.7 minutes) from a fresh clone of
+71a74a1 with an empty HOME on this machine, 14 of 14 steps.
 
 `make` builds the routed GDS of revision A in `build/final/`. `make
 signoff` builds and signs off all nine configurations and runs every own
