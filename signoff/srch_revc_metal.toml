@@ -21,12 +21,22 @@ except = ["u_pathlist.overflow_q*", "spare_report_12"]
 reason = "one flop under its two names: the spare flop spare_report_12 of the report's cluster becomes the register u_pathlist.overflow_q and joins a clk_core leaf buffer as a new sink; the tree's buffers, places and other sinks are unchanged"
 
 # METAL-ONLY CHANGE
+# The frozen figures count cells by name, so the used spare flop, renamed to its register, counts as
+# one cell added and one removed; base_layers holds every cell, master and place of stepping C.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 1
+
+[[goal]]
+figure = "cells_removed"
+max = 1
 
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 # MODES
