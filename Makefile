@@ -69,7 +69,7 @@ signoff: layouts
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+		if $(MAKE) --no-print-directory $$step THREADS=$(CI_THREADS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -213,7 +213,7 @@ REVB_FLOOR := $(BUILD)/revb_floor/src
 # The function checks take every core by default, as bench does. At THREADS=4 revision B's took
 # 471 s of CI's time against 241 s, with the same mutant and coverage figures.
 bench-revb: revb-sources
-	signoff run signoff/srch_revb.toml --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revb
+	signoff run signoff/srch_revb.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revb
 
 bench-revb-floor: revb-floor-sources
 	signoff run signoff/srch_revb_floor.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revb_floor
@@ -469,7 +469,7 @@ model-check:
 
 # The sign-off command's function checks on the RTL and the testbench.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -488,7 +488,10 @@ floorplan-fault-routed: final
 	sh tests/floorplan_fault.sh $(BUILD)/final/srch.def $(BUILD)/place/scan_chains.txt
 
 # CI
-# Each step runs even when an earlier one failed, and the last line counts them.
+# Each step runs even when an earlier one failed, and the last line counts them. The steps run one at
+# a time, each with CI_THREADS cores (eight, a fixed count, so that each run repeats exactly), and
+# each function check runs once.
+CI_THREADS ?= 8
 
 CI_STEPS := tools-present model-check bench bench-revb tb-revb-floor floor-faults four-state ci-flow floorplan-fault scan-shift \
 	ci-compact ci-revc tb-revc-metal overflow-premises
@@ -500,7 +503,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+		if $(MAKE) --no-print-directory $$step THREADS=$(CI_THREADS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -698,23 +701,26 @@ release-hashes:
 	cd $(BUILD) && sha256sum $(RELEASE_FILES) > $(CURDIR)/runs/release-1.0.sha256
 
 # RELEASED LAYOUTS
-# The final DEF and netlist of each of the eight configurations of release 1.4 (revision A, B without
-# the merge rule, B, B base, B metal, compact base, compact metal and stepping C) must stay byte for
-# byte those of its clean-checkout run R25 at THREADS=8. runs/release-1.4.sha256 was written by make
-# released-hashes on a build whose files equal R25's: the seven of release 1.3 are checked against
-# runs/release-1.3.sha256 as well, and stepping C's were built from release 1.4's committed files.
-# runs/release-1.2.sha256 holds the five of release 1.2, which are the same files.
+# The final DEF and netlist of each of the nine configurations of release 1.5 (revision A, B without
+# the merge rule, B, B base, B metal, compact base, compact metal, stepping C and stepping C metal)
+# must stay byte for byte those of its build at THREADS=8. runs/release-1.5.sha256 was written by
+# make released-hashes on a build whose eight release 1.4 files equal runs/release-1.4.sha256 (R25)
+# and whose stepping C metal files equal those of the clean-checkout run R27. The seven of release
+# 1.3 and the eight of release 1.4 are checked against their own files as well. runs/release-1.2.sha256
+# holds the five of release 1.2, which are the same files.
 RELEASED_FILES := final/srch.def final/srch.v revb_floor/final/srch.def revb_floor/final/srch.v \
 	revb/final/srch.def revb/final/srch.v revb_spare/final/srch.def revb_spare/final/srch.v \
 	revb_metal/final/srch.def revb_metal/final/srch.v compact/base/srch.def compact/base/srch.v \
-	compact_metal/final/srch.def compact_metal/final/srch.v revc/routed/srch.def revc/routed/srch.v
+	compact_metal/final/srch.def compact_metal/final/srch.v revc/routed/srch.def revc/routed/srch.v \
+	revc_metal/final/srch.def revc_metal/final/srch.v
 
 released-unchanged:
-	@test "$(THREADS)" = 8 || { echo "released-unchanged: release 1.4 was built at THREADS=8, not $(THREADS)"; exit 1; }
-	cd $(BUILD) && sha256sum -c $(CURDIR)/runs/release-1.3.sha256 && sha256sum -c $(CURDIR)/runs/release-1.4.sha256
+	@test "$(THREADS)" = 8 || { echo "released-unchanged: release 1.5 was built at THREADS=8, not $(THREADS)"; exit 1; }
+	cd $(BUILD) && sha256sum -c $(CURDIR)/runs/release-1.3.sha256 && sha256sum -c $(CURDIR)/runs/release-1.4.sha256 \
+		&& sha256sum -c $(CURDIR)/runs/release-1.5.sha256
 
 released-hashes:
-	cd $(BUILD) && sha256sum $(RELEASED_FILES) > $(CURDIR)/runs/release-1.4.sha256
+	cd $(BUILD) && sha256sum $(RELEASED_FILES) > $(CURDIR)/runs/release-1.5.sha256
 
 # STEPPING B WITH SPARE CELLS
 # Revision B base is the floor stage with a spare pool added (an all-layer step). Its targeted part
@@ -1251,13 +1257,14 @@ revc-metal-faults:
 	sh tests/metal_stage_faults.sh "$(KLAYOUT_PYTHON)" $(ROUTED_C) $(ROUTED_C-metal) $(REVCM)/faults $(REVCM_MASKS)
 
 # The sign-off command's function checks on stepping C metal's patched RTL and bench, and the same
-# bench in Verilator and in the simulator.
+# bench in the simulator. Its Verilator pass runs once, with the OVERFLOW monitor bound into the path
+# list (make overflow-premises), which judges every run as run_bench.sh does and fails on any miss.
 bench-revc-metal: revc-metal-sources
-	signoff run signoff/srch_revc_metal.toml --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revc_metal
+	signoff run signoff/srch_revc_metal.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revc_metal
 
 tb-revc-metal: revc-metal-sources
 	TB_ROOT=$(CURDIR) TB_DESIGN=designs/srch_revc_metal.json TB_JOBS=$(THREADS) TB_WORK=$(CURDIR)/$(REVCM)/tb \
-		bash $(REVCM)/src/tb/run_bench.sh all
+		bash $(REVCM)/src/tb/run_bench.sh team
 
 # The premises of the two surviving faults of the OVERFLOW register, counted by a monitor bound into
 # the path list over the bench's Verilator runs, and two planted RTL faults that must make it fail.
