@@ -1074,6 +1074,22 @@ changed the plan as stated. The last column names what ran, in R26.
        (``u_pathlist.overflow_q$_DFFE_PP0P_``).
      - the sign-off's equiv and rtl checks; ``eq-revc-metal``
        (EQUIVALENT)
+   * - SM-6
+     - serious
+     - Found at the sign-off of release 1.5, not by a review. SM-5
+       renames the used flop, and the sign-off's frozen figures count
+       cells by name, so the rename gives cells_added 1 and cells_removed
+       1 although base_layers passes. The goal of 0 cells added could
+       never pass: stepping C metal ended SIGNOFF OPEN in R26 and R27 on
+       a pending row that blamed the sign-off command, and its release
+       run in R27 ended SIGNOFF FAIL on that goal alone.
+     - The goals count the rename: cells_added and cells_removed at most
+       1, cells_moved and cells_resized at 0. The metal-only claim rests
+       on base_layers and on the own unchanged-cells check with the rename
+       (``cells-unchanged-revc-metal``), which is no longer a stand-in.
+       The pending row is removed.
+     - the sign-off and the release run of ``srch_revc_metal`` from a
+       clean checkout (R29)
 
 Stepping C metal section
 ------------------------

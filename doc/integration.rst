@@ -896,8 +896,13 @@ What the chip sees change:
 
 - Six masks change: Metal1, Via1, Metal2, Via2, Metal3 and Via3 (R26).
   Every front-end mask, Cont, and Metal4 to TopMetal2 with their other
-  vias are stepping C's, and no cell is added, moved or resized. The chip
-  runs its DRC and LVS again on the merged GDS.
+  vias are stepping C's. No cell is placed, moved or resized: every
+  instance keeps stepping C's master and place. The sign-off counts cells
+  by name and reports 1 added and 1 removed, which is the one spare flop
+  renamed to its register (spare_report_12 to u_pathlist.overflow_q);
+  the own unchanged-cells check reports 1 renamed and 0 added, removed,
+  resized or moved. The chip runs its DRC and LVS again on the merged
+  GDS, and finds the flop under its new name.
 - rpt_data[54] becomes a registered output of clk_core under the report's
   3.9 ns output delay, where it was a constant 0. The timing models gain
   its arc, and the chip times it with the rest of the report.

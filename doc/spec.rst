@@ -1696,12 +1696,16 @@ The RTL is stepping C's with ``eco/overflow_rtl.patch`` applied to a copy,
 and the same patch synthesized at 8.138 ns is the sign-off's equivalence
 reference. The sign-off configuration ``signoff/srch_revc_metal.toml``
 includes stepping C's limits and uses stepping C's func and shift SDC
-unchanged. Its runs of R26 and of the clean checkout R27 pass every
-check but one goal: the frozen figures count cells by name, so the used
-spare flop, renamed to its register, counts as one cell added and one
-removed. That goal stands as a pending tool row, and the own cell check
-with the rename stands in. Its release run (R27), which takes no pending
-row, fails on that goal alone.
+unchanged. The frozen figures count cells by name, so the used spare
+flop, renamed to its register, counts as one cell added and one removed:
+the sign-off reports cells_added 1, cells_removed 1, cells_moved 0 and
+cells_resized 0. The goals allow that rename and nothing more (at most 1
+added and 1 removed, none moved or resized), and the base layers check
+holds every cell, master and place of stepping C. Beside them, the own
+cell check (``make cells-unchanged-revc-metal``) reports 1 renamed and 0
+added, removed, resized or moved. Under the earlier goal of 0 cells
+added, the runs of R26 and R27 ended SIGNOFF OPEN on that goal alone
+and the release run of R27 ended SIGNOFF FAIL (design review, SM-6).
 
 Flag
 ~~~~
