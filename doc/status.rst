@@ -154,14 +154,18 @@ every own script (59 of 59 steps, 2 h 55 min (10,509 s)). Its stepping C layout 
 for byte that of R23's working build, on which ``signoff run --release``
 ended SIGNOFF PASS for stepping C (31 checks).
 
-Release 1.5 (stepping C metal) is not signed off. The clean-checkout run
-R27 (commit 218e2c0, 3 h 3 min (10,961 s) at 8 threads) ends SIGNOFF PASS
-for the eight configurations of release 1.4, byte for byte those of R25,
-and SIGNOFF OPEN for stepping C metal on its one pending tool row, the
-goal cells_added, so ``make signoff`` fails there (70 of 71 steps
-passing). Stepping C metal's layout is byte for byte that of R26's
-working build, and its release run on R27's build ends SIGNOFF FAIL on
-the same goal, with every other check passing under the release bars.
+Release 1.5 (stepping C metal) is commit 902dff0. The clean-checkout run
+R29 (2 h 42 min (9,745 s) at 8 threads) ends SIGNOFF PASS for all nine
+configurations there, with no pending row and every own script (72 of 72
+steps), and ``signoff run --release`` ends SIGNOFF PASS for stepping C
+metal on R29's build. The eight of release 1.4 are byte for byte those
+of R25, and stepping C metal's layout is byte for byte that of R26's
+working build and of R27; ``runs/release-1.5.sha256`` holds all nine.
+Stepping C metal's goals count the used spare flop, renamed to its
+register, as the sign-off counts it (1 cell added, 1 removed, 0 moved, 0
+resized; design review, SM-6). Under the earlier goal of 0 cells added,
+R27 (commit 218e2c0) ended SIGNOFF OPEN for stepping C metal on that goal
+alone, and its release run SIGNOFF FAIL.
 
 Release 1.2 was commit 43f3efc: the clean-checkout run R19 ends SIGNOFF
 PASS for all five revisions there. ``signoff run --release`` ends SIGNOFF
@@ -674,8 +678,7 @@ steps, each even when an earlier one failed:
 It fails unless all nine sign-offs end SIGNOFF PASS and every script
 passes. With the seven configurations of release 1.3, from a clean
 checkout with ``THREADS=8``, it took 2 h 27 min (R22), about 15 cores
-while the sign-offs ran; with nine, 3 h 3 min (R27), where it failed on
-stepping C metal's SIGNOFF OPEN alone. ``make release`` then runs ``signoff run
+while the sign-offs ran; with nine, 2 h 42 min (R29, 72 of 72 steps). ``make release`` then runs ``signoff run
 --release`` for every configuration, three at a time, on the same build.
 The views (``build/views/A``, ``B-floor``, ``B``, ``B-spare``,
 ``B-metal``, ``compact``, ``compact-metal`` and ``C``) are GDS, LEF

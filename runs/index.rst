@@ -290,6 +290,42 @@ from the placement. A dash means the stage was not reached.
      - as R22; 806,846 stepping C
      - as R22; 46.12% stepping C
 
+   * - R26
+     - a87c816 (working checkout)
+     - 24
+     - stepping C metal: metal stage on stepping C's routed database, sign-off OPEN on the goal cells_added
+     - 0.000 (slack +0.372 sign-off; list loop +0.064 own)
+     - 0.000
+     - +0.019 (sign-off, shift fast)
+     - 0
+     - 0
+     - 806,846 (stepping C's cells)
+     - 46.12%
+
+   * - R27
+     - 218e2c0 (clean checkout)
+     - 24
+     - nine configurations, eight SIGNOFF PASS, stepping C metal SIGNOFF OPEN on its goal cells_added
+     - 0.000 (slack as R25 for the eight, +0.372 stepping C metal)
+     - 0.000
+     - as R25, +0.019 stepping C metal
+     - 0
+     - 0
+     - as R25; 806,846 stepping C metal
+     - as R25; 46.12% stepping C metal
+
+   * - R29
+     - 902dff0 (clean checkout)
+     - 24
+     - nine configurations, whole sign-off PASS, release 1.5
+     - 0.000 (slack as R27)
+     - 0.000
+     - as R27
+     - 0
+     - 0
+     - as R27
+     - as R27
+
 Records
 -------
 
@@ -364,7 +400,15 @@ Records
 - ``R28-overflow-premises.rst``: a monitor of the cycles in which the
   two surviving OVERFLOW faults could act, over stepping C metal's bench
   runs, and its fault test.
+- ``R29-release-1.5-clean-checkout.rst``: ``make signoff`` from a clean
+  checkout with stepping C metal's goals counting the rename, nine
+  SIGNOFF PASS, and stepping C metal's release run.
 - ``timing_8138/``: the two sign-off configurations of R24.
+- ``release-1.5.sha256``: the final DEF and netlist of the nine
+  configurations of release 1.5, written by ``make released-hashes`` on
+  the working build, whose eight of release 1.4 match
+  ``release-1.4.sha256`` and whose stepping C metal files match R27's;
+  R29 rebuilt all nine byte for byte.
 - ``release-1.4.sha256``: the final DEF and netlist of the eight
   configurations of release 1.4, written by ``make released-hashes`` on
   R26's working build, whose seven of release 1.3 match

@@ -30,8 +30,8 @@ Figures of revisions A and B are from the clean-checkout run R19 (commit
 43f3efc), whose layouts R22 rebuilt byte for byte. Those of stepping C are
 from run R23 on the working build, whose layout R25 rebuilt byte for byte
 from a clean checkout, and those of stepping C metal from run R26 on the
-working build (commit a87c816), whose layout the clean-checkout run R27
-rebuilt byte for byte with the same sign-off figures. Insertion and skew come from the
+working build (commit a87c816), whose layout the clean-checkout runs R27
+and R29 rebuilt byte for byte with the same sign-off figures. Insertion and skew come from the
 project's own clock figures (`clock-figures`, `eco-checks-merge`,
 `eco-checks-revc`), the rest from the sign-off command. Slacks include 5%
 OCV and the specification's uncertainty. The sign-off DRC runs without
@@ -52,24 +52,27 @@ the kit's density rules.
 | power, workload at typical | - | 38.0 mW | 38.2 mW | 39.7 mW | 39.7 mW |
 | DRC / LVS | clean | clean / clean | clean / clean | clean / clean | clean / clean |
 
-The eight configurations of release 1.4 end SIGNOFF PASS in the
-clean-checkout run R27 (commit 218e2c0), as they did in R25 (commit
-21182ca), byte for byte. Stepping C metal is not signed off: in R27 it
-passes every check but the goal cells_added, which stands as a pending
-tool row, and its release run fails on that goal alone (R27). The first
-seven are release 1.3 (commit 9d8c22e, R22), rebuilt byte for byte.
+All nine configurations of release 1.5 end SIGNOFF PASS, with no pending
+row, in the clean-checkout run R29 (commit 902dff0, 2 h 42 min at
+`THREADS=8`, 72 of 72 steps), and stepping C metal's release run on that
+build ends SIGNOFF PASS. The first eight are release 1.4 (commit 21182ca,
+R25) and the first seven release 1.3 (commit 9d8c22e, R22), rebuilt byte
+for byte. Stepping C metal's goals count the used spare flop, renamed to
+its register, as the sign-off does: 1 cell added and 1 removed, 0 moved
+and 0 resized. The own check `make cells-unchanged-revc-metal` reports
+the same change as 1 renamed and 0 added, removed, resized or moved.
 
 | configuration | sign-off configuration | verdict | run | commit |
 |---|---|---|---|---|
-| revision A | `signoff/srch.toml` | SIGNOFF PASS | R27 | 218e2c0 |
-| B without the merge rule | `signoff/srch_revb_floor.toml` | SIGNOFF PASS | R27 | 218e2c0 |
-| revision B | `signoff/srch_revb.toml` | SIGNOFF PASS | R27 | 218e2c0 |
-| B base | `signoff/srch_revb_spare.toml` | SIGNOFF PASS | R27 | 218e2c0 |
-| B metal | `signoff/srch_revb_metal.toml` | SIGNOFF PASS | R27 | 218e2c0 |
-| compact base | `signoff/srch_compact.toml` | SIGNOFF PASS | R27 | 218e2c0 |
-| compact metal | `signoff/srch_compact_metal.toml` | SIGNOFF PASS | R27 | 218e2c0 |
-| stepping C | `signoff/srch_revc.toml` | SIGNOFF PASS | R27 | 218e2c0 |
-| stepping C metal | `signoff/srch_revc_metal.toml` | SIGNOFF OPEN (29 passed, one pending tool row, below); release run SIGNOFF FAIL on that goal | R27 | 218e2c0 |
+| revision A | `signoff/srch.toml` | SIGNOFF PASS | R29 | 902dff0 |
+| B without the merge rule | `signoff/srch_revb_floor.toml` | SIGNOFF PASS | R29 | 902dff0 |
+| revision B | `signoff/srch_revb.toml` | SIGNOFF PASS | R29 | 902dff0 |
+| B base | `signoff/srch_revb_spare.toml` | SIGNOFF PASS | R29 | 902dff0 |
+| B metal | `signoff/srch_revb_metal.toml` | SIGNOFF PASS | R29 | 902dff0 |
+| compact base | `signoff/srch_compact.toml` | SIGNOFF PASS | R29 | 902dff0 |
+| compact metal | `signoff/srch_compact_metal.toml` | SIGNOFF PASS | R29 | 902dff0 |
+| stepping C | `signoff/srch_revc.toml` | SIGNOFF PASS | R29 | 902dff0 |
+| stepping C metal | `signoff/srch_revc_metal.toml` | SIGNOFF PASS; release run SIGNOFF PASS | R29 | 902dff0 |
 
 The other configurations' figures, the layouts and views of each, the
 releases, the proofs and the remaining pictures are in
@@ -94,26 +97,26 @@ proof and early sign-off, the scan shift test, the fault tests of these
 checks, and the compact derivative's placement (`make ci-compact`). It now
 also synthesizes and places stepping C, checked against revision A's
 floorplan targets and pin order (`make ci-revc`), and runs stepping C
-metal's bench on its patched RTL in Verilator and in the simulator (`make
-tb-revc-metal`), and the monitor of its OVERFLOW register's premises
-(`make overflow-premises`, R28). With all of these it took 1,219 s (20.3 minutes) from a
-fresh clone with an empty HOME at a87c816, and 1,062 s (17.7 minutes) at
-ce806ea, where revision B's function checks take every core. CI on the
-landed commit 218e2c0 passed in 748 s (12.5 minutes), and with `make
-overflow-premises` it took 1,183 s (19.7 minutes) from a fresh clone of
-71a74a1 with an empty HOME on this machine, 14 of 14 steps.
+metal's bench on its patched RTL in the simulator (`make tb-revc-metal`)
+and in Verilator with the monitor of its OVERFLOW register's premises
+bound into the path list (`make overflow-premises`, R28), so that each
+simulator builds and runs that bench once. The steps run one at a time,
+each at a pinned eight cores (`CI_THREADS`), and the sign-off's bench
+runs take `-j` of the same count. So it took 966 s (16.1 minutes) from a
+fresh clone of bdf558b with an empty HOME on this machine, 14 of 14
+steps; at four cores, with that bench run twice in Verilator, it took
+1,183 s (19.7 minutes) from a fresh clone of 71a74a1, and CI on the
+landed commit 493f716 passed in 1,214 s.
 
 `make` builds the routed GDS of revision A in `build/final/`. `make
 signoff` builds and signs off all nine configurations and runs every own
-script of each, and holds release 1.4's eight layouts to
-`runs/release-1.4.sha256` (and release 1.3's seven to
-`runs/release-1.3.sha256`). It fails unless every sign-off ends SIGNOFF
+script of each, and holds release 1.5's nine layouts to
+`runs/release-1.5.sha256` (and release 1.4's eight and release 1.3's
+seven to their own files). It fails unless every sign-off ends SIGNOFF
 PASS and every script passes. With all nine configurations it took
-3 h 3 min (10,961 s) from a clean checkout with `THREADS=8` (R27) and
-failed, as it must while stepping C metal's tool row is open: 70 of 71
-steps passed, and the one that failed is the sign-off runs' step, on
-stepping C metal's SIGNOFF OPEN alone. With the eight configurations of
-release 1.4 it took 2 h 55 min (10,509 s, R25, 59 of 59 steps).
+2 h 42 min (9,745 s) from a clean checkout with `THREADS=8` and passed,
+72 of 72 steps (R29). With the eight configurations of release 1.4 it
+took 2 h 55 min (10,509 s, R25, 59 of 59 steps).
 `make release` then runs `signoff run --release` on the same build. `make
 views-A`, `views-B-floor`, `views-B`, `views-B-spare`, `views-B-metal`,
 `views-compact`, `views-compact-metal`, `views-C` and `views-C-metal` write the hand-off
@@ -175,19 +178,8 @@ Stepping C:
   loop (R24). Stepping B parts therefore have 45 ps to spare at
   122.88 MHz, and no more.
 
-Stepping C metal (R26):
+Stepping C metal (R26, R29):
 
-- Pending, `tool:`: the sign-off's frozen figures count cells by name, so
-  the spare flop renamed to its register (same master and place, with the
-  base layers check passing) counts as one cell added and one removed,
-  and the goal cells_added at 0 fails. The own check `make
-  cells-unchanged-revc-metal` stands in: every cell of stepping C, fill
-  and macros included, keeps its master, place and orientation.
-- Therefore the clean-checkout `make signoff` of all nine configurations
-  fails on stepping C metal's SIGNOFF OPEN (R27, every other step
-  passing), and its release run ends SIGNOFF FAIL on the same goal, with
-  every other check passing under the release bars (R27). The row was
-  tried again with the sign-off command 1.6d, with the same count (R27).
 - Six masks change, one more than the aim: a single Via3 where the branch
   of `_04170_`, the only net that carries the last entry's distance test,
   lands on its Metal4 wire.
@@ -201,3 +193,8 @@ Stepping C metal (R26):
   twelve runs (`make overflow-premises`, a monitor bound into the path
   list, which fails on two planted RTL faults; R28): evidence over those
   runs, not a proof.
+- Its goals allow one cell added and one removed, the rename, so on their
+  own they would not catch one cell swapped for another. The frozen
+  check's base layers item and the own check `make
+  cells-unchanged-revc-metal` (exactly one rename, nothing else added,
+  removed, resized or moved; R29) hold that.
