@@ -110,4 +110,6 @@ CI
 From a fresh clone of bdf558b (this run's commit without its last two
 documentation commits) with an empty HOME, ``.ci/run`` took 966 s (16.1
 minutes), 14 of 14 steps, with each step at eight cores and stepping C
-metal's bench built and run once in each simulator.
+metal's bench built and run once in each simulator. From a fresh clone of
+a11f882, which adds only documentation, it took 1,075 s (17.9 minutes),
+14 of 14 steps.

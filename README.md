@@ -103,8 +103,8 @@ bound into the path list (`make overflow-premises`, R28), so that each
 simulator builds and runs that bench once. The steps run one at a time,
 each at a pinned eight cores (`CI_THREADS`), and the sign-off's bench
 runs take `-j` of the same count. So it took 966 s (16.1 minutes) from a
-fresh clone of bdf558b with an empty HOME on this machine, 14 of 14
-steps; at four cores, with that bench run twice in Verilator, it took
+fresh clone of bdf558b and 1,075 s (17.9 minutes) from one of a11f882,
+with an empty HOME on this machine, 14 of 14 steps each; at four cores, with that bench run twice in Verilator, it took
 1,183 s (19.7 minutes) from a fresh clone of 71a74a1, and CI on the
 landed commit 493f716 passed in 1,214 s.
 
