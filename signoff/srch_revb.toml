@@ -124,12 +124,6 @@ from = ["rst_core_n"]
 to = ["u_peer_apb.first_stage"]
 reason = "peer-reset copy of rst_core_n in pclk, synchronized on assertion and release, used as a synchronous clear"
 
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["u_rst_apb.u_release.second_stage"]
-reason = "the enable synchronizers in clk_core are reset with the APB registers that they copy, which are 0 when that reset is released"
-
 # STRUCTURE
 
 [[allow]]
