@@ -58,12 +58,15 @@ module srch #(
     .rst_n_out (apb_rst_n)
   );
 
+  // Peer-reset copies: each domain follows the other domain's reset port
+  // through two flops of its own clock. They have no reset, so neither reset
+  // changes them except through the port that they copy.
   srch_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_peer_core (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (presetn),
     .q     (presetn_core)
   );
@@ -73,7 +76,7 @@ module srch #(
     .RESET_VALUE (1'b0)
   ) u_peer_apb (
     .clk   (pclk),
-    .rst_n (apb_rst_n),
+    .rst_n (1'b1),
     .d     (rst_core_n),
     .q     (rst_core_apb)
   );
@@ -153,18 +156,23 @@ module srch #(
     .dst_data  (stat_data)
   );
 
-  // The enable copies follow the register reset, not the core reset, so they
-  // are valid in the first cycle after a core reset. At the release of the
-  // register reset both enables are 0, the reset value.
+  // The enable copies have no reset: they follow CTRL through either reset,
+  // so they are valid in the first cycle after a core reset. presetn clears
+  // them synchronously, through its peer copy, in the same cycle as the
+  // other settings.
+  logic [1:0] enable_seen;
+
   srch_sync #(
     .WIDTH       (2),
     .RESET_VALUE (2'b00)
   ) u_enable_sync (
     .clk   (clk_core),
-    .rst_n (apb_rst_n),
+    .rst_n (1'b1),
     .d     ({search_en_apb, capture_en_apb}),
-    .q     ({search_en, capture_en})
+    .q     (enable_seen)
   );
+
+  assign {search_en, capture_en} = apb_in_reset ? 2'b00 : enable_seen;
 
   // CAPTURE
   logic [1:0][1:0]        side_clk;
