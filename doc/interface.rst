@@ -358,8 +358,9 @@ The flag is cleared by rst_core_n and when the list is cleared at the
 start of the peak scan. The NO_PATH word carries 0, since a list that has
 been full is not empty. The flag holds still while a report is out,
 because the next peak scan waits for the last word to be taken. Between
-reports bit 54 follows the next window's peak scan, while the other bits
-keep the last word.
+reports bit 54 shows the running scan's flag, while the other bits keep the
+last word. It clears one cycle after the scan starts and sets one cycle
+after the first candidate that meets a full list.
 
 rpt_valid rises when a word is ready and stays high, with rpt_data
 unchanged, until the word is taken. Back-pressure holds the report as long
@@ -469,6 +470,8 @@ write to CTRL with COMMIT set hands a copy of all six to clk_core. In
 revision B, THR_FLOOR is a seventh setting, and a commit hands over all
 seven. A window starts only with an unused commit: it needs SEARCH_EN, a
 full side, an idle searcher, and a commit that no window has loaded yet.
+A window starts in the first clk_core cycle in which its four conditions
+hold there, and makes its first snapshot read in the next cycle.
 The searcher is idle from the cycle after the previous window's peak scan
 has taken its last candidate, even though that window's side was freed
 earlier. A window loads its commit at its start and uses it to the end of
@@ -480,6 +483,9 @@ STATUS bits:
 - BUSY: a window is correlating or scanning, or its report has not been
   taken.
 - COMMIT_BUSY: a commit is on its way to clk_core (unacknowledged).
+  COMMIT_BUSY clears within 20 pclk cycles after the commit's access
+  completes, and the commit reaches clk_core within 12 clk_core cycles
+  after it.
 - COMMIT_WAITING: a commit has been accepted and no window has loaded it
   yet. COMMIT_BUSY implies COMMIT_WAITING.
 - CORE_RESET: clk_core is in reset. While it is set, STATUS, SLOTS,
@@ -497,8 +503,9 @@ APB access
 ----------
 
 Every access, read or write, takes two wait states: pready is low in the
-first two cycles of the access phase and high in the third. prdata and
-pslverr are valid with pready. An access is refused with pslverr, and then
+first two cycles of the access phase and high in the third. An access
+whose access phase begins during presetn or its release gets its two wait
+states after the release. prdata and pslverr are valid with pready. An access is refused with pslverr, and then
 changes nothing, in these cases:
 
 .. list-table::
@@ -628,7 +635,8 @@ two-stage synchronizer and clear its side of every crossing.
      - clears sides, slot and missed counters, the path list, the report
        (rpt_valid low), the running window and the settings held in
        clk_core, and discards a waiting commit. Registers keep their
-       values; CORE_RESET reads 1 until the release has reached pclk.
+       values. CORE_RESET reads 1, and clears two to three pclk cycles
+       after rst_core_n rises.
        In revision B the floor held in clk_core returns to 0, and
        THR_FLOOR keeps its value.
    * - presetn alone
@@ -638,23 +646,30 @@ two-stage synchronizer and clear its side of every crossing.
        window already running completes and its report goes out. Its
        done event is kept in clk_core and delivered once the crossing is
        released, so DONE is set after the reset (irq_done stays low until
-       the enable is written again). A done event is never lost to presetn:
+       the enable is written again). DONE is set within 20 pclk cycles
+       after the release. A done event is never lost to presetn:
        if presetn falls within 100 ns (five pclk cycles) after DONE was
        set, clk_core cannot tell whether pclk took the event, and DONE may
        be set once more after the release for the same window. Later than
-       that, the event counts as delivered and DONE stays clear.
+       that, the event counts as delivered and DONE stays clear. STATUS,
+       SLOTS, WINDOW_CYCLES and PASS_CYCLES then read their reset values
+       until the core's next snapshot arrives, within 20 pclk cycles after
+       the release.
    * - both
      - everything returns to its reset value.
 
 While its own domain is in reset no port accepts a transfer: pready stays
 low during presetn and its release, so an access in the first cycle after
 presetn rises completes once the release is over; samples are dropped and
-rpt_valid is low during rst_core_n and its release. A transfer between the
+rpt_valid is low during rst_core_n and its release. The first sample taken
+after rst_core_n is the one at the third clk_core edge after the port
+rises. A transfer between the
 clocks that the other domain's reset cuts short is discarded on both
 sides: a receiving side applies a transfer only when three of its own
 cycles have passed after it without the other domain's reset being seen.
 No reset of either domain alone creates a done event, a commit or a
-status change that did not happen.
+status change that did not happen, apart from the reset values that the
+status registers read after presetn alone.
 
 Throughput
 ----------
@@ -664,8 +679,12 @@ The block is built with LANES = 24 correlator lanes per antenna.
 A pass takes LANES/2 + 256 cycles, and a window of S symbols
 S x ceil(1024/LANES) passes plus LANES + 7 cycles: at 32 lanes 272 and
 87,079 cycles for ten symbols, at 24 lanes 268 and 115,271. The peak scan
-takes about 1,040 cycles. WINDOW_CYCLES and PASS_CYCLES report the measured
-figures of the last window.
+starts seven cycles after the last profile write, or two cycles after the
+cycle in which the previous report's last word is taken if that is later.
+It takes the candidate of entry h h + 10 cycles after its start and ends
+1,033 cycles after its start. The first report word is valid two cycles
+after the end. WINDOW_CYCLES and PASS_CYCLES report the measured figures of
+the last window.
 
 Revision B
 ----------
