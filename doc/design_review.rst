@@ -118,10 +118,17 @@ in the testbench notes.
        mix of old and cleared bits. rst_core_n could change pslverr in
        mid-access.
      - Peer-reset copies synchronized on assertion too and used as
-       synchronous clears; a received transfer is applied only after three
-       receiving cycles without the peer reset; APB accesses judge
-       CORE_RESET in their last cycle after two wait states.
-     - bench run ``test=resetmin``
+       synchronous clears; they and the clk_core copies of CAPTURE_EN and
+       SEARCH_EN have no reset, so no register is cleared by the other
+       domain's reset and neither reset alone shows the other domain in
+       reset; the enable copies are cleared through the peer copy of
+       presetn; a received transfer is applied only after three receiving
+       cycles without the peer reset; APB accesses judge CORE_RESET in
+       their last cycle after two wait states.
+     - bench runs ``test=resetmin`` and ``test=apb`` (a STATUS read and a
+       SEARCH_EN write in the first cycle after presetn alone); sign-off
+       crossings check, with no entry that lets a reset reach the other
+       domain's registers
    * - SR-3
      - serious
      - Side states, slot numbers, missed count and paths found crossed bit

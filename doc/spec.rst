@@ -328,8 +328,9 @@ Only these signals cross between the clocks:
    * - pclk
      - clk_core
      - CAPTURE_EN, SEARCH_EN
-     - two-flop synchronizer each; quasi-static levels sampled only at a
-       slot strobe or a window start
+     - two-flop synchronizer each, with no reset, cleared by the peer-reset
+       copy of presetn as a synchronous clear; quasi-static levels sampled
+       only at a slot strobe or a window start
    * - pclk
      - clk_core
      - settings (82 bits)
@@ -341,11 +342,11 @@ Only these signals cross between the clocks:
    * - presetn
      - clk_core
      - peer-reset copy
-     - two-flop synchronizer, used as a synchronous clear
+     - two-flop synchronizer with no reset, used as a synchronous clear
    * - rst_core_n
      - pclk
      - peer-reset copy
-     - two-flop synchronizer, used as a synchronous clear
+     - two-flop synchronizer with no reset, used as a synchronous clear
 
 A receiving handshake side captures the held data when its synchronized
 request rises, and applies it three of its own cycles later unless the
@@ -363,10 +364,14 @@ Both resets are active low, asserted asynchronously and released through
 a two-stage reset synchronizer in their own domain. Each domain also
 holds a peer-reset copy of the other domain's reset, passed through two
 flops of its own clock on assertion and release, and used only as a
-synchronous clear of that domain's side of the crossings. No register in
-a surviving domain is cleared asynchronously by the other domain's reset,
-so logic that keeps running (the sequencer, the working settings) never
-samples a signal while it is being cleared.
+synchronous clear of that domain's side of the crossings and, in
+clk_core, of the enable copies. The peer-reset copies and the enable
+copies have no reset, so they follow their input through a reset of
+either domain. No register in a surviving domain is cleared
+asynchronously by the other domain's reset, so logic that keeps running
+(the sequencer, the working settings) never samples a signal while it is
+being cleared, and a reset of one domain alone never shows the other
+domain as in reset.
 
 - rst_core_n alone clears the datapath, sides, counters, path list,
   report and the pending and working settings. The registers keep their
@@ -383,10 +388,10 @@ case is a reset that the other domain must see through its two-flop
 synchronizer: an assertion is captured for certain only when it spans two
 rising edges of the sampling clock with setup and hold met, one edge being
 allowed to go metastable. For pclk that is 40 ns plus the flop's setup and
-hold. Once captured, the peer copy stays asserted for two edges after the
-release, which clears that domain's side of every four-phase transfer for
-at least one cycle. The remaining 40 ns cover clock-tree latency and the
-reset ports' own transition. Within 80 ns clk_core sees at least nine
+hold. Once captured, the peer copy stays asserted until two to three of
+its edges after the port rises, which clears that domain's side of every
+four-phase transfer for at least one cycle. The remaining 40 ns cover
+clock-tree latency and the reset ports' own transition. Within 80 ns clk_core sees at least nine
 edges, more than its synchronizer and the three-cycle apply delay need.
 
 Modes
