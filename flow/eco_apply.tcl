@@ -452,12 +452,13 @@ proc scan_input {chain position} {
   return [[[ord::get_db_block] findInst u_scan_out_$chain] findITerm A]
 }
 
-# The scan link from a Q to the next scan input may pass buffers, never an inverter.
+# The scan link from a Q to the next scan input may pass buffers and the hold repair's delay cells,
+# never an inverter.
 proc link_source {iterm} {
   set net [$iterm getNet]
   while {1} {
     set driver [driver_of $net]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate4sd[123])_} [[$driver getMaster] getName]]} {
       return $driver
     }
     set net [[$driver findITerm A] getNet]
