@@ -87,8 +87,8 @@ set apb_receivers [receiving_pins pclk {u_settings_xfer u_status_xfer u_peer_apb
 # The functional crossings carry no data while the chains shift, but their
 # data pins are still timed, and the two clock trees are not balanced against
 # each other. They keep the functional bound of one clk_core period. The bound
-# starts at pclk registers only: test mode takes presetn straight to the reset
-# pins of the enable synchronizers, a tester input with its own budget.
+# starts at pclk registers only: presetn reaches the clk_core peer-reset
+# synchronizer straight from the port, a tester input with its own budget.
 set_max_delay 8.68 -ignore_clock_latency -from [all_registers -clock pclk] -to $core_receivers
 # Synchronized or held stable while captured, so no hold check.
 set_false_path -hold -from [get_clocks pclk] -to $core_receivers
