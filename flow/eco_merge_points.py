@@ -309,6 +309,32 @@ def main():
         if count:
             eco.refresh()
 
+    # THE LAST ENTRY'S REJECT
+    # Synthesis may keep the reject at the last entry apart from the near entries above it: valid_q[15]
+    # with the candidate not winning that entry, which in A is ~greater unless the entry is within the
+    # distance and the energies are equal. In B such a tie is won only with the smaller delay, so the
+    # reject also holds for a tie within the distance where the candidate's delay is not smaller. With
+    # equal energies and valid_q set, goes_before is the delay compare.
+    last = ENTRIES - 1
+    valid_last = [bool(v) for v in reference.valid[last]]
+    distance_last = reference.distance(last, DISTANCE_B)
+    for form in ((), ('clear',)):
+        gate = [not a for a in above[last]] if form else [True] * eco.vectors
+        old = [g and v and not r and not (d and e) for g, v, r, d, e in
+               zip(gate, valid_last, reference.greater(last), distance_last, reference.equal(last))]
+        before = reference.goes_before(last)
+        if not any(eco.locate(signature(before))):
+            before = reference.compare(last)
+        terms = [('old', old), ('valid', valid_last), ('distance', distance_last), ('equal', reference.equal(last)),
+                 ('before', before)]
+        if form:
+            terms.append(('clear', gate))
+        pins, cells = rebuild(eco, patches, f'last_reject_{"_".join(form) or "whole"}', signature(old), terms,
+                              f'old | ({" & ".join(["valid", "distance", "equal", "~before"] + list(form))})')
+        if pins:
+            log.append(f'{" & ".join(form + ("last reject",))}: {cells} cells, {len(pins)} pins moved')
+            eco.refresh()
+
     # A netlist synthesized from the floor-patched RTL (the compact layout's) also takes
     # cand_energy >= energy_q[i] into the merge decision inside larger gates, where no net carries a
     # gated loss. Its loads outside the B compare's own fan-in move to that compare.
@@ -491,6 +517,43 @@ def correct(eco, folder, label, value, terms):
         kept = [owner for owner, _ in eco.loads(net) if owner in skip]
         if kept and SKIPPED is not None:
             SKIPPED.append(f'{label}: {len(kept)} loads of {net} kept, such as {kept[0]}')
+    return pins, len(patch[0].cells)
+
+
+def rebuild(eco, folder, label, value, terms, expression):
+    """Every root of a function that still has loads moves to the expression over the terms, each a
+    function that some net carries in either polarity. Returns the pins moved and the cells."""
+    positive, negative = eco.locate(value)
+    roots = [(net, polarity) for net, polarity in eco.roots(positive, negative) if eco.loads(net)]
+    if not roots:
+        return [], 0
+    inputs = {}
+    declarations = []
+    body = []
+    for name, term in terms:
+        term_positive, term_negative = eco.locate(signature(term))
+        if not term_positive and not term_negative:
+            raise SystemExit(f'{label}: no net carries {name}')
+        inputs[f'{name}_in'] = (term_positive or term_negative)[0]
+        declarations.append(f'input logic {name}_in')
+        body.append(f'  logic {name};')
+        body.append(f'  assign {name} = {"" if term_positive else "~"}{name}_in;')
+    outputs = []
+    body += ['  logic fixed;', f'  assign fixed = {expression};']
+    for polarity in sorted({polarity for _, polarity in roots}):
+        suffix = '_n' if polarity else ''
+        outputs.append(f'output logic fixed{suffix}_out')
+        body.append(f'  assign fixed{suffix}_out = {"~" if polarity else ""}fixed;')
+    top = f'eco_{label}'
+    text = '\n'.join([f'module {top} (', '  ' + ',\n  '.join(declarations + outputs), ');'] + body
+                     + ['endmodule', ''])
+    patch = synthesize(folder, top, text, eco.library)
+    ports = eco.splice(patch, inputs, label)
+    skip = fanin_cells(eco, list(inputs.values()))
+    pins = []
+    for net, polarity in roots:
+        pins += eco.rewire([net] if not polarity else [], [net] if polarity else [],
+                           ports.get('fixed_out'), ports.get('fixed_n_out'), skip=skip)
     return pins, len(patch[0].cells)
 
 
