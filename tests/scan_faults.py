@@ -86,7 +86,9 @@ write("unbalanced.def", edits)
 print(f"unbalanced.def: {moved} moved from chain 1 to chain 0 between {host} and {guest}")
 
 # first_stage.def: the first stage of u_peer_core becomes a scan flop at the end of chain 0
-stage = "u_peer_core.first_stage$_DFF_PP0_"
+# Synthesis names the flop after its register and cell type, so it is found by its prefix.
+stages = sorted(name for name in masters if name.startswith("u_peer_core.first_stage$"))
+stage = stages[0] if len(stages) == 1 else "u_peer_core.first_stage"
 if masters.get(stage) != "sg13g2_dfrbpq_1" or ("u_scan_out_0", "A") not in net_of:
     sys.exit(f"{stage} or u_scan_out_0 not found as expected in {good}")
 edits = {}
