@@ -120,3 +120,9 @@ what = "unread_input"
 names = ["pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "no register has a writable field above bit 17"
 
+# BENCHES
+
+[[extra_bench]]
+top = "enable_tb"
+files = ["tb/srch_tb_pkg.sv", "tests/enable_tb.sv"]
+plusargs = ["+seed=1"]
