@@ -207,6 +207,21 @@ set gate_masters {
   next sg13g2_nor2_1
   report sg13g2_buf_4
 }
+set gate_inputs {
+  valid_full_n A cand_valid 1 valid_full_n B list_full 1 no_near A near_above_last 1
+  no_near B distance_last 1 next A clear 1
+}
+
+# A term that no net carries in the polarity that its gate takes comes from a net of the other
+# polarity through a pooled inverter of its own.
+set inverted {}
+foreach {role pin function polarity} $gate_inputs {
+  set other [expr {1 - $polarity}]
+  if {![dict exists $points "$function $polarity"] && [dict exists $points "$function $other"]} {
+    dict set inverted $function invert_$function
+    lappend gate_masters invert_$function sg13g2_inv_1
+  }
+}
 
 # FLOP AND GATES
 # Each free scan flop is tried with the gates nearest to it. The one with the shortest total of
@@ -221,13 +236,17 @@ proc plan_for {flop} {
     dict set gates $role $inst
   }
   set cost 0
-  foreach {role function polarity} {
-    valid_full_n cand_valid 1 valid_full_n list_full 1 no_near near_above_last 1 no_near distance_last 1 next clear 1
-  } {
+  foreach {role pin function polarity} $::gate_inputs {
     set gate_place [center [dict get $gates $role]]
-    incr cost [nearest_pin [source_net $function $polarity $gate_place] $gate_place]
+    if {[dict exists $::inverted $function]} {
+      set inverter_place [center [dict get $gates [dict get $::inverted $function]]]
+      incr cost [nearest_pin [source_net $function [expr {1 - $polarity}] $inverter_place] $inverter_place]
+      incr cost [distance $inverter_place $gate_place]
+    } else {
+      incr cost [nearest_pin [source_net $function $polarity $gate_place] $gate_place]
+    }
   }
-  foreach role {valid_full_n valid_full no_near hold_n next report} {
+  foreach role [dict keys $gates] {
     incr cost [distance [center [dict get $gates $role]] $place]
   }
   incr cost [distance [center [dict get $gates report]] $::port_place]
@@ -298,13 +317,21 @@ $flop rename $register_name
 set q_net [new_net u_pathlist.overflow_q]
 [$flop findITerm Q] connect $q_net
 
-foreach {inst pin function polarity} [list \
-  $valid_full_n A cand_valid 1 $valid_full_n B list_full 1 \
-  $no_near A near_above_last 1 $no_near B distance_last 1 \
-  $next A clear 1] {
+foreach {role pin function polarity} $gate_inputs {
+  set inst [set $role]
   set iterm [$inst findITerm $pin]
   cut $iterm
-  join_net $iterm [source_net $function $polarity [center $inst]]
+  if {[dict exists $inverted $function]} {
+    set inverter [set [dict get $inverted $function]]
+    set inverter_input [$inverter findITerm A]
+    cut $inverter_input
+    join_net $inverter_input [source_net $function [expr {1 - $polarity}] [center $inverter]]
+    set net [new_net overflow_$function]
+    [$inverter findITerm Y] connect $net
+    $iterm connect $net
+  } else {
+    join_net $iterm [source_net $function $polarity [center $inst]]
+  }
 }
 
 foreach {name driver pin loads} [list \
