@@ -54,7 +54,7 @@ SIGNOFF_STEPS := signoff-runs \
 	eco-checks-merge eco-eq four-state-revb views-B \
 	eco-checks-spare eco-eq-spare four-state-revb-spare spare-sites-fault views-B-spare \
 	eco-checks-metal eco-eq-metal four-state-revb-metal spare-picture views-B-metal \
-	revb-unchanged released-unchanged compare-views views-fault compare-views-fault \
+	released-unchanged compare-views views-fault compare-views-fault \
 	check-floorplan-compact floorplan-fault-compact eco-checks-compact eq-compact four-state-compact \
 	spare-sites-fault-compact compact-picture views-compact \
 	eco-checks-compact-metal eq-compact-metal four-state-compact-metal compact-spare-picture views-compact-metal \
@@ -688,9 +688,10 @@ eq-routed: final synth
 	$(MAKE) eco-eq-run EQ_DIR=$(BUILD)/eq_routed ECO_NETLIST=$(CURDIR)/$(BUILD)/final/srch.v
 
 # RELEASE 1.0 LAYOUTS
-# Revision B's routed DEF and netlist, and those of the floor stage that it starts from, must stay
-# byte for byte those of release 1.0 at THREADS=8. runs/release-1.0.sha256 was written by
-# make release-hashes on the build of that release.
+# Revision B's routed DEF and netlist, and those of the floor stage that it starts from, as release 1.0
+# built them at THREADS=8. runs/release-1.0.sha256 was written by make release-hashes on the build of
+# that release. Layouts from the mended reset crossing differ: revb-unchanged passes on the build of
+# commit 3b3ac3c, and make signoff no longer runs it.
 RELEASE_FILES := eco_floor/srch.def eco_floor/srch.v revb/final/srch.def revb/final/srch.v
 
 revb-unchanged:
@@ -701,13 +702,14 @@ release-hashes:
 	cd $(BUILD) && sha256sum $(RELEASE_FILES) > $(CURDIR)/runs/release-1.0.sha256
 
 # RELEASED LAYOUTS
-# The final DEF and netlist of each of the nine configurations of release 1.5 (revision A, B without
+# The final DEF and netlist of each of the nine configurations of release 1.6 (revision A, B without
 # the merge rule, B, B base, B metal, compact base, compact metal, stepping C and stepping C metal)
-# must stay byte for byte those of its build at THREADS=8. runs/release-1.5.sha256 was written by
-# make released-hashes on a build whose eight release 1.4 files equal runs/release-1.4.sha256 (R25)
-# and whose stepping C metal files equal those of the clean-checkout run R27. The seven of release
-# 1.3 and the eight of release 1.4 are checked against their own files as well. runs/release-1.2.sha256
-# holds the five of release 1.2, which are the same files.
+# must stay byte for byte those of its build at THREADS=8, as runs/release-1.6.sha256 holds them. make
+# released-hashes writes that file once all nine are laid out from the mended reset crossing; until
+# then released-unchanged fails. The layouts of releases 1.2 to 1.5 came from the RTL before the mend:
+# released-unchanged-1.5 holds a build to their hash files (runs/release-1.3.sha256, 1.4 and 1.5;
+# release-1.2.sha256 holds the same five files as 1.3), and it passes on the build of commit 3b3ac3c.
+# make signoff no longer runs it.
 RELEASED_FILES := final/srch.def final/srch.v revb_floor/final/srch.def revb_floor/final/srch.v \
 	revb/final/srch.def revb/final/srch.v revb_spare/final/srch.def revb_spare/final/srch.v \
 	revb_metal/final/srch.def revb_metal/final/srch.v compact/base/srch.def compact/base/srch.v \
@@ -715,12 +717,16 @@ RELEASED_FILES := final/srch.def final/srch.v revb_floor/final/srch.def revb_flo
 	revc_metal/final/srch.def revc_metal/final/srch.v
 
 released-unchanged:
-	@test "$(THREADS)" = 8 || { echo "released-unchanged: release 1.5 was built at THREADS=8, not $(THREADS)"; exit 1; }
+	@test "$(THREADS)" = 8 || { echo "released-unchanged: release 1.6 was built at THREADS=8, not $(THREADS)"; exit 1; }
+	cd $(BUILD) && sha256sum -c $(CURDIR)/runs/release-1.6.sha256
+
+released-unchanged-1.5:
+	@test "$(THREADS)" = 8 || { echo "released-unchanged-1.5: release 1.5 was built at THREADS=8, not $(THREADS)"; exit 1; }
 	cd $(BUILD) && sha256sum -c $(CURDIR)/runs/release-1.3.sha256 && sha256sum -c $(CURDIR)/runs/release-1.4.sha256 \
 		&& sha256sum -c $(CURDIR)/runs/release-1.5.sha256
 
 released-hashes:
-	cd $(BUILD) && sha256sum $(RELEASED_FILES) > $(CURDIR)/runs/release-1.5.sha256
+	cd $(BUILD) && sha256sum $(RELEASED_FILES) > $(CURDIR)/runs/release-1.6.sha256
 
 # STEPPING B WITH SPARE CELLS
 # Revision B base is the floor stage with a spare pool added (an all-layer step). Its targeted part
@@ -886,7 +892,7 @@ COMPACT_FLOORPLAN_ARGS = --targets $(COMPACT_TARGETS) --order-of $(CURDIR)/$(BUI
 ROUTED_compact := $(COMPACT)/base
 ROUTED_compact-metal := $(BUILD)/compact_metal/final
 
-.PHONY: released-unchanged released-hashes ci-compact compact-layout compact-layouts compact-base-final compact-metal-final check-floorplan-compact \
+.PHONY: released-unchanged released-unchanged-1.5 released-hashes ci-compact compact-layout compact-layouts compact-base-final compact-metal-final check-floorplan-compact \
 	floorplan-fault-compact compact-regions eco-checks-compact eco-checks-compact-metal eq-compact eq-compact-metal \
 	four-state-compact four-state-compact-metal spare-sites-fault-compact compact-picture compact-spare-picture \
 	compare-views-compact compare-views-compact-doc compact-table compact-table-doc compact-spare-table-doc
