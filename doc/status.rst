@@ -1,9 +1,10 @@
 Configurations and results
 ==========================
 
-The searcher block ``srch`` has eight configurations. The RTL and the
-mission's outline (2,576.64 x 1,610.28 um core, 2,596.80 x 1,632.96 um
-die) are frozen. The five revisions in that outline keep revision A's
+The searcher block ``srch`` has nine configurations. The mission's
+outline (2,576.64 x 1,610.28 um core, 2,596.80 x 1,632.96 um die) is
+frozen, and the RTL changes only by the ECO patches and by the mended
+reset crossing. The five revisions in that outline keep revision A's
 outline, pins, pin order, power grid and clock tree. Stepping C keeps its
 outline, pins, pin order and power grid, with a clock tree built anew by
 the same scripts, and the compact derivative has an outline of its own.
@@ -167,6 +168,15 @@ resized; design review, SM-6). Under the earlier goal of 0 cells added,
 R27 (commit 218e2c0) ended SIGNOFF OPEN for stepping C metal on that goal
 alone, and its release run SIGNOFF FAIL.
 
+The mended reset crossing (Searcher specification, Resets) changes the
+RTL of every configuration, so every layout of releases 1.0 to 1.5 carries
+the old crossing. Run R30 laid revision A, B without the merge rule,
+revision B, B base, B metal and stepping C out again from the mended RTL
+by the same scripts. Compact base, compact metal and stepping C metal are
+not laid out from it yet (the README gives why), so no release follows
+1.5 yet. The commit before the mend, 3b3ac3c, builds release 1.5's nine
+layouts.
+
 Release 1.2 was commit 43f3efc: the clean-checkout run R19 ends SIGNOFF
 PASS for all five revisions there. ``signoff run --release`` ends SIGNOFF
 PASS for B base and B metal on the same layouts (R18's build, byte for
@@ -179,9 +189,12 @@ release 1.0 commit c4bf7fe (R13), with two.
 Results
 -------
 
-Figures of the five revisions in the mission's outline are from the
-clean-checkout run R19 (commit 43f3efc), and of the compact derivative
-from the clean-checkout run R22 (commit 9d8c22e). Revision A's are those
+The tables below give the figures of the layouts of release 1.5, built
+from the RTL before the reset crossing was mended. Those of the six
+configurations laid out again in R30 are in the README and in the run
+record of R30. Figures of the five revisions in the mission's outline are
+from the clean-checkout run R19 (commit 43f3efc), and of the compact
+derivative from the clean-checkout run R22 (commit 9d8c22e). Revision A's are those
 of R08, R13 and R14 again. "Own" marks the project's scripts, the rest is
 the sign-off command's. The compact derivative's targets are those of
 stepping B, with the slot in place of the frozen outline and its own
