@@ -1645,10 +1645,11 @@ and metal-only changes) give how a metal-only change brings one into use.
 Sign-off timing
 ~~~~~~~~~~~~~~~
 
-Worst slacks of the sign-off (R23), with extracted parasitics and 5% OCV.
-In shift mode the worst setup figure is a recovery check (the APB reset's
-release into the enable synchronizers) and the worst hold figure a removal
-check (rst_core_n at its synchronizer's first stage).
+Worst slacks of the sign-off (R30, laid out from the mended reset
+crossing), with extracted parasitics and 5% OCV. In shift mode the worst
+setup figure is the settings handshake's held data into its destination
+register, and the worst hold figure a removal check (rst_core_n at its
+synchronizer's first stage).
 
 .. list-table::
    :header-rows: 1
@@ -1659,31 +1660,31 @@ check (rst_core_n at its synchronizer's first stage).
      - hold (ns)
    * - func
      - slow
-     - +0.750
-     - +0.260
+     - +0.730
+     - +0.258
    * - func
      - typical
-     - +2.697
-     - +0.154
+     - +2.647
+     - +0.158
    * - func
      - fast
-     - +3.140
-     - +0.082
+     - +3.109
+     - +0.080
    * - shift
      - slow
-     - +4.587
-     - +0.172
+     - +6.977
+     - +0.223
    * - shift
      - typical
-     - +5.950
-     - +0.071
+     - +7.431
+     - +0.102
    * - shift
      - fast
-     - +6.745
-     - +0.019
+     - +7.693
+     - +0.036
 
 The func setup figure at the slow corner is the profile SRAM's read into
-u_profile.old_word[63].
+u_profile.old_word[1].
 
 Stepping C metal
 ----------------
