@@ -326,6 +326,18 @@ from the placement. A dash means the stage was not reached.
      - as R27
      - as R27
 
+   * - R30
+     - 12f061d (working build)
+     - 24
+     - reset crossing mended; six configurations laid out again and signed off, compact base, compact metal and stepping C metal not laid out
+     - 0.000 (revision A +1.252, revision B +0.429 in the sign-off)
+     - 0.000
+     - +0.089 (revision A, revision B)
+     - 0
+     - 0
+     - 798,877 (revision A)
+     - 45.93% (revision A)
+
 Records
 -------
 
@@ -403,6 +415,11 @@ Records
 - ``R29-release-1.5-clean-checkout.rst``: ``make signoff`` from a clean
   checkout with stepping C metal's goals counting the rename, nine
   SIGNOFF PASS, and stepping C metal's release run.
+- ``R30-reset-crossing.rst``: the reset crossing mended,
+  the failing bench and crossings checks before the mend, six
+  configurations laid out again with the four scripts that needed a fix,
+  their sign-offs and own scripts, and the three configurations not laid
+  out from the mended RTL.
 - ``timing_8138/``: the two sign-off configurations of R24.
 - ``release-1.5.sha256``: the final DEF and netlist of the nine
   configurations of release 1.5, written by ``make released-hashes`` on

@@ -1,19 +1,19 @@
 name,figure,value
 srch,bench_pass_cycles,268
 srch,bench_window_cycles,115271
-srch,cell_area_um2,788504
+srch,cell_area_um2,798877
 srch,core_area_um2,4.14911e+06
 srch,die_area_um2,4.24047e+06
-srch,excepted_endpoints,638
+srch,excepted_endpoints,622
 srch,exceptions,12
-srch,hold_slack_ns,0.066371
+srch,hold_slack_ns,0.089368
 srch,max_delays_ns,8.68
 srch,period_ns,8.68
-srch,power_mw,38.0079
-srch,setup_slack_ns,1.20819
-srch,synth_cells,36571
-srch,timed_endpoints,40883
-srch,wire_length_um,2.24529e+06
+srch,power_mw,37.5759
+srch,setup_slack_ns,1.25197
+srch,synth_cells,36560
+srch,timed_endpoints,40867
+srch,wire_length_um,2.29825e+06
 srch_compact,bench_pass_cycles,268
 srch_compact,bench_window_cycles,115271
 srch_compact,cell_area_um2,794493
@@ -46,34 +46,34 @@ srch_compact_metal,timed_endpoints,41075
 srch_compact_metal,wire_length_um,2.16126e+06
 srch_revb,bench_pass_cycles,268
 srch_revb,bench_window_cycles,115271
-srch_revb,cell_area_um2,794433
+srch_revb,cell_area_um2,805321
 srch_revb,core_area_um2,4.14911e+06
 srch_revb,die_area_um2,4.24047e+06
-srch_revb,excepted_endpoints,670
+srch_revb,excepted_endpoints,654
 srch_revb,exceptions,12
-srch_revb,hold_slack_ns,0.066652
+srch_revb,hold_slack_ns,0.089368
 srch_revb,max_delays_ns,8.68
 srch_revb,period_ns,8.68
-srch_revb,power_mw,38.1534
-srch_revb,setup_slack_ns,0.586922
-srch_revb,synth_cells,36605
-srch_revb,timed_endpoints,41075
-srch_revb,wire_length_um,2.29191e+06
+srch_revb,power_mw,37.7221
+srch_revb,setup_slack_ns,0.429099
+srch_revb,synth_cells,36474
+srch_revb,timed_endpoints,41059
+srch_revb,wire_length_um,2.35135e+06
 srch_revb_floor,bench_pass_cycles,268
 srch_revb_floor,bench_window_cycles,115271
-srch_revb_floor,cell_area_um2,791944
+srch_revb_floor,cell_area_um2,802344
 srch_revb_floor,core_area_um2,4.14911e+06
 srch_revb_floor,die_area_um2,4.24047e+06
-srch_revb_floor,excepted_endpoints,670
+srch_revb_floor,excepted_endpoints,654
 srch_revb_floor,exceptions,12
-srch_revb_floor,hold_slack_ns,0.066652
+srch_revb_floor,hold_slack_ns,0.089368
 srch_revb_floor,max_delays_ns,8.68
 srch_revb_floor,period_ns,8.68
-srch_revb_floor,power_mw,38.1517
-srch_revb_floor,setup_slack_ns,1.20818
-srch_revb_floor,synth_cells,36682
-srch_revb_floor,timed_endpoints,41075
-srch_revb_floor,wire_length_um,2.27856e+06
+srch_revb_floor,power_mw,37.7202
+srch_revb_floor,setup_slack_ns,1.25246
+srch_revb_floor,synth_cells,36520
+srch_revb_floor,timed_endpoints,41059
+srch_revb_floor,wire_length_um,2.33498e+06
 srch_revb_metal,bench_pass_cycles,268
 srch_revb_metal,bench_window_cycles,115271
 srch_revb_metal,cell_area_um2,796266

@@ -8,7 +8,8 @@ the 16 strongest paths to 1/32 chip. It runs on clk_core at 115.2 MHz with
 a 50 MHz APB port, and holds 13 SRAMs. The design is flat, so the one level
 `srch` is the block and there is no flat timing across levels to check.
 
-Revision A is the frozen design. The revisions B take two functional ECOs
+Revision A is the base design, frozen apart from the mended reset
+crossing. The revisions B take two functional ECOs
 (a threshold floor and a new merge rule) on its routed database, with and
 without a spare pool, and the compact derivative lays the same function
 out in a smaller slot. Stepping C synthesizes revision B's function whole
@@ -16,63 +17,78 @@ and runs clk_core at 122.88 MHz in revision A's outline and pins. Stepping
 C metal adds the report's OVERFLOW flag to stepping C by a metal-only
 change on its spare pool.
 
-![routed layout, run R06](doc/images/srch_routed.png)
+![routed layout, run R30](doc/images/srch_routed.png)
 
-The picture is the routed layout of run R06, which R08 rebuilt unchanged
-(24 lanes, frozen outline), drawn by `flow/picture.tcl` with cells as a
-density map: capture SRAM rows west, profile SRAM north-east, the two lane
-bands between the rows, and the energy, scan and register logic in the
-east region.
+The picture is revision A's routed layout of run R30, drawn by
+`flow/picture.tcl` with cells as a density map: capture SRAM rows west,
+profile SRAM north-east, the two lane bands between the rows, the energy,
+scan and register logic in the east region, and the sample input registers
+in the west corridor beside their pins.
+
+## The reset crossing
+
+The RTL now has the reset crossing mended: the peer-reset copies and the
+clk_core copies of CAPTURE_EN and SEARCH_EN have no reset, and presetn
+clears the enable copies through its clk_core copy (Searcher
+specification, Resets). Every earlier layout (releases 1.0 to 1.5) was
+built from the RTL before that, in which the first access after presetn
+alone read CORE_RESET and was refused, and presetn cleared the enable
+copies asynchronously.
+
+Run R30 laid six configurations out again from the mended RTL by the same
+scripts, on the working build at `THREADS=8`: revision A, both ECOs on
+its routed database, the spare pool and the metal step on it, and
+stepping C. Their sign-off results are below. Three are not laid out
+from the mended RTL yet, so their last layouts (release 1.5) still carry
+the fault:
+
+- Compact base and compact metal. The merge rule's trial on the new
+  compact layout matches revision B's netlist on 3 x 8,192 random vectors,
+  but its equivalence proof ends INCONCLUSIVE, and the stage stops there.
+- Stepping C metal. On the new stepping C no net carries the near-above
+  term in the polarity that the metal stage's gate takes. With a pooled
+  inverter for it, the stage's held-wiring route leaves 3 DRC markers and
+  2 wiring faults, and the stage stops.
+
+Release 1.5 (commit 902dff0, run R29) stays the last complete release.
+Commit 3b3ac3c, the last before the mend, builds the same layouts as
+902dff0, and `make released-unchanged` there holds them to release 1.5's
+hashes; R30 rebuilt its revision A byte for byte before the mend.
 
 ## Targets and results
 
-Figures of revisions A and B are from the clean-checkout run R19 (commit
-43f3efc), whose layouts R22 rebuilt byte for byte. Those of stepping C are
-from run R23 on the working build, whose layout R25 rebuilt byte for byte
-from a clean checkout, and those of stepping C metal from run R26 on the
-working build (commit a87c816), whose layout the clean-checkout runs R27
-and R29 rebuilt byte for byte with the same sign-off figures. Insertion and skew come from the
-project's own clock figures (`clock-figures`, `eco-checks-merge`,
-`eco-checks-revc`), the rest from the sign-off command. Slacks include 5%
-OCV and the specification's uncertainty. The sign-off DRC runs without
-the kit's density rules.
+Figures are from run R30 (working build, commit 12f061d). Insertion and
+skew come from the project's own clock figures (`clock-figures`,
+`eco-checks-merge`, `eco-checks-revc`), the rest from the sign-off
+command. Slacks include 5% OCV and the specification's uncertainty. The
+sign-off DRC runs without the kit's density rules.
 
-| target | specification | revision A | revision B | stepping C | stepping C metal |
+| target | specification | revision A | revision B | B metal | stepping C |
 |---|---|---|---|---|---|
-| clk_core | 115.2 MHz (8.68 ns), stepping C 122.88 MHz (8.138 ns) | 8.68 ns | 8.68 ns | 8.138 ns | 8.138 ns |
-| ten-symbol window | 116,736 cycles at most at 24 lanes | 115,271 | 115,271 | 115,271 | 115,271 |
-| setup, func, worst (slow) | met | +1.208 ns | +0.587 ns | +0.750 ns | +0.372 ns |
-| hold, func, worst (fast) | met | +0.083 ns | +0.083 ns | +0.082 ns | +0.082 ns |
-| setup, shift, worst (slow) | met | +6.464 ns | +6.445 ns | +4.587 ns | +4.587 ns |
-| hold, shift, worst (fast) | met | +0.066 ns | +0.067 ns | +0.019 ns | +0.019 ns |
-| clk_core insertion, slow / typ / fast | 3.0 ns at most | 1.941 / 1.205 / 0.799 ns | 1.942 / 1.205 / 0.799 ns | 2.119 / 1.319 / 0.872 ns | 2.119 / 1.319 / 0.872 ns |
-| clk_core skew, slow / typ / fast | 0.6 ns at most | 0.305 / 0.185 / 0.134 ns | 0.305 / 0.185 / 0.134 ns | 0.342 / 0.214 / 0.155 ns | 0.342 / 0.214 / 0.155 ns |
-| static IR drop, worst rail | 3% per rail | 2.17% (26.0 mV) | 2.17% (26.0 mV) | 2.11% (25.4 mV) | 2.11% (25.4 mV) |
-| utilization | 46% at RTL freeze | 45.68% | 45.82% | 46.12% | 46.12% |
-| power, workload at typical | - | 38.0 mW | 38.2 mW | 39.7 mW | 39.7 mW |
-| DRC / LVS | clean | clean / clean | clean / clean | clean / clean | clean / clean |
-
-All nine configurations of release 1.5 end SIGNOFF PASS, with no pending
-row, in the clean-checkout run R29 (commit 902dff0, 2 h 42 min at
-`THREADS=8`, 72 of 72 steps), and stepping C metal's release run on that
-build ends SIGNOFF PASS. The first eight are release 1.4 (commit 21182ca,
-R25) and the first seven release 1.3 (commit 9d8c22e, R22), rebuilt byte
-for byte. Stepping C metal's goals count the used spare flop, renamed to
-its register, as the sign-off does: 1 cell added and 1 removed, 0 moved
-and 0 resized. The own check `make cells-unchanged-revc-metal` reports
-the same change as 1 renamed and 0 added, removed, resized or moved.
+| clk_core | 115.2 MHz (8.68 ns), stepping C 122.88 MHz (8.138 ns) | 8.68 ns | 8.68 ns | 8.68 ns | 8.138 ns |
+| ten-symbol window | 116,736 cycles at most at 24 lanes | 115,271 | 115,271 | not finished | not finished |
+| setup, func, worst (slow) | met | +1.252 ns | +0.429 ns | +0.367 ns | +0.730 ns |
+| hold, func, worst (fast) | met | +0.089 ns | +0.089 ns | +0.089 ns | +0.080 ns |
+| setup, shift, worst (slow) | met | +7.520 ns | +7.520 ns | +7.520 ns | +6.977 ns |
+| hold, shift, worst (fast) | met | +0.089 ns | +0.089 ns | +0.089 ns | +0.036 ns |
+| clk_core insertion, slow / typ / fast | 3.0 ns at most | 1.977 / 1.225 / 0.798 ns | 1.977 / 1.225 / 0.798 ns | 1.977 / 1.225 / 0.798 ns | 2.083 / 1.300 / 0.864 ns |
+| clk_core skew, slow / typ / fast | 0.6 ns at most | 0.315 / 0.186 / 0.113 ns | 0.315 / 0.186 / 0.113 ns | 0.315 / 0.186 / 0.113 ns | 0.379 / 0.248 / 0.183 ns |
+| static IR drop, worst rail | 3% per rail | 2.25% (27.0 mV) | 2.25% (27.0 mV) | not finished | not finished |
+| utilization | 46% at RTL freeze | 45.93% | 46.08% | not finished | not finished |
+| power, workload at typical | - | 37.6 mW | 37.7 mW | not finished | not finished |
+| DRC / LVS | clean | clean / clean | clean / clean | not finished | not finished |
 
 | configuration | sign-off configuration | verdict | run | commit |
 |---|---|---|---|---|
-| revision A | `signoff/srch.toml` | SIGNOFF PASS | R29 | 902dff0 |
-| B without the merge rule | `signoff/srch_revb_floor.toml` | SIGNOFF PASS | R29 | 902dff0 |
-| revision B | `signoff/srch_revb.toml` | SIGNOFF PASS | R29 | 902dff0 |
-| B base | `signoff/srch_revb_spare.toml` | SIGNOFF PASS | R29 | 902dff0 |
-| B metal | `signoff/srch_revb_metal.toml` | SIGNOFF PASS | R29 | 902dff0 |
-| compact base | `signoff/srch_compact.toml` | SIGNOFF PASS | R29 | 902dff0 |
-| compact metal | `signoff/srch_compact_metal.toml` | SIGNOFF PASS | R29 | 902dff0 |
-| stepping C | `signoff/srch_revc.toml` | SIGNOFF PASS | R29 | 902dff0 |
-| stepping C metal | `signoff/srch_revc_metal.toml` | SIGNOFF PASS; release run SIGNOFF PASS | R29 | 902dff0 |
+| revision A | `signoff/srch.toml` | SIGNOFF PASS | R30 | 12f061d |
+| B without the merge rule | `signoff/srch_revb_floor.toml` | SIGNOFF PASS | R30 | 12f061d |
+| revision B | `signoff/srch_revb.toml` | SIGNOFF PASS | R30 | 12f061d |
+| B base | `signoff/srch_revb_spare.toml` | run not finished in the session: every check so far passed, DRC still running | R30 | 12f061d |
+| B metal | `signoff/srch_revb_metal.toml` | run not finished in the session: every check so far passed, DRC still running | R30 | 12f061d |
+| compact base | `signoff/srch_compact.toml` | not laid out from the mended RTL; release 1.5's layout SIGNOFF PASS | R29 | 902dff0 |
+| compact metal | `signoff/srch_compact_metal.toml` | not laid out from the mended RTL; release 1.5's layout SIGNOFF PASS | R29 | 902dff0 |
+| stepping C | `signoff/srch_revc.toml` | run not finished in the session: every check so far passed, DRC and mutants still running | R30 | 12f061d |
+| stepping C metal | `signoff/srch_revc_metal.toml` | not laid out from the mended RTL; release 1.5's layout SIGNOFF PASS | R29 | 902dff0 |
 
 The other configurations' figures, the layouts and views of each, the
 releases, the proofs and the remaining pictures are in
@@ -102,21 +118,27 @@ and in Verilator with the monitor of its OVERFLOW register's premises
 bound into the path list (`make overflow-premises`, R28), so that each
 simulator builds and runs that bench once. The steps run one at a time,
 each at a pinned eight cores (`CI_THREADS`), and the sign-off's bench
-runs take `-j` of the same count. So it took 966 s (16.1 minutes) from a
-fresh clone of bdf558b and 1,075 s (17.9 minutes) from one of a11f882,
-with an empty HOME on this machine, 14 of 14 steps each; at four cores, with that bench run twice in Verilator, it took
-1,183 s (19.7 minutes) from a fresh clone of 71a74a1, and CI on the
-landed commit 493f716 passed in 1,214 s.
+runs take `-j` of the same count. The sign-off's bench checks also run
+the directed enable bench (`tests/enable_tb.sv`). From a clone of 33966a2, at four cores beside three sign-off runs, CI
+took 2,984 s and passed 12 of 14 steps. `tb-revb-floor` and
+`overflow-premises` passed every run but summed 44.2 s and 43.9 s in
+Verilator under that load, over the 40 s budget. With release 1.5's
+bench it took 966 s from a fresh clone of bdf558b at eight cores on a
+quiet machine, 14 of 14 steps.
 
 `make` builds the routed GDS of revision A in `build/final/`. `make
-signoff` builds and signs off all nine configurations and runs every own
-script of each, and holds release 1.5's nine layouts to
-`runs/release-1.5.sha256` (and release 1.4's eight and release 1.3's
-seven to their own files). It fails unless every sign-off ends SIGNOFF
-PASS and every script passes. With all nine configurations it took
-2 h 42 min (9,745 s) from a clean checkout with `THREADS=8` and passed,
-72 of 72 steps (R29). With the eight configurations of release 1.4 it
-took 2 h 55 min (10,509 s, R25, 59 of 59 steps).
+signoff` builds and signs off all nine configurations, runs every own
+script of each, and holds the nine layouts to `runs/release-1.6.sha256`.
+It fails unless every sign-off ends SIGNOFF PASS and every script passes.
+From the mended RTL it does not pass yet: the layouts stop at compact
+base's merge-rule trial and at stepping C metal's stage (see above), and
+`runs/release-1.6.sha256` is written only once all nine are laid out.
+Run R30 ran the six other layouts, their sign-offs and their own scripts
+step by step on the working build. `make released-unchanged-1.5` and
+`make revb-unchanged` hold a build of commit 3b3ac3c to the hashes of
+releases 1.3 to 1.5 and 1.0; with release 1.5's nine configurations
+`make signoff` took 2 h 42 min (9,745 s) from a clean checkout of 902dff0
+with `THREADS=8` and passed, 72 of 72 steps (R29).
 `make release` then runs `signoff run --release` on the same build. `make
 views-A`, `views-B-floor`, `views-B`, `views-B-spare`, `views-B-metal`,
 `views-compact`, `views-compact-metal`, `views-C` and `views-C-metal` write the hand-off
@@ -126,11 +148,19 @@ views of each configuration to `build/views/`.
 
 Revisions A and B:
 
-- The merge rule halves the list loop's slack (+0.587 ns in revision B,
-  +0.589 ns in B metal, against +1.208 ns, R19), and a revision A NOR4 at
-  fanout 7 takes 0.86 ns of that path (R17).
+- The merge rule cuts the list loop's slack to +0.429 ns in revision B
+  and +0.367 ns in B metal, against +1.252 ns in revision A (R30). In
+  release 1.5 a revision A NOR4 at fanout 7 took 0.86 ns of that path
+  (R17).
+- Revision B timed at stepping C's 8.138 ns misses by -0.113 ns (R30),
+  where release 1.5's met it by +0.045 ns (R24), so stepping B parts laid
+  out from the mended RTL do not run at 122.88 MHz.
 - The surviving mutants listed in [tb/README.rst](tb/README.rst) are
-  reasoned unreachable, not proved.
+  reasoned unreachable, not proved, and mutant 98 survives again in
+  R30's draws, for a reason not analysed.
+- The enable bench (`tests/enable_tb.sv`) counts for mutants in the
+  sign-off but not at a release, where revision A's draw is 25 of 30
+  (83.3%, at least 85%), so a release run of it would fail.
 - The floor's clk_core flops have scan detours of up to 2.3 mm (R12).
 - Leaf clock nets are joined at 8 loads and B base's pool holds no
   flip-flop, so a change that needs a register needs new base masks.
@@ -145,7 +175,8 @@ Revisions A and B:
 - The sign-off mutant draw has no floor-logic mutant (planted faults stand
   in).
 
-The compact derivative:
+The compact derivative (release 1.5's layouts, R22, which still carry
+the old reset crossing):
 
 - Its pool has no general clusters, because the merge rule's targeted part
   and its ties fill the 1% budget (450 of 452), so any other later fix
@@ -161,24 +192,19 @@ The compact derivative:
 
 Stepping C:
 
-- Its release run (`signoff run --release`, 31 checks) ran on the working
-  build (R23), whose layout R25 rebuilt byte for byte; it was not repeated
-  on R25's build.
+- No release run (`signoff run --release`) was made on its layout from
+  the mended RTL (R30).
 - Its density rules were not run, and CI places it but does not run the
   early sign-off check on that placement.
-- Its worst shift hold is small: +0.019 ns, the core reset input to its
-  synchronizer at the fast corner (R23).
+- Its worst shift hold is small: +0.036 ns in the sign-off's timing report, the core reset input to its synchronizer at the fast corner (R30).
 - Its LEF abstract has revision A's size, pins and obstructions, but the
   antenna figures differ from revision A's on 111 pins (R23).
-- The capture activity behind its power figure (39.7 mW, R23) is about 7%
+- The capture activity behind its power figure (not finished in R30; 39.7 mW in R23, R30) is about 7%
   high, because the locked workload sends a sample every 15 cycles where
   122.88 MHz gives one every 16. The figure is an upper bound on capture.
-- Revision B timed at 8.138 ns meets the sign-off by only +0.045 ns (B
-  metal +0.047 ns), and the flow's own report gives -0.304 ns for its list
-  loop (R24). Stepping B parts therefore have 45 ps to spare at
-  122.88 MHz, and no more.
 
-Stepping C metal (R26, R29):
+Stepping C metal (release 1.5's layout, R26, R29, which still carries
+the old reset crossing):
 
 - Six masks change, one more than the aim: a single Via3 where the branch
   of `_04170_`, the only net that carries the last entry's distance test,
