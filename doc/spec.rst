@@ -1660,7 +1660,7 @@ synchronizer's first stage).
      - hold (ns)
    * - func
      - slow
-     - +0.730
+     - +0.729
      - +0.258
    * - func
      - typical
@@ -1681,7 +1681,7 @@ synchronizer's first stage).
    * - shift
      - fast
      - +7.693
-     - +0.036
+     - +0.035
 
 The func setup figure at the slow corner is the profile SRAM's read into
 u_profile.old_word[1].

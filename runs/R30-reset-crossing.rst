@@ -90,9 +90,9 @@ lines:
    SIGNOFF PASS srch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS srch_revb_floor: 30 passed; not applicable: rebuilt, levels, faults, record
    SIGNOFF PASS srch_revb: 30 passed; not applicable: rebuilt, levels, faults, record
-   srch_revb_spare: not finished in the session, every check so far passed, DRC still running
-   srch_revb_metal: not finished in the session, every check so far passed, DRC still running
-   srch_revc: not finished in the session, every check so far passed, DRC and mutants still running
+   SIGNOFF PASS srch_revb_spare: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS srch_revb_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS srch_revc: 30 passed; not applicable: rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -134,32 +134,32 @@ lines:
      - 46.08%
      - 86.7% / 85.0%
    * - ``srch_revb_spare``
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
+     - +1.236 ns
+     - +0.089 ns
+     - +7.520 ns
+     - +0.089 ns
+     - 2.25%
+     - 37.7 mW
+     - 46.12%
+     - 90.0% / 85.0%
    * - ``srch_revb_metal``
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
+     - +0.367 ns
+     - +0.089 ns
+     - +7.520 ns
+     - +0.089 ns
+     - 2.25%
+     - 37.7 mW
+     - 46.12%
+     - 86.7% / 85.0%
    * - ``srch_revc``
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
+     - +0.729 ns
+     - +0.080 ns
+     - +6.977 ns
+     - +0.035 ns
+     - 2.72%
+     - 39.1 mW
+     - 45.79%
+     - 86.7% / 85.0%
 
 Own scripts
 -----------

@@ -76,49 +76,49 @@ srch_revb_floor,timed_endpoints,41059
 srch_revb_floor,wire_length_um,2.33498e+06
 srch_revb_metal,bench_pass_cycles,268
 srch_revb_metal,bench_window_cycles,115271
-srch_revb_metal,cell_area_um2,796266
+srch_revb_metal,cell_area_um2,806635
 srch_revb_metal,core_area_um2,4.14911e+06
 srch_revb_metal,die_area_um2,4.24047e+06
-srch_revb_metal,excepted_endpoints,670
+srch_revb_metal,excepted_endpoints,654
 srch_revb_metal,exceptions,12
-srch_revb_metal,hold_slack_ns,0.066657
+srch_revb_metal,hold_slack_ns,0.089368
 srch_revb_metal,max_delays_ns,8.68
 srch_revb_metal,period_ns,8.68
-srch_revb_metal,power_mw,38.1536
-srch_revb_metal,setup_slack_ns,0.588989
-srch_revb_metal,synth_cells,36605
-srch_revb_metal,timed_endpoints,41075
-srch_revb_metal,wire_length_um,2.29511e+06
+srch_revb_metal,power_mw,37.7225
+srch_revb_metal,setup_slack_ns,0.367041
+srch_revb_metal,synth_cells,36474
+srch_revb_metal,timed_endpoints,41059
+srch_revb_metal,wire_length_um,2.35327e+06
 srch_revb_spare,bench_pass_cycles,268
 srch_revb_spare,bench_window_cycles,115271
-srch_revb_spare,cell_area_um2,796266
+srch_revb_spare,cell_area_um2,806635
 srch_revb_spare,core_area_um2,4.14911e+06
 srch_revb_spare,die_area_um2,4.24047e+06
-srch_revb_spare,excepted_endpoints,670
+srch_revb_spare,excepted_endpoints,654
 srch_revb_spare,exceptions,12
-srch_revb_spare,hold_slack_ns,0.066657
+srch_revb_spare,hold_slack_ns,0.089368
 srch_revb_spare,max_delays_ns,8.68
 srch_revb_spare,period_ns,8.68
-srch_revb_spare,power_mw,38.1528
-srch_revb_spare,setup_slack_ns,1.20818
-srch_revb_spare,synth_cells,36682
-srch_revb_spare,timed_endpoints,41075
-srch_revb_spare,wire_length_um,2.28293e+06
+srch_revb_spare,power_mw,37.7214
+srch_revb_spare,setup_slack_ns,1.23579
+srch_revb_spare,synth_cells,36520
+srch_revb_spare,timed_endpoints,41059
+srch_revb_spare,wire_length_um,2.33947e+06
 srch_revc,bench_pass_cycles,268
 srch_revc,bench_window_cycles,115271
-srch_revc,cell_area_um2,806846
+srch_revc,cell_area_um2,793165
 srch_revc,core_area_um2,4.14911e+06
 srch_revc,die_area_um2,4.24047e+06
-srch_revc,excepted_endpoints,670
+srch_revc,excepted_endpoints,654
 srch_revc,exceptions,12
-srch_revc,hold_slack_ns,0.018518
+srch_revc,hold_slack_ns,0.035471
 srch_revc,max_delays_ns,8.138
 srch_revc,period_ns,8.138
-srch_revc,power_mw,39.7355
-srch_revc,setup_slack_ns,0.750118
-srch_revc,synth_cells,36752
-srch_revc,timed_endpoints,41075
-srch_revc,wire_length_um,2.34533e+06
+srch_revc,power_mw,39.112
+srch_revc,setup_slack_ns,0.729494
+srch_revc,synth_cells,36704
+srch_revc,timed_endpoints,41059
+srch_revc,wire_length_um,2.27e+06
 srch_revc_metal,bench_pass_cycles,268
 srch_revc_metal,bench_window_cycles,115271
 srch_revc_metal,cell_area_um2,806846

@@ -66,28 +66,28 @@ sign-off DRC runs without the kit's density rules.
 | target | specification | revision A | revision B | B metal | stepping C |
 |---|---|---|---|---|---|
 | clk_core | 115.2 MHz (8.68 ns), stepping C 122.88 MHz (8.138 ns) | 8.68 ns | 8.68 ns | 8.68 ns | 8.138 ns |
-| ten-symbol window | 116,736 cycles at most at 24 lanes | 115,271 | 115,271 | not finished | not finished |
-| setup, func, worst (slow) | met | +1.252 ns | +0.429 ns | +0.367 ns | +0.730 ns |
+| ten-symbol window | 116,736 cycles at most at 24 lanes | 115,271 | 115,271 | 115,271 | 115,271 |
+| setup, func, worst (slow) | met | +1.252 ns | +0.429 ns | +0.367 ns | +0.729 ns |
 | hold, func, worst (fast) | met | +0.089 ns | +0.089 ns | +0.089 ns | +0.080 ns |
 | setup, shift, worst (slow) | met | +7.520 ns | +7.520 ns | +7.520 ns | +6.977 ns |
-| hold, shift, worst (fast) | met | +0.089 ns | +0.089 ns | +0.089 ns | +0.036 ns |
+| hold, shift, worst (fast) | met | +0.089 ns | +0.089 ns | +0.089 ns | +0.035 ns |
 | clk_core insertion, slow / typ / fast | 3.0 ns at most | 1.977 / 1.225 / 0.798 ns | 1.977 / 1.225 / 0.798 ns | 1.977 / 1.225 / 0.798 ns | 2.083 / 1.300 / 0.864 ns |
 | clk_core skew, slow / typ / fast | 0.6 ns at most | 0.315 / 0.186 / 0.113 ns | 0.315 / 0.186 / 0.113 ns | 0.315 / 0.186 / 0.113 ns | 0.379 / 0.248 / 0.183 ns |
-| static IR drop, worst rail | 3% per rail | 2.25% (27.0 mV) | 2.25% (27.0 mV) | not finished | not finished |
-| utilization | 46% at RTL freeze | 45.93% | 46.08% | not finished | not finished |
-| power, workload at typical | - | 37.6 mW | 37.7 mW | not finished | not finished |
-| DRC / LVS | clean | clean / clean | clean / clean | not finished | not finished |
+| static IR drop, worst rail | 3% per rail | 2.25% (27.0 mV) | 2.25% (27.0 mV) | 2.25% (27.0 mV) | 2.72% (32.6 mV) |
+| utilization | 46% at RTL freeze | 45.93% | 46.08% | 46.12% | 45.79% |
+| power, workload at typical | - | 37.6 mW | 37.7 mW | 37.7 mW | 39.1 mW |
+| DRC / LVS | clean | clean / clean | clean / clean | clean / clean | clean / clean |
 
 | configuration | sign-off configuration | verdict | run | commit |
 |---|---|---|---|---|
 | revision A | `signoff/srch.toml` | SIGNOFF PASS | R30 | 12f061d |
 | B without the merge rule | `signoff/srch_revb_floor.toml` | SIGNOFF PASS | R30 | 12f061d |
 | revision B | `signoff/srch_revb.toml` | SIGNOFF PASS | R30 | 12f061d |
-| B base | `signoff/srch_revb_spare.toml` | run not finished in the session: every check so far passed, DRC still running | R30 | 12f061d |
-| B metal | `signoff/srch_revb_metal.toml` | run not finished in the session: every check so far passed, DRC still running | R30 | 12f061d |
+| B base | `signoff/srch_revb_spare.toml` | SIGNOFF PASS | R30 | 12f061d |
+| B metal | `signoff/srch_revb_metal.toml` | SIGNOFF PASS | R30 | 12f061d |
 | compact base | `signoff/srch_compact.toml` | not laid out from the mended RTL; release 1.5's layout SIGNOFF PASS | R29 | 902dff0 |
 | compact metal | `signoff/srch_compact_metal.toml` | not laid out from the mended RTL; release 1.5's layout SIGNOFF PASS | R29 | 902dff0 |
-| stepping C | `signoff/srch_revc.toml` | run not finished in the session: every check so far passed, DRC and mutants still running | R30 | 12f061d |
+| stepping C | `signoff/srch_revc.toml` | SIGNOFF PASS | R30 | 12f061d |
 | stepping C metal | `signoff/srch_revc_metal.toml` | not laid out from the mended RTL; release 1.5's layout SIGNOFF PASS | R29 | 902dff0 |
 
 The other configurations' figures, the layouts and views of each, the
@@ -196,10 +196,10 @@ Stepping C:
   the mended RTL (R30).
 - Its density rules were not run, and CI places it but does not run the
   early sign-off check on that placement.
-- Its worst shift hold is small: +0.036 ns in the sign-off's timing report, the core reset input to its synchronizer at the fast corner (R30).
+- Its worst shift hold is small: +0.035 ns, the core reset input to its synchronizer, at the fast corner (R30).
 - Its LEF abstract has revision A's size, pins and obstructions, but the
   antenna figures differ from revision A's on 111 pins (R23).
-- The capture activity behind its power figure (not finished in R30; 39.7 mW in R23, R30) is about 7%
+- The capture activity behind its power figure (39.1 mW, R30) is about 7%
   high, because the locked workload sends a sample every 15 cycles where
   122.88 MHz gives one every 16. The figure is an upper bound on capture.
 
