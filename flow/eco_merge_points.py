@@ -337,8 +337,11 @@ def main():
 
     # A netlist synthesized from the floor-patched RTL (the compact layout's) also takes
     # cand_energy >= energy_q[i] into the merge decision inside larger gates, where no net carries a
-    # gated loss. Its loads outside the B compare's own fan-in move to that compare.
+    # gated loss. Its loads outside the B compare's own fan-in move to that compare. The patches
+    # above already take the B rule, so their own loads stay: the last entry's reject reads the
+    # equal compare as it is.
     if arguments.folded_compares:
+        patched = set(eco.new_cells)
         for line in SKIPPED:
             log.append(line)
         count = 0
@@ -348,7 +351,7 @@ def main():
             term = (signature(reference.compare(i)), f'compare[{i}]', 0)
             if not any(eco.locate(term[0])):
                 term = (signature(reference.goes_before(i)), f'goes_before[{i}]', 0)
-            pins, cells = correct(eco, patches, f'at_least{i}', signature(at_least), [term])
+            pins, cells = correct(eco, patches, f'at_least{i}', signature(at_least), [term], keep=patched)
             if pins:
                 log.append(f'at_least[{i}]: {cells} cells, {len(pins)} pins moved')
                 count += 1
@@ -359,7 +362,7 @@ def main():
             term = (signature(reference.smaller(i)), f'smaller[{i}]', 0)
             if not any(eco.locate(term[0])):
                 term = (signature(reference.goes_before(i)), f'goes_before[{i}]', 0)
-            pins, cells = correct(eco, patches, f'equal{i}', equal, [(equal, f'equal[{i}]', 0), term])
+            pins, cells = correct(eco, patches, f'equal{i}', equal, [(equal, f'equal[{i}]', 0), term], keep=patched)
             if pins:
                 log.append(f'equal[{i}]: {cells} cells, {len(pins)} pins moved')
                 count += 1
@@ -479,9 +482,10 @@ def near_misses(eco, new, seed, log):
     return len(frontier)
 
 
-def correct(eco, folder, label, value, terms):
+def correct(eco, folder, label, value, terms, keep=()):
     """Every root of a function that still has loads moves to the AND of the terms, each term a
-    function with the polarity it takes. Returns the pins moved and the cells."""
+    function with the polarity it takes, but for the loads of the cells in keep. Returns the pins
+    moved and the cells."""
     positive, negative = eco.locate(value)
     roots = [(net, polarity) for net, polarity in eco.roots(positive, negative) if eco.loads(net)]
     if not roots:
@@ -509,7 +513,7 @@ def correct(eco, folder, label, value, terms):
     patch = synthesize(folder, top, text, eco.library)
     ports = eco.splice(patch, inputs, label)
     # Loads that build a term themselves keep the old net, or the patch would close a loop.
-    skip = fanin_cells(eco, [net for port, net in inputs.items()])
+    skip = fanin_cells(eco, [net for port, net in inputs.items()]) | set(keep)
     pins = []
     for net, polarity in roots:
         pins += eco.rewire([net] if not polarity else [], [net] if polarity else [],
