@@ -1179,13 +1179,13 @@ REVCM_REGISTER := u_pathlist.overflow_q$$_DFFE_PP0P_
 REVCM_SCRIPTS := flow/setup.tcl flow/eco_rectify.py flow/eco_merge_points.py flow/overflow_points.py \
 	flow/overflow_metal.tcl flow/trim_def.py flow/overflow_route.tcl flow/splice_def.py flow/overflow_finish.tcl \
 	flow/mask_count.py flow/mask_diff.py flow/cells_unchanged.py
-# The new wiring's layers. Its masks are Metal1 to Metal3 with Via1 and Via2, and Via3 where a
-# branch lands on a net's Metal4 wire (runs/ has the attempts and the net). A branch of a net with
-# wiring above Metal3 is routed with every layer up to stepping C's top signal layer open.
+# The new wiring's layers, and the masks that it may change. A branch of a net with wiring above
+# Metal3 is routed up to Metal3 too, from its anchor pin with its old wiring held (runs/ has the
+# attempts).
 REVCM_LAYERS := Metal1-Metal3
-REVCM_MASKS := Metal1,Via1,Metal2,Via2,Metal3,Via3
+REVCM_MASKS := Metal1,Via1,Metal2,Via2,Metal3
 REVCM_ENV = SRCH_THREADS=$(THREADS) SRCH_SDC=$(REVC_FUNC_SDC) SRCH_LAYERS=$(REVCM_LAYERS) \
-	SRCH_TOP_LAYER=$(lastword $(subst -, ,$(REVCM_LAYERS))) SRCH_DEEP_TOP=Metal5 SRCH_ROUTE_MODE=held SRCH_ROUTE_NETS=$(REVCM_STAGE)/edit/route_nets.txt
+	SRCH_TOP_LAYER=$(lastword $(subst -, ,$(REVCM_LAYERS))) SRCH_ROUTE_MODE=held SRCH_ROUTE_NETS=$(REVCM_STAGE)/route_nets.txt
 
 .PHONY: revc-metal-sources revc-metal-synth revc-metal-stage revc-metal-final revc-metal-layouts eco-checks-revc-metal \
 	cells-unchanged-revc-metal masks-revc-metal revc-metal-faults eq-revc-metal four-state-revc-metal \
@@ -1198,8 +1198,8 @@ revc-metal-sources:
 revc-metal-synth: revc-metal-sources
 	$(REVCM_MAKE) synth
 
-# Points, edits, the trim of the nets that lose a pin, the two routing passes each spliced into the
-# DEF, the checks and the database, then extraction, timing, the GDS and the masks against stepping C.
+# Points, edits, the trim of the nets that lose a pin, the routing pass spliced into the DEF, the checks and the database, then extraction, timing, the GDS and the
+# masks against stepping C.
 revc-metal-stage: FUNC_SDC := $(REVC_FUNC_SDC)
 revc-metal-stage: SHIFT_SDC := $(REVC_SHIFT_SDC)
 revc-metal-stage:
@@ -1215,16 +1215,14 @@ revc-metal-stage:
 			SRCH_CHAINS=$(ROUTED_C)/scan_chains.txt SRCH_REGISTER='$(REVCM_REGISTER)' \
 			$(call RUN_LAYOUT,$(REVCM_STAGE)/edit.log,flow/overflow_metal.tcl); \
 		python3 flow/trim_def.py $(REVCM_STAGE)/edit/edited.def $(REVCM_STAGE)/edit/trim_pins.txt \
-			--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --out $(REVCM_STAGE)/trimmed.def; \
-		start=$(REVCM_STAGE)/trimmed.def; \
-		for pass in deep shallow; do \
-			SRCH_PASS=$$pass SRCH_EDITED_DEF=$$start SRCH_OUT=$(REVCM_STAGE)/$$pass \
-				$(call RUN_LAYOUT,$(REVCM_STAGE)/route_$$pass.log,flow/overflow_route.tcl); \
-			python3 flow/splice_def.py $$start $(REVCM_STAGE)/$$pass/routed_nets.def $(REVCM_STAGE)/$$pass/routed.txt \
-				--out $(REVCM_STAGE)/spliced_$$pass.def || exit 1; \
-			start=$(REVCM_STAGE)/spliced_$$pass.def; \
-		done; \
-		SRCH_SPLICED_DEF=$$start SRCH_SETTINGS=$(ROUTED_C)/srch_settings.json SRCH_OUT=$(REVCM_STAGE) \
+			--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --out $(REVCM_STAGE)/trimmed.def \
+			--route-nets $(REVCM_STAGE)/edit/route_nets.txt --route-out $(REVCM_STAGE)/route_nets.txt || exit 1; \
+		SRCH_PASS=shallow SRCH_EDITED_DEF=$(REVCM_STAGE)/trimmed.def SRCH_OUT=$(REVCM_STAGE)/shallow \
+			$(call RUN_LAYOUT,$(REVCM_STAGE)/route_shallow.log,flow/overflow_route.tcl); \
+		python3 flow/splice_def.py $(REVCM_STAGE)/trimmed.def $(REVCM_STAGE)/shallow/routed_nets.def \
+			$(REVCM_STAGE)/shallow/routed.txt --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+			--out $(REVCM_STAGE)/spliced_shallow.def || exit 1; \
+		SRCH_SPLICED_DEF=$(REVCM_STAGE)/spliced_shallow.def SRCH_SETTINGS=$(ROUTED_C)/srch_settings.json SRCH_OUT=$(REVCM_STAGE) \
 			$(call RUN_LAYOUT,$(REVCM_STAGE)/finish.log,flow/overflow_finish.tcl); \
 		cp $(REVCM_STAGE)/edit/scan_chains.txt $(REVCM_STAGE)/scan_chains.txt; \
 		$(call FINISH_STAGE,$(REVCM_STAGE)); \
@@ -1301,7 +1299,7 @@ revc-metal-feed-points:
 # doc/images/srch_revc_metal_change.png is a copy of this.
 revc-metal-picture:
 	@mkdir -p $(REVCM)/picture
-	export SRCH_IN=$(ROUTED_C-metal)/srch.def SRCH_OUT=$(REVCM)/picture SRCH_ROUTE_NETS=$(REVCM_STAGE)/edit/route_nets.txt \
+	export SRCH_IN=$(ROUTED_C-metal)/srch.def SRCH_OUT=$(REVCM)/picture SRCH_ROUTE_NETS=$(REVCM_STAGE)/route_nets.txt \
 		QT_QPA_PLATFORM=offscreen; \
 		openroad -no_init -no_splash -exit flow/overflow_picture.tcl > $(REVCM)/picture/picture.log 2>&1 \
 			|| { tail -n 25 $(REVCM)/picture/picture.log; exit 1; }

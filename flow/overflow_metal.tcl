@@ -88,8 +88,8 @@ close $file
 
 # DEPTH
 # The new wiring stays on the layers up to SRCH_TOP_LAYER. A net whose old wiring reaches higher
-# can only take a branch from a router that may touch those layers too, so such a net is taken
-# only where no other is within the penalty's distance.
+# takes its branch with that wiring held, which leaves the router fewer ways into it, so such a net
+# is taken only where no other is within the penalty's distance.
 set top_level [[[ord::get_db_tech] findLayer $::env(SRCH_TOP_LAYER)] getRoutingLevel]
 set deep_penalty [expr {1000 * $units}]
 set shape [odb::dbShape]
@@ -194,23 +194,57 @@ set port_input [$port_buffer findITerm A]
 set port_place [center $port_buffer]
 
 # GATES
+# Where a net carries the near-above term of the last entry in its true form:
 #   valid_full_n = nand2(cand_valid, list_full)
 #   valid_full   = inv(valid_full_n)
 #   no_near      = nor2(near above the last entry, distance test of the last entry)
 #   hold_n       = a21oi(valid_full, no_near, overflow_q)     ~(set | overflow_q)
 #   next         = nor2(clear, hold_n)                        ~clear & (set | overflow_q)
-set gate_masters {
-  valid_full_n sg13g2_nand2_1
-  valid_full sg13g2_inv_1
-  no_near sg13g2_nor2_1
-  hold_n sg13g2_a21oi_1
-  next sg13g2_nor2_1
-  report sg13g2_buf_4
+# Where only its complement is carried, the distance test joins the full test first, and the
+# complement goes straight into the a21oi:
+#   valid_full_n = nand2(cand_valid, list_full)
+#   valid_far    = nor2(valid_full_n, distance test of the last entry)
+#   hold_n       = a21oi(valid_far, ~near above the last entry, overflow_q)
+#   next         = nor2(clear, hold_n)
+if {[dict exists $points "near_above_last 1"] || ![dict exists $points "near_above_last 0"]} {
+  set structure true_near
+  set gate_masters {
+    valid_full_n sg13g2_nand2_1
+    valid_full sg13g2_inv_1
+    no_near sg13g2_nor2_1
+    hold_n sg13g2_a21oi_1
+    next sg13g2_nor2_1
+    report sg13g2_buf_4
+  }
+  set gate_inputs {
+    valid_full_n A cand_valid 1 valid_full_n B list_full 1 no_near A near_above_last 1
+    no_near B distance_last 1 next A clear 1
+  }
+  set gate_nets {
+    overflow_valid_full_n valid_full_n Y {valid_full A}
+    overflow_valid_full valid_full Y {hold_n A1}
+    overflow_no_near no_near Y {hold_n A2}
+  }
+} else {
+  set structure complement_near
+  set gate_masters {
+    valid_full_n sg13g2_nand2_1
+    valid_far sg13g2_nor2_1
+    hold_n sg13g2_a21oi_1
+    next sg13g2_nor2_1
+    report sg13g2_buf_4
+  }
+  set gate_inputs {
+    valid_full_n A cand_valid 1 valid_full_n B list_full 1 valid_far B distance_last 1
+    hold_n A2 near_above_last 0 next A clear 1
+  }
+  set gate_nets {
+    overflow_valid_full_n valid_full_n Y {valid_far A}
+    overflow_valid_far valid_far Y {hold_n A1}
+  }
 }
-set gate_inputs {
-  valid_full_n A cand_valid 1 valid_full_n B list_full 1 no_near A near_above_last 1
-  no_near B distance_last 1 next A clear 1
-}
+lappend gate_nets overflow_hold_n hold_n Y {next B} overflow_next next Y {flop D} overflow_report report X {port_buffer A}
+puts "gate structure: $structure"
 
 # A term that no net carries in the polarity that its gate takes comes from a net of the other
 # polarity through a pooled inverter of its own.
@@ -269,6 +303,30 @@ set flop_place [center $flop]
 set flop_pool_name [$flop getName]
 
 # EDITS
+# A pin is written with its layer where all of its shapes lie on one, so that the trim tells a via
+# that stands over the pin from one that lands on it.
+proc pin_layer {boxes} {
+  set layers {}
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL"} {
+      dict set layers [$layer getName] 1
+    }
+  }
+  if {[dict size $layers] == 1} {
+    return [lindex [dict keys $layers] 0]
+  }
+  return -
+}
+
+proc iterm_layer {iterm} {
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    set shapes [concat $shapes [$mpin getGeometry]]
+  }
+  return [pin_layer $shapes]
+}
+
 set touched {}
 set lost_boxes {}
 set gained {}
@@ -277,7 +335,7 @@ proc cut {iterm} {
   if {$net ne "NULL"} {
     dict set ::touched [$net getName] lost
     set box [$iterm getBBox]
-    dict lappend ::lost_boxes [$net getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    dict lappend ::lost_boxes [$net getName] [list [iterm_layer $iterm] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     $iterm disconnect
   }
 }
@@ -334,16 +392,18 @@ foreach {role pin function polarity} $gate_inputs {
   }
 }
 
-foreach {name driver pin loads} [list \
-  overflow_valid_full_n $valid_full_n Y [list $valid_full A] \
-  overflow_valid_full $valid_full Y [list $hold_n A1] \
-  overflow_no_near $no_near Y [list $hold_n A2] \
-  overflow_hold_n $hold_n Y [list $next B] \
-  overflow_next $next Y [list $flop D] \
-  overflow_report $report X [list $port_buffer A]] {
+set port_buffer_inst $port_buffer
+foreach {name driver pin loads} $gate_nets {
   set net [new_net $name]
-  [$driver findITerm $pin] connect $net
-  foreach {inst load} $loads {
+  [[set $driver] findITerm $pin] connect $net
+  foreach {role load} $loads {
+    if {$role eq "flop"} {
+      set inst $flop
+    } elseif {$role eq "port_buffer"} {
+      set inst $port_buffer_inst
+    } else {
+      set inst [set $role]
+    }
     set iterm [$inst findITerm $load]
     cut $iterm
     $iterm connect $net
@@ -563,11 +623,15 @@ proc write_pins {file net} {
   puts $file [$net getName]
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
-    puts $file "[$net getName] - [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    puts $file "[$net getName] [iterm_layer $iterm] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
-    puts $file "[$net getName] - [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      set shapes [concat $shapes [$bpin getBoxes]]
+    }
+    puts $file "[$net getName] [pin_layer $shapes] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   }
   foreach box [dict get $::lost_boxes [$net getName]] {
     puts $file "[$net getName] lost [join $box]"

@@ -76,12 +76,13 @@ proc hold_wire {net} {
   return $count
 }
 
-# PASSES
-# A branch of a net whose old wiring reaches above the new wiring's layers is routed first, with
-# every layer open to the detailed router and the global router kept off the upper ones, because
-# the router strips wiring above its top layer. Every other net follows in a second pass with the
-# top layer at the new wiring's, around the branches of the first.
+# PASS
+# Every net of the route list but the trimmed ones is routed in one pass up to the new wiring's top
+# layer, around the held wiring of every other net.
 set pass $::env(SRCH_PASS)
+if {$pass ne "shallow"} {
+  error "SRCH_PASS: only the pass up to $::env(SRCH_LAYERS) is left (shallow), not $pass"
+}
 set top_level [[[ord::get_db_tech] findLayer [lindex [split $::env(SRCH_LAYERS) -] 1]] getRoutingLevel]
 proc deep {net} {
   set wire [$net getWire]
@@ -114,17 +115,39 @@ foreach entry $entries {
   if {$net eq "NULL"} {
     error "no net $name"
   }
-  if {$kind eq "trim"} {
+  if {$kind eq "trim" || [dict exists $routed $name]} {
     continue
   }
-  # A net routed whole in the second pass has no wiring in the first, where its old stubs would
-  # stand on pins that now belong to other nets.
+  # A net routed whole starts without wiring, because its old stubs would stand on pins that now
+  # belong to other nets.
   if {$kind eq "whole" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  set first [expr {$kind eq "branch" && [deep $net]}]
-  if {$first != ($pass eq "deep")} {
-    continue
+  # ANCHORED BRANCH
+  # A branch of a net whose wiring reaches above the top layer would lose that wiring to the
+  # router, and with its wiring held the router joins the net's pieces anew below the top layer.
+  # Its wiring is therefore held whole as special wiring of the net, every old pin but the anchor
+  # (the one nearest the new loads) leaves the net in this scratch database, and the router joins
+  # the anchor and the new pins alone. The splice adds the new wiring to the old.
+  if {$kind eq "branch" && [deep $net]} {
+    lassign $entry kind name anchor pins
+    if {[llength [$net getBTerms]] > 0} {
+      error "branch $name: a net with a port is not anchored"
+    }
+    set kept 0
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {$pin eq $anchor || $pin in $pins} {
+        incr kept
+        continue
+      }
+      $iterm disconnect
+    }
+    if {$kept != [llength $pins] + 1} {
+      error "branch $name: anchor $anchor or the new pins $pins are not on the net"
+    }
+    hold_wire $net
+    set kind anchored
   }
   dict set routed $name $kind
   puts $file [list $kind $name]
@@ -143,22 +166,9 @@ foreach net [$block getNets] {
 }
 puts "held: $held nets, $held_shapes shapes; routed: [dict size $routed] nets"
 
-if {$pass eq "shallow"} {
-  set_routing_layers -signal $::env(SRCH_LAYERS)
-  global_route -verbose
-  detailed_route -output_drc $out/route_drc.rpt -verbose 1
-} else {
-  set bottom [lindex [split $::env(SRCH_LAYERS) -] 0]
-  set_routing_layers -signal $bottom-$::env(SRCH_DEEP_TOP)
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level \
-      && [$layer getRoutingLevel] <= [[[ord::get_db_tech] findLayer $::env(SRCH_DEEP_TOP)] getRoutingLevel]} {
-      set_global_routing_layer_adjustment [$layer getName] 1.0
-    }
-  }
-  global_route -verbose
-  detailed_route -output_drc $out/route_drc.rpt -verbose 1
-}
+set_routing_layers -signal $::env(SRCH_LAYERS)
+global_route -verbose
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
 
 # Only the routed nets go to the splice, each with all of its wiring.
 foreach net [$block getNets] {

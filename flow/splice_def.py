@@ -1,11 +1,54 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from trim_def import pieces, via_layers
+
 # The nets that the router took in a scratch database go back into the edited DEF with the wiring
 # that it left them: a net routed whole with its new wiring, a branch with its old wiring and the
-# new segments. Every other statement stays as it was.
+# new segments. An anchored branch was routed from its anchor pin alone with its old wiring held, so
+# its new wiring joins the old wiring of the edited DEF. Where the router's new via into the anchor
+# pin stands beside the old via into that pin, the new cut is left out and a short run on the via's
+# top layer joins the new wiring to the old via, since the two cuts would short. Every other statement stays as
+# it was.
+
+# Two vias of one layer pair nearer than this, in both directions, are one way into the same pin.
+BESIDE = 250
+
+
+def text_of(piece):
+    if piece[0] == 'wire':
+        return f'{piece[4]} ( {piece[2][0]} {piece[2][1]} ) ( {piece[3][0]} {piece[3][1]} )'
+    return f'{piece[1]} ( {piece[2][0]} {piece[2][1]} ) {piece[3]}'
+
+
+def join_anchored(old_routing, new_routing, layer_of_via, name):
+    """The new wiring added to the old, without a new via beside an old via of the same layers."""
+    old_vias = [(layer_of_via[piece[3]], piece[2]) for piece in pieces(old_routing, layer_of_via)
+                if piece[0] == 'via']
+    kept = []
+    dropped = 0
+    for piece in pieces(new_routing, layer_of_via):
+        beside = [point for layers, point in old_vias if piece[0] == 'via' and layers == layer_of_via[piece[3]]
+                  and abs(point[0] - piece[2][0]) <= BESIDE and abs(point[1] - piece[2][1]) <= BESIDE
+                  and point != piece[2]]
+        if beside:
+            # A short run on the via's top layer joins the new wiring to the old via.
+            top = layer_of_via[piece[3]][1]
+            (x0, y0), (x1, y1) = piece[2], beside[0]
+            if x0 != x1:
+                kept.append(f'{top} ( {x0} {y0} ) ( {x1} {y0} )')
+            if y0 != y1:
+                kept.append(f'{top} ( {x1} {y0} ) ( {x1} {y1} )')
+            dropped += 1
+            continue
+        kept.append(text_of(piece))
+    if dropped:
+        print(f'{name}: {dropped} new vias beside old ones left out')
+    return '\n      NEW '.join([old_routing] + kept)
 
 SECTION = r'^{0}\s+(\d+)\s*;\n(.*?)^END {0}\n'
 
@@ -48,6 +91,7 @@ def main():
     parser.add_argument('routed', help='DEF of the scratch database, with the routed nets only')
     parser.add_argument('nets', help='the routed nets: whole NET or branch NET, one a line')
     parser.add_argument('--out', required=True)
+    parser.add_argument('--lef', help='technology LEF, for the vias of anchored branches')
     arguments = parser.parse_args()
 
     edited = open(arguments.edited).read()
@@ -95,11 +139,17 @@ def main():
             nets[statement.split()[1]] = f'{head} ;\n'
             lengths[name] = kind
             continue
-        if kind not in ('whole', 'branch'):
+        if kind not in ('whole', 'branch', 'anchored'):
             sys.exit(f'net {name}: unknown kind {kind}')
-        if kind == 'branch' and not old_routing:
+        if kind in ('branch', 'anchored') and not old_routing:
             sys.exit(f'net {name}: a branch of a net that has no wiring')
         routing = new_routing
+        if kind == 'anchored':
+            if not new_routing:
+                sys.exit(f'net {name}: the router left the anchored branch without wiring')
+            if not arguments.lef:
+                sys.exit(f'net {name}: an anchored branch needs --lef')
+            routing = join_anchored(old_routing, new_routing, via_layers(arguments.lef, edited), name)
         nets[statement.split()[1]] = f'{head}\n      + ROUTED {routing} ;\n'
         lengths[name] = kind
 
@@ -114,7 +164,8 @@ def main():
     with open(arguments.out, 'w') as file:
         file.write(text)
     print(f'spliced: {sum(k == "whole" for k in lengths.values())} nets whole, '
-          f'{sum(k == "branch" for k in lengths.values())} branches, {len(added_vias)} vias added')
+          f'{sum(k == "branch" for k in lengths.values())} branches, '
+          f'{sum(k == "anchored" for k in lengths.values())} anchored branches, {len(added_vias)} vias added')
 
 
 if __name__ == '__main__':

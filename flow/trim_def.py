@@ -8,13 +8,17 @@ import sys
 # piece meets it, and a piece whose end reaches no other piece and no kept pin is taken away, again
 # and again, until every end is joined. What is left is written back piece by piece, which changes
 # no shape.
+#
+# Wiring that stands on the layer above a lost pin, inside the pin's box, would crowd the access of
+# the net that takes the pin over, so it is cut there too. A net whose kept pins are no longer joined
+# after the trim is named in the route list as a branch, for the router to join its pieces again.
 
 POINT = re.compile(r'\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)')
 TOKEN = re.compile(r'\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)|RECT\s*\([^)]*\)|\S+')
 
 
 def read_pins(path):
-    """NET -> boxes of its kept pins as (layer or None, x0, y0, x1, y1), and of its lost pins."""
+    """NET -> boxes of its kept pins, and of its lost pins, each as (layer or None, x0, y0, x1, y1)."""
     pins = {}
     lost = {}
     for line in open(path):
@@ -25,12 +29,16 @@ def read_pins(path):
         if len(words) == 1:
             pins.setdefault(name, [])
             continue
-        box = tuple(int(word) for word in words[2:6])
         if words[1] == 'lost':
-            lost.setdefault(name, []).append(box)
+            if len(words) != 7:
+                sys.exit(f'{path}: a lost pin needs a layer and four coordinates: {line.strip()}')
+            layer = None if words[2] == '-' else words[2]
+            lost.setdefault(name, []).append((layer,) + tuple(int(word) for word in words[3:7]))
             continue
+        if len(words) != 6:
+            sys.exit(f'{path}: a kept pin needs a layer and four coordinates: {line.strip()}')
         layer = None if words[1] == '-' else words[1]
-        pins.setdefault(name, []).append((layer,) + box)
+        pins.setdefault(name, []).append((layer,) + tuple(int(word) for word in words[2:6]))
     return pins, lost
 
 
@@ -80,7 +88,10 @@ def on_segment(point, p, q):
 
 
 def trim(routing, pins, lost, layer_of_via):
+    """The kept pieces as DEF text, the count taken away, the count of pieces, and whether the kept
+    pins are still joined."""
     found = pieces(routing, layer_of_via)
+    above = {bottom: top for bottom, top in layer_of_via.values() if bottom != top}
     # points of each layer where pieces end
     points = {}
     for piece in found:
@@ -112,13 +123,19 @@ def trim(routing, pins, lost, layer_of_via):
     # A point inside a lost pin is no terminal, even where a kept pin's box reaches over it.
     def terminal(node):
         layer, (x, y) = node
-        if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in lost):
+        if any(x0 <= x <= x1 and y0 <= y <= y1 for _, x0, y0, x1, y1 in lost):
             return False
         return any((pin_layer is None or pin_layer == layer) and x0 <= x <= x1 and y0 <= y <= y1
                    for pin_layer, x0, y0, x1, y1 in pins)
 
+    # A point on the layer above a lost pin, inside its box, blocks the pin's new access.
+    def blocking(node):
+        layer, (x, y) = node
+        return any(pin_layer is not None and above.get(pin_layer) == layer and x0 <= x <= x1 and y0 <= y <= y1
+                   for pin_layer, x0, y0, x1, y1 in lost)
+
     # PRUNE
-    alive = [True] * len(edges)
+    alive = [kind == 'patch' or not any(blocking(node) for node in nodes) for kind, nodes, _ in edges]
     while True:
         degree = {}
         for index, (kind, nodes, _) in enumerate(edges):
@@ -137,8 +154,34 @@ def trim(routing, pins, lost, layer_of_via):
     joined = {node for index, (kind, nodes, _) in enumerate(edges) if alive[index] and kind != 'patch'
               for node in nodes}
     for index, (kind, nodes, _) in enumerate(edges):
-        if kind == 'patch' and nodes[0] not in joined:
+        if kind == 'patch' and (nodes[0] not in joined or blocking(nodes[0])):
             alive[index] = False
+
+    # JOINED: the kept pieces and the kept pins form one whole, where each pin counts as reached
+    # by a kept piece that ends on it.
+    parent = {}
+
+    def find(node):
+        while parent.setdefault(node, node) != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    for index, (kind, nodes, _) in enumerate(edges):
+        if alive[index] and kind != 'patch':
+            for node in nodes[1:]:
+                parent[find(node)] = find(nodes[0])
+    groups = set()
+    for pin in pins:
+        pin_layer, x0, y0, x1, y1 = pin
+        reached = [node for node in joined if (pin_layer is None or pin_layer == node[0])
+                   and x0 <= node[1][0] <= x1 and y0 <= node[1][1] <= y1]
+        if not reached:
+            groups.add(('pin',) + pin)
+        else:
+            groups.add(find(reached[0]))
+    groups |= {find(node) for node in joined}
+    whole = len(groups) <= 1
 
     texts = []
     for index, (kind, nodes, data) in enumerate(edges):
@@ -153,7 +196,7 @@ def trim(routing, pins, lost, layer_of_via):
         else:
             layer, point, rect = data
             texts.append(f'{layer} ( {point[0]} {point[1]} ) {rect}')
-    return texts, sum(not flag for flag in alive), len(edges)
+    return texts, sum(not flag for flag in alive), len(edges), whole
 
 
 def via_layers(lef_path, def_text):
@@ -190,7 +233,11 @@ def main():
     parser.add_argument('pins', help='NET, then one line per pin: NET LAYER|-|lost X0 Y0 X1 Y1')
     parser.add_argument('--lef', required=True)
     parser.add_argument('--out', required=True)
+    parser.add_argument('--route-nets', help='route list of the edit, read')
+    parser.add_argument('--route-out', help='route list with a branch for each net left in pieces, written')
     arguments = parser.parse_args()
+    if bool(arguments.route_nets) != bool(arguments.route_out):
+        sys.exit('--route-nets and --route-out go together')
 
     text = open(arguments.edited).read()
     layer_of_via = via_layers(arguments.lef, text)
@@ -200,6 +247,7 @@ def main():
         sys.exit(f'{arguments.edited}: no NETS section')
     body = match.group(1)
     done = set()
+    split = []
 
     def replace(statement):
         text = statement.group(0)
@@ -214,8 +262,10 @@ def main():
         routing = text[routed.end():].rstrip().rstrip(';')
         if re.search(r'\+\s*[A-Z]', routing):
             sys.exit(f'net {name}: a keyword follows its routing')
-        kept, removed, total = trim(routing, pins[name], lost.get(name, []), layer_of_via)
-        print(f'{name}: {removed} of {total} pieces taken away')
+        kept, removed, total, whole = trim(routing, pins[name], lost.get(name, []), layer_of_via)
+        print(f'{name}: {removed} of {total} pieces taken away{"" if whole else ", left in pieces"}')
+        if not whole:
+            split.append(name)
         if not kept:
             return f'{head} ;\n'
         return f'{head}\n      + ROUTED ' + '\n      NEW '.join(kept) + ' ;\n'
@@ -226,6 +276,15 @@ def main():
         sys.exit(f'nets not found: {" ".join(sorted(missing))}')
     with open(arguments.out, 'w') as file:
         file.write(text[:match.start(1)] + body + text[match.end(1):])
+    if arguments.route_nets:
+        lines = [line.rstrip('\n') for line in open(arguments.route_nets) if line.strip()]
+        # Tcl lists: a word with a backslash is braced
+        words = [[braced or bare for braced, bare in re.findall(r'\{([^}]*)\}|(\S+)', line)] for line in lines]
+        branched = {entry[1] for entry in words if entry[0] in ('branch', 'whole')}
+        lines += [f'branch {{{name}}}' if re.search(r'[\\\[\]{} ]', name) else f'branch {name}'
+                  for name in split if name not in branched]
+        with open(arguments.route_out, 'w') as file:
+            file.write('\n'.join(lines) + '\n')
 
 
 if __name__ == '__main__':

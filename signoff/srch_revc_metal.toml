@@ -8,17 +8,16 @@ gds = "build/revc_metal/final/srch.gds"
 
 # FROZEN
 # Stepping C metal brings one spare flop of stepping C's general pool into use with pooled gates,
-# so cells, fill and their places are stepping C's, and so are the wires of every layer above
-# Metal4. Metal4 keeps its shapes too (the masks check compares both GDS files), but one of its wires
-# is written as two segments where a new Via3 lands on it. The used flop gains a clock pin on a
-# clk_core leaf, so the tree's sinks grow by one.
+# so cells, fill and their places are stepping C's, and so are the wires of Via3 and every layer
+# above it: the new wiring stays on Metal1 to Metal3 with Via1 and Via2. The used flop gains a clock
+# pin on a clk_core leaf, so the tree's sinks grow by one.
 
 [frozen]
 start = "build/revc/routed/srch.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["u_pathlist.overflow_q*", "spare_report_12"]
-reason = "one flop under its two names: the spare flop spare_report_12 of the report's cluster becomes the register u_pathlist.overflow_q and joins a clk_core leaf buffer as a new sink; the tree's buffers, places and other sinks are unchanged"
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["u_pathlist.overflow_q*", "spare_pathlist_13"]
+reason = "one flop under its two names: the spare flop spare_pathlist_13 of the path list's cluster becomes the register u_pathlist.overflow_q and joins a clk_core leaf buffer as a new sink; the tree's buffers, places and other sinks are unchanged"
 
 # METAL-ONLY CHANGE
 # The frozen figures count cells by name, so the used spare flop, renamed to its register, counts as
