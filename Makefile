@@ -881,12 +881,15 @@ spare-table-doc:
 # floor-only netlist goes through the layout stages in build/compact with the derivative's own
 # floorplan, grid and placement scripts (flow/compact). The merge rule's trial on that layout gives
 # the pool's targeted part; the pool makes compact base, and the merge rule by metal compact metal,
-# by the stages of B base and B metal. Revision A's folders are not touched.
+# by the stages of B base and B metal. Revision A's folders are not touched. The merge rule's patch
+# script draws 30% of its words with one field of bits drawn anew, since this netlist has partial
+# energy compares that pass for whole ones on the default draws.
 COMPACT := $(BUILD)/compact
 COMPACT_TARGETS := flow/compact/floorplan_targets.json
 COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT) SYNTH_NETLIST=$(CURDIR)/$(BUILD)/revb_floor/synth/srch.v FLOORPLAN_DEPENDS= \
 	FLOORPLAN_TCL=flow/compact/floorplan.tcl PDN_TCL=flow/compact/pdn.tcl PLACE_TCL=flow/compact/place.tcl \
-	MERGE_START=final SPARE_FROM=final FLOORPLAN_ARGS="$(COMPACT_FLOORPLAN_ARGS)" ECO_MERGE_ARGS=--folded-compares
+	MERGE_START=final SPARE_FROM=final FLOORPLAN_ARGS="$(COMPACT_FLOORPLAN_ARGS)" \
+	ECO_MERGE_ARGS="--folded-compares --fields 0.3"
 # The floorplan check holds the derivative to its own targets and to revision A's pin order.
 COMPACT_FLOORPLAN_ARGS = --targets $(COMPACT_TARGETS) --order-of $(CURDIR)/$(BUILD)/final/srch.def
 ROUTED_compact := $(COMPACT)/base

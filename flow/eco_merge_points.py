@@ -194,13 +194,16 @@ def main():
     parser.add_argument('--unpatched', action='store_true', help='check the start netlist without a patch')
     parser.add_argument('--folded-compares', action='store_true',
                         help='move the loads of the energy compare too (a netlist of the floor-patched RTL)')
+    parser.add_argument('--fields', type=float, default=0.0,
+                        help='share of words drawn as the shared base with one field of bits drawn anew')
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     patches = os.path.join(arguments.out, 'patches')
     log = []
 
     library = load_library(arguments.lib)
-    eco = Eco(arguments.start, library, arguments.prefix, arguments.vectors, arguments.seed)
+    eco = Eco(arguments.start, library, arguments.prefix, arguments.vectors, arguments.seed,
+              fields=arguments.fields)
     eco.blocked = set()
     if arguments.folded_compares:
         global SKIPPED

@@ -358,7 +358,7 @@ class Stimulus:
     """Biased random values: words lie close to a shared base value in each vector, so that
     comparators between registers see equal and nearly equal operands."""
 
-    def __init__(self, width, seed, favour=None, small=0.0):
+    def __init__(self, width, seed, favour=None, small=0.0, fields=0.0):
         self.width = width
         self.mask = (1 << width) - 1
         self.random = random.Random(seed)
@@ -366,11 +366,14 @@ class Stimulus:
         self.words = {}
         self.favour = favour or {}
         self.small = small
+        self.fields = fields
 
     # A change that acts only on one address or on small values is seen by uniform words in a few
     # vectors at most, so a word may be given values to favour, and any word may come small
-    # (below 2^k, k up to 24) in a share of the vectors. Both are off by default, which keeps the
-    # draws of earlier runs.
+    # (below 2^k, k up to 24) in a share of the vectors. A net that compares only some bits of two
+    # words passes for a whole compare where words differ only near their low end, so a word may
+    # also come as the shared base with one field of bits drawn anew, in a share of the vectors.
+    # All three are off by default, which keeps the draws of earlier runs.
     def word(self, name):
         if name not in self.words:
             favoured = self.favour.get(name)
@@ -381,6 +384,11 @@ class Stimulus:
                     value = self.random.choice(favoured)
                 elif self.small and self.random.random() < self.small:
                     value = self.random.getrandbits(self.random.randint(0, 24))
+                elif self.fields and self.random.random() < self.fields:
+                    low = self.random.randint(0, 31)
+                    high = self.random.randint(low + 1, 32)
+                    field = ((1 << high) - 1) ^ ((1 << low) - 1)
+                    value = self.base[vector] ^ (self.random.getrandbits(32) & field)
                 elif draw < 0.3:
                     value = self.base[vector]
                 elif draw < 0.7:
@@ -491,13 +499,13 @@ class Eco:
     """A netlist under edit. New cells, rewired pins and new registers are kept apart from the
     start netlist, so that they can be written as edits of the routed database."""
 
-    def __init__(self, path, library, prefix, vectors=4096, seed=1, favour=None, small=0.0):
+    def __init__(self, path, library, prefix, vectors=4096, seed=1, favour=None, small=0.0, fields=0.0):
         self.library = library
         self.prefix = prefix
         self.start = read_verilog(path, library)
         self.vectors = vectors
         self.seed = seed
-        self.stimulus_options = {'favour': favour, 'small': small}
+        self.stimulus_options = {'favour': favour, 'small': small, 'fields': fields}
         self.stimulus = Stimulus(vectors, seed, **self.stimulus_options)
         self.mask = self.stimulus.mask
         self.new_cells = {}
