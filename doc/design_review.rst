@@ -1064,8 +1064,8 @@ changed the plan as stated. The last column names what ran, in R26.
      - Holding every other wire is the core of the stage, the rerouted
        nets and the masks by layer are recorded, and the best of three
        attempts stands.
-     - ``make revc-metal-stage`` and ``masks-revc-metal``: six masks, one
-       Via3 forced by net ``_04170_`` (R26)
+     - ``make revc-metal-stage`` and ``masks-revc-metal``: five masks,
+       Metal1 to Metal3 with Via1 and Via2 (R31; six with one Via3 in R26)
    * - SM-4
      - minor
      - Splicing into the nearest chain would take chain 0 to 784 flops

@@ -894,42 +894,43 @@ from the chip, not from this block.
 
 What the chip sees change:
 
-- Six masks change: Metal1, Via1, Metal2, Via2, Metal3 and Via3 (R26).
-  Every front-end mask, Cont, and Metal4 to TopMetal2 with their other
-  vias are stepping C's. No cell is placed, moved or resized: every
+- Five masks change: Metal1, Via1, Metal2, Via2 and Metal3 (R31).
+  Every front-end mask, Cont, and Via3 to TopMetal2 with Metal4 and the
+  other vias are stepping C's. No cell is placed, moved or resized: every
   instance keeps stepping C's master and place. The sign-off counts cells
   by name and reports 1 added and 1 removed, which is the one spare flop
-  renamed to its register (spare_report_12 to u_pathlist.overflow_q);
+  renamed to its register (spare_pathlist_13 to u_pathlist.overflow_q);
   the own unchanged-cells check reports 1 renamed and 0 added, removed,
   resized or moved. The chip runs its DRC and LVS again on the merged
   GDS, and finds the flop under its new name.
 - rpt_data[54] becomes a registered output of clk_core under the report's
   3.9 ns output delay, where it was a constant 0. The timing models gain
   its arc, and the chip times it with the rest of the report.
-- The list loop's slack falls, and the slow model's clk_core minimum
-  period rises from 7.455 ns to 8.074 ns, still below 8.138 ns. No other
-  table of the slow model differs from stepping C's by more than 10 ps.
-  The generated comparison follows this section.
+- The slow model's clk_core minimum period stays at stepping C's
+  7.418 ns (R31), below 8.138 ns, and no table of the slow model differs
+  from stepping C's by more than 10 ps. The generated comparison follows
+  this section.
 - The LEF abstract has stepping C's size, pins and obstructions, so the
   floorplan, straps and routing to the block stay.
 - Registers, clocks, resets, the SDC and every other port are stepping
   C's.
 
 Scan grows by one flop. The used flop joins clk_core chain 7 between
-u_pathlist.energy_q[15][31] and u_pathlist.energy_q[4][26], so chains 0
+u_pathlist.energy_q[14][29] and u_pathlist.energy_q[13][16], so chains 0
 and 7 now hold 783 flops, chains 1 to 6 hold 782 and chain 8 keeps 348 on
 pclk. A full load still takes 783 shift cycles. The test patterns change,
 and every pattern that loads chain 7 is generated again from stepping C
 metal's netlist and chain record (``build/revc_metal/final/srch.v`` and
 ``scan_chains.txt``).
 
-Of the pool, the report's cluster gave one scan flop (spare_report_12),
-its nand2_1, nor2_1, a21oi_1, buf_4 and one inv_1, and the path list's
-cluster at spare_pathlist_17 its nor2_1. 43 spare flops are left, one of
-them in the report's cluster and six in the path list's three clusters,
-and every other spare keeps its tie. The clusters beside the path list
-now hold two nor2_1 of the three they had, so a later change there has
-fewer NOR gates to use.
+Of the pool, the path list's clusters gave one scan flop
+(spare_pathlist_13), one nand2_1 (spare_pathlist_2), two nor2_1
+(spare_pathlist_3 and spare_pathlist_31), one a21oi_1
+(spare_pathlist_32) and one buf_4 (spare_pathlist_23). 43 spare flops
+are left, two of them in the report's cluster and five in the path list's
+three clusters, and every other spare keeps its tie. The clusters beside
+the path list now hold one nor2_1 of the three they had, so a later change
+there has few NOR gates to use.
 
 Stepping C metal's views compared
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

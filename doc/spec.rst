@@ -1725,8 +1725,9 @@ report drives ``rpt_data[54]`` from the register directly.
 Synthesis keeps no net of any_near. The valid entries always form a
 prefix of the list, so with ``valid_q[15]`` set any_near is the OR of two
 nets that stepping C's netlist does carry: the merge set above the last
-entry (near in entries 0 to 14) and the last entry's distance test. The
-pooled gates of the flag and its output are:
+entry (near in entries 0 to 14) and the last entry's distance test.
+Stepping C laid out from the mended RTL (R30) carries the merge set above
+the last entry only inverted, so the pooled gates are (R31):
 
 .. list-table::
    :header-rows: 1
@@ -1737,14 +1738,12 @@ pooled gates of the flag and its output are:
    * - nand2_1
      - cand_valid, valid_q[15]
      - not (valid and full)
-   * - inv_1
-     - the nand2's output
-     - valid and full
    * - nor2_1
-     - merge set above the last entry, last entry's distance test
-     - no listed path near (on a full list)
+     - the nand2's output, last entry's distance test
+     - valid and full, and the last entry beyond the distance
    * - a21oi_1
-     - valid and full, no path near, overflow_q
+     - the nor2's output, inverted merge set above the last entry,
+       overflow_q
      - not (set or overflow_q)
    * - nor2_1
      - clear, the a21oi's output
@@ -1752,6 +1751,13 @@ pooled gates of the flag and its output are:
    * - buf_4
      - overflow_q
      - the input of rpt_data[54]'s port buffer, which was tied low
+
+Where a net carries the merge set in its true form, as on stepping C of
+release 1.5, the stage takes six gates instead: the nand2_1, an inv_1 of
+its output, a nor2_1 of the merge set and the distance test, the a21oi_1
+of those two and overflow_q, the nor2_1 with clear, and the buf_4. A term
+that no net carries in the polarity its gate takes comes through a pooled
+inv_1.
 
 The nets that carry cand_valid, valid_q[15], the two compares and clear
 are found by simulation of stepping C's routed netlist against the same
@@ -1785,28 +1791,40 @@ in ``build/revc_metal/stage``:
    tie, its dont_touch is cleared and it takes the register's name. Of
    each function the copy nearest the gate with a load to spare is taken.
    A net whose wiring reaches above Metal3 counts 1,000 um more, because
-   a branch of it needs a router that may touch the upper layers. CLK
+   a branch of it is anchored at one pin (step 3), which leaves the
+   router fewer ways into it. CLK
    joins the nearest ungated clk_core leaf with fewer than eight loads,
    RESET_B the nearest core reset net of the path list with fewer than
    eight, and SCD and SCE are spliced into a clk_core chain of 782 flops
    where the detour is shortest. The chain record grows by one.
 2. Trim (``flow/trim_def.py``). A net that loses a pin keeps its wiring
-   but for the stub that led to that pin. The pool's ties that stay on
-   Metal1 to Metal3 are routed again whole instead. Their wiring crowds
-   the tracks around the cells that come into use.
+   but for the stub that led to that pin. A pin counts as reached only on
+   its own layer, so a via that stands over a kept pin is trimmed too.
+   Wiring on the layer above a lost pin, inside the pin's box, is cut,
+   because it would crowd the access of the net that takes the pin over;
+   a net left in pieces by that cut is routed as a branch. The pool's
+   ties that stay on Metal1 to Metal3 are routed again whole instead.
+   Their wiring crowds the tracks around the cells that come into use.
 3. Route (``flow/overflow_route.tcl``) in a scratch database read from
-   the DEF, where every wire that stays becomes a fixed special wire. A
-   branch of a net whose wiring reaches above Metal3 goes first, with the
-   upper layers open to the router, because the router strips wiring
-   above its top layer. Every other new connection follows with the top
-   layer at Metal3. After each pass the routed nets are spliced into the
-   DEF (``flow/splice_def.py``).
+   the DEF, where every wire that stays becomes a fixed special wire, in
+   one pass with the top layer at Metal3. A branch of a net whose wiring
+   reaches above Metal3 is anchored: its own wiring is held whole as
+   special wiring of the net, every old pin but the one nearest the new
+   loads leaves the net in the scratch database, and the router joins
+   that pin and the new ones. Routed with its old wiring as it was, such
+   a branch either loses its upper wiring (the router strips wiring above
+   its top layer) or, with the upper layers open, gains new Metal4 wires;
+   held only above Metal3, its lower pieces were joined anew below
+   (R31). The routed nets are spliced into the DEF
+   (``flow/splice_def.py``), where an anchored branch's new wiring joins
+   its old wiring, and a new via beside the old via into the anchor pin
+   gives way to a short run on the via's top layer.
 4. Check and save (``flow/overflow_finish.tcl``). Antenna, DRC and wiring
    checks, a check that every net with loads has wiring, then the
    database, netlist and SDC. The stage's finish then extracts each
    corner, times both modes and writes the GDS, and
    ``flow/mask_count.py`` compares the GDS with stepping C's by layer and
-   fails the stage on any mask outside Metal1 to Metal3 and Via1 to Via3.
+   fails the stage on any mask outside Metal1 to Metal3, Via1 and Via2.
 
 Masks
 ~~~~~
@@ -1814,34 +1832,19 @@ Masks
 The flop's and the gates' pins are on Metal1, and the runs between the
 clusters, the path list's nets and the port buffer need Metal2 and
 Metal3, so Metal1, Via1, Metal2, Via2 and Metal3 are the masks that the
-new wires need. Stepping C metal changes six (R26):
-
-.. list-table::
-   :header-rows: 1
-
-   * - mask
-     - change
-   * - Metal1, Via1, Metal2, Via2, Metal3
-     - the new nets, the branches and the trims
-   * - Via3
-     - one via at (2,406.72, 1,113.84) um, where the branch of net
-       ``_04170_`` lands on its own Metal4 wire. This net is the only one
-       that carries the last entry's distance test, and its wiring runs on
-       Metal4 and Metal5
-   * - Metal4 and above
-     - unchanged
-
-The count is an XOR of the two GDS files. The DEF comparison that the
-stage also prints counts Metal4 as well, because the router writes
-``_04170_``'s Metal4 wire as two segments where the new via lands. The
-attempts that led here, with their masks and rerouted nets, are in run
-R26. The sign-off counts 22 rerouted nets, the new ones and the branches,
+new wires need, and stepping C metal changes those five (R31). Via3,
+Metal4 and every layer above are stepping C's, and the sign-off's frozen
+check holds them. The count is an XOR of the two GDS files. Both nets
+that carry the set's near terms have wiring on Metal4, 70 to 90 um south
+of the path list's clusters, and their branches are anchored (above).
+The attempts that led here, with their masks, are in runs R26 and R31.
+The sign-off counts 21 rerouted nets, the new ones and the branches,
 trims and ties among them.
 
 .. image:: images/srch_revc_metal_change.png
    :width: 100%
 
-The changed area (``make revc-metal-picture``, R26): new nets in the
+The changed area (``make revc-metal-picture``, R31): new nets in the
 first highlight colour, the nets that gained a branch with their whole
 wiring in the second, and the cells that came into use in the third.
 
@@ -1850,40 +1853,28 @@ Timing and clock
 
 The set term loads nets of the list loop, so the loop is given at its own
 endpoints, in the flow's path classes (slow corner, the stage's own
-extraction) and in the sign-off (R26):
+extraction, ``make path-classes-revc`` and ``make
+path-classes-revc-metal``):
 
 .. list-table::
    :header-rows: 1
 
    * - path
-     - stepping C (R23)
-     - stepping C metal (R26)
+     - stepping C (R30)
+     - stepping C metal (R31)
    * - list loop, flow
-     - +0.683 ns (u_peak.cand_delay[3] to u_pathlist.energy_q[5][22])
-     - +0.064 ns (u_peak.cand_delay[2] to u_pathlist.energy_q[14][16])
-   * - list loop, sign-off
-     - at least +0.750 ns
-     - +0.372 ns (same endpoints)
-   * - the new register's input, sign-off
-     -
-     - +1.254 ns (u_peak.cand_delay[2] to u_pathlist.overflow_q)
-   * - rpt_data[54], sign-off
-     - constant
-     - +3.147 ns
+     - +0.846 ns (u_peak.cand_delay[2] to u_pathlist.energy_q[14][9])
+     - +0.841 ns (same endpoints)
+   * - worst class, flow
+     - +0.720 ns (profile SRAM read)
+     - +0.720 ns (profile SRAM read)
 
-The loop loses 0.62 ns in the flow because the merge set above the last
-entry ends on a nand4_1, which now drives a 150 um branch to the report's
-cluster. In the sign-off the loop becomes the block's worst func setup
-path at the slow corner, where stepping C's was the profile SRAM read.
-Three other plans were routed and are recorded in R26. Taking the nor2
-nearest the merge set's driver gave +0.373 ns in the flow and taking the
-merge set in its inverted copy +0.675 ns, but both branch from nets with
-wiring above Metal3, where the router added wires (nine masks). A pooled
-buffer beside the driver moved every gate to the path list's clusters,
-where three DRC markers were left. The specification's limit is met, so
-the six-mask layout is kept.
+The loop loses 5 ps: the set term's branches leave the merge set's driver
+and the distance test's at their own anchor pins. Stepping C metal of
+release 1.5 (R26) had lost 0.62 ns on the loop, where a nand4_1 drove a
+150 um branch to the report's cluster.
 
-Worst slacks of the sign-off (R26), with extracted parasitics and 5% OCV:
+Worst slacks of the sign-off (R31), with extracted parasitics and 5% OCV:
 
 .. list-table::
    :header-rows: 1
@@ -1894,40 +1885,40 @@ Worst slacks of the sign-off (R26), with extracted parasitics and 5% OCV:
      - hold (ns)
    * - func
      - slow
-     - +0.372
-     - +0.260
+     - +0.729
+     - +0.258
    * - func
      - typical
-     - +2.697
-     - +0.154
+     - +2.647
+     - +0.158
    * - func
      - fast
-     - +3.140
-     - +0.082
+     - +3.109
+     - +0.080
    * - shift
      - slow
-     - +4.587
-     - +0.172
+     - +6.977
+     - +0.223
    * - shift
      - typical
-     - +5.950
-     - +0.071
+     - +7.431
+     - +0.102
    * - shift
      - fast
-     - +6.745
-     - +0.019
+     - +7.693
+     - +0.035
 
-Every figure but func setup at the slow corner equals stepping C's. The
-sign-off's clocks check gives 1.948 ns of mean latency and 0.149 ns of
-skew at the slow corner, and the own clock figures over 6,264 flops, the
-used one among them, give stepping C's insertion and skew at every corner
-(2.119 ns and 0.342 ns at slow). Power is 39.74 mW and the worst static
-drop 2.11% (25.4 mV), stepping C's to within 0.01 mW.
+The worst setup and hold figures equal stepping C's of R30 (Stepping C,
+sign-off timing). The sign-off's clocks check gives 1.892 ns of mean
+latency and 0.204 ns of skew. Power is 39.12 mW and the worst static
+drop 2.72% (32.6 mV), stepping C's figures of R30. The slow model's
+clk_core minimum period is 7.418 ns in both (``make
+compare-views-C-metal``).
 
-The leaf that takes the flop, clknet_leaf_5_clock_tap_u_9_net, goes from
-six loads to seven, and the core reset net that takes RESET_B from six to
-seven. Chain 7 grows from 782 to 783 flops, the length of chain 0, and the
-clk_core chains stay within one of each other.
+The leaf that takes the flop, clknet_leaf_22_clock_tap_e_3_net, goes
+from five loads to six, and the core reset net that takes RESET_B
+(net5691) from five to six (the stage's edit record, R31). Chain 7 grows from 782 to 783 flops, the
+length of chain 0, and the clk_core chains stay within one of each other.
 
 Verification
 ------------

@@ -122,12 +122,12 @@ general pool of spare cells is added after routing by B base's stages,
 with no old cell moved.
 
 Stepping C metal adds OVERFLOW (bit 54 of the path report) to stepping C
-by metal and vias alone: one spare scan flop and six pooled gates of the
-report's and the path list's clusters are wired into the path list's
-nets, with no cell added, removed, resized or moved. Only the new
-connections are routed, with every other wire held, and six masks change
-(Metal1 to Metal3 and Via1 to Via3) against eight when every changed net
-is routed again whole as in B metal (R26). Its RTL and bench changes are
+by metal and vias alone: one spare scan flop and five pooled gates of the
+path list's clusters are wired into the path list's nets, with no cell
+added, removed, resized or moved. Only the new connections are routed,
+with every other wire held, and five masks change (Metal1 to Metal3, Via1
+and Via2, R31), against eight when every changed net is routed again
+whole as in B metal (R26). Its RTL and bench changes are
 ``eco/overflow_rtl.patch`` and ``eco/overflow_tb.patch``.
 
 Releases
