@@ -702,11 +702,12 @@ uses:
 
 .. include:: spare_pool_compact.rst
 
-The compact pool is the merge rule's targeted part alone. The patch that
-the merge rule needs on the compact layout's own netlist is larger than on
-revision A's (R21), and with its repair buffers, diodes and tie cells it
-fills the 1% budget, so no cluster of general gates was placed. A later
-fix elsewhere in the compact derivative therefore needs new base masks.
+The compact pool is the merge rule's targeted part (302 cells with its
+repair buffers and diodes) and seven general clusters of eight common
+gates, one in each region but the path list's, 454 cells with the ties
+against a budget of 460 (R31). The general clusters hold no flip-flop,
+so a later fix in the compact derivative that needs a register needs new
+base masks.
 
 .. include:: compact_compare.rst
 

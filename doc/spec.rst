@@ -1426,20 +1426,23 @@ buffers and antenna diodes. General clusters go to each unit and band
 while the budget lasts. The pool holds at most 1% of the compact layout's
 cells, tie cells included, and its cells count in the utilization.
 
-The compact layout has 45,265 cells, so the budget is 452. On its own
-netlist the merge rule's patch takes 306 cells (237 on revision A's),
-because synthesis of the whole floor-patched RTL folds valid_q and the
-compares into gates where the patch script finds no single net to
-rectify (R21). With 42 repair buffers and 8 diodes the targeted part is
-356 cells and needs 94 tie cells, 450 in all, and no general cluster
-fits. A later fix of the compact derivative outside the merge rule
-therefore needs new base masks.
+The compact layout laid out from the mended RTL has 46,026 cells, so the
+budget is 460. On its own netlist the merge rule's patch takes 250 cells
+and removes 36 (R31): synthesis of the whole floor-patched RTL folds
+valid_q and the compares into larger gates, where the patch script
+rebuilds the near tests from valid_q and the distance test and moves the
+loads of each equal compare to equal and smaller. With its repair buffers
+and diodes the targeted part is 302 cells, and seven general clusters of
+eight gates and 96 tie cells bring the pool to 454. The general clusters
+hold no flip-flop, so a later fix of the compact derivative that needs a
+register needs new base masks.
 
 Compact metal takes the merge rule by rewiring spares only, with B metal's
 stage. No cell is added, removed, resized or moved, the base layers are
 kept and the changed masks are recorded. Its [frozen] table holds it to
 compact base, and its list loop must meet setup at the slow corner with
-OCV in its sign-off run: +0.458 ns (R21), against +0.589 ns in B metal.
+OCV in its sign-off run: the worst func setup there is +0.509 ns (R31),
+against +0.367 ns in B metal (R30).
 
 Stepping C
 ----------

@@ -98,16 +98,15 @@ and type, and what the pool left can and cannot carry.
 
 The compact derivative carries B base's and B metal's function into a
 slot of 2,200 x 1,400 um of a cost-down chip. Its die is 2,199.84 x
-1,398.60 um (3,076,696 um2, against 4,240,471 um2), at 63.4% utilization
-against 45.9%. It is the floor-only netlist laid out anew by its own
-floorplan, grid and placement scripts (``flow/compact/``, R20), with the
-lane bands 51 and 54% dense against 29 and 34%, and a TopMetal1 pitch of
-70 um per net that holds the drop at 1.77% against 2.17%. Its pool is the
-merge rule's targeted part alone, 356 spares and 94 ties (450 of its 1%
-budget of 452), and compact metal takes the merge rule on it by rewiring
-348 spares, nine masks again (R21). The merge rule's patch on this netlist
-needed 306 cells against 237 on revision A's, which left no room in the
-budget for clusters of general gates.
+1,398.60 um (3,076,696 um2, against 4,240,471 um2), at 63.60% utilization
+against 45.93% (R31). It is the floor-only netlist laid out anew by its
+own floorplan, grid and placement scripts (``flow/compact/``, R20), with
+the lane bands 50.5 and 54.5% dense against 30.8 and 33.4% in B base, and
+a TopMetal1 pitch of 70 um per net that holds the drop at 1.73% against
+2.25%. Its pool is the merge rule's targeted part, 302 spares, with seven
+general clusters of eight gates and 96 ties (454 of its 1% budget of
+460), and compact metal takes the merge rule on it by rewiring 294
+spares, nine masks again (R31).
 
 Stepping C carries revision B's function (threshold floor and merge rule)
 in its base netlist. A copy of revision B's RTL, made by the same two
@@ -172,10 +171,12 @@ The mended reset crossing (Searcher specification, Resets) changes the
 RTL of every configuration, so every layout of releases 1.0 to 1.5 carries
 the old crossing. Run R30 laid revision A, B without the merge rule,
 revision B, B base, B metal and stepping C out again from the mended RTL
-by the same scripts. Compact base, compact metal and stepping C metal are
-not laid out from it yet (the README gives why), so no release follows
-1.5 yet. The commit before the mend, 3b3ac3c, builds release 1.5's nine
-layouts.
+by the same scripts, and run R31 compact base, compact metal and stepping
+C metal after mends of the merge rule's patch script and of stepping C
+metal's stage. All nine end SIGNOFF PASS on the working build, and
+``runs/release-1.6.sha256`` holds their final DEFs and netlists, but no
+clean-checkout run has rebuilt them, so no release follows 1.5 yet. The
+commit before the mend, 3b3ac3c, builds release 1.5's nine layouts.
 
 Release 1.2 was commit 43f3efc: the clean-checkout run R19 ends SIGNOFF
 PASS for all five revisions there. ``signoff run --release`` ends SIGNOFF
@@ -190,9 +191,9 @@ Results
 -------
 
 The tables below give the figures of the layouts of release 1.5, built
-from the RTL before the reset crossing was mended. Those of the six
-configurations laid out again in R30 are in the README and in the run
-record of R30. Figures of the five revisions in the mission's outline are
+from the RTL before the reset crossing was mended. Those of the nine
+configurations laid out again are in the README and in the run records of
+R30 and R31. Figures of the five revisions in the mission's outline are
 from the clean-checkout run R19 (commit 43f3efc), and of the compact
 derivative from the clean-checkout run R22 (commit 9d8c22e). Revision A's are those
 of R08, R13 and R14 again. "Own" marks the project's scripts, the rest is
