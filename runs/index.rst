@@ -338,6 +338,18 @@ from the placement. A dash means the stage was not reached.
      - 798,877 (revision A)
      - 45.93% (revision A)
 
+   * - R31
+     - 33ac576 (working build)
+     - 24
+     - compact base, compact metal and stepping C metal laid out from the mended RTL and signed off; all nine configurations SIGNOFF PASS
+     - 0.000 (compact metal +0.509, stepping C metal +0.729 in the sign-off)
+     - 0.000
+     - +0.068 (compact, shift, fast), +0.035 (stepping C metal, shift, fast)
+     - 2 (compact's global route, cleared in detailed routing)
+     - 0
+     - 800,807 (compact base)
+     - 63.60% (compact)
+
 Records
 -------
 
@@ -420,6 +432,15 @@ Records
   configurations laid out again with the four scripts that needed a fix,
   their sign-offs and own scripts, and the three configurations not laid
   out from the mended RTL.
+- ``R31-compact-and-revc-metal.rst``: the compact merge-rule patch mended
+  (its own loads kept off the folded compares, words drawn with one bit
+  field anew) and proved, stepping C metal's stage mended (five gates,
+  layer-aware trim, anchored branches) in six attempts, the three layouts
+  and their sign-offs and own scripts, and ``release-1.6.sha256``.
+- ``release-1.6.sha256``: the final DEF and netlist of the nine
+  configurations laid out from the mended RTL (R30 and R31), written by
+  ``make released-hashes`` on the working build; no clean-checkout run
+  has rebuilt them yet.
 - ``timing_8138/``: the two sign-off configurations of R24.
 - ``release-1.5.sha256``: the final DEF and netlist of the nine
   configurations of release 1.5, written by ``make released-hashes`` on

@@ -16,34 +16,34 @@ srch,timed_endpoints,40867
 srch,wire_length_um,2.29825e+06
 srch_compact,bench_pass_cycles,268
 srch_compact,bench_window_cycles,115271
-srch_compact,cell_area_um2,794493
+srch_compact,cell_area_um2,800807
 srch_compact,core_area_um2,2.99907e+06
 srch_compact,die_area_um2,3.0767e+06
-srch_compact,excepted_endpoints,670
+srch_compact,excepted_endpoints,654
 srch_compact,exceptions,12
-srch_compact,hold_slack_ns,0.012059
+srch_compact,hold_slack_ns,0.067562
 srch_compact,max_delays_ns,8.68
 srch_compact,period_ns,8.68
-srch_compact,power_mw,36.9905
-srch_compact,setup_slack_ns,1.34553
-srch_compact,synth_cells,36682
-srch_compact,timed_endpoints,41075
-srch_compact,wire_length_um,2.14542e+06
+srch_compact,power_mw,37.1045
+srch_compact,setup_slack_ns,1.38499
+srch_compact,synth_cells,36520
+srch_compact,timed_endpoints,41059
+srch_compact,wire_length_um,2.18185e+06
 srch_compact_metal,bench_pass_cycles,268
 srch_compact_metal,bench_window_cycles,115271
-srch_compact_metal,cell_area_um2,794493
+srch_compact_metal,cell_area_um2,800807
 srch_compact_metal,core_area_um2,2.99907e+06
 srch_compact_metal,die_area_um2,3.0767e+06
-srch_compact_metal,excepted_endpoints,670
+srch_compact_metal,excepted_endpoints,654
 srch_compact_metal,exceptions,12
-srch_compact_metal,hold_slack_ns,0.012068
+srch_compact_metal,hold_slack_ns,0.067562
 srch_compact_metal,max_delays_ns,8.68
 srch_compact_metal,period_ns,8.68
-srch_compact_metal,power_mw,36.9941
-srch_compact_metal,setup_slack_ns,0.458239
-srch_compact_metal,synth_cells,36605
-srch_compact_metal,timed_endpoints,41075
-srch_compact_metal,wire_length_um,2.16126e+06
+srch_compact_metal,power_mw,37.1062
+srch_compact_metal,setup_slack_ns,0.508833
+srch_compact_metal,synth_cells,36474
+srch_compact_metal,timed_endpoints,41059
+srch_compact_metal,wire_length_um,2.19514e+06
 srch_revb,bench_pass_cycles,268
 srch_revb,bench_window_cycles,115271
 srch_revb,cell_area_um2,805321
@@ -121,16 +121,16 @@ srch_revc,timed_endpoints,41059
 srch_revc,wire_length_um,2.27e+06
 srch_revc_metal,bench_pass_cycles,268
 srch_revc_metal,bench_window_cycles,115271
-srch_revc_metal,cell_area_um2,806846
+srch_revc_metal,cell_area_um2,793165
 srch_revc_metal,core_area_um2,4.14911e+06
 srch_revc_metal,die_area_um2,4.24047e+06
-srch_revc_metal,excepted_endpoints,670
+srch_revc_metal,excepted_endpoints,654
 srch_revc_metal,exceptions,12
-srch_revc_metal,hold_slack_ns,0.018518
+srch_revc_metal,hold_slack_ns,0.035471
 srch_revc_metal,max_delays_ns,8.138
 srch_revc_metal,period_ns,8.138
-srch_revc_metal,power_mw,39.7418
-srch_revc_metal,setup_slack_ns,0.372381
-srch_revc_metal,synth_cells,36634
-srch_revc_metal,timed_endpoints,41083
-srch_revc_metal,wire_length_um,2.34661e+06
+srch_revc_metal,power_mw,39.1189
+srch_revc_metal,setup_slack_ns,0.729494
+srch_revc_metal,synth_cells,36640
+srch_revc_metal,timed_endpoints,41067
+srch_revc_metal,wire_length_um,2.27109e+06

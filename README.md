@@ -35,29 +35,38 @@ built from the RTL before that, in which the first access after presetn
 alone read CORE_RESET and was refused, and presetn cleared the enable
 copies asynchronously.
 
-Run R30 laid six configurations out again from the mended RTL by the same
-scripts, on the working build at `THREADS=8`: revision A, both ECOs on
-its routed database, the spare pool and the metal step on it, and
-stepping C. Their sign-off results are below. Three are not laid out
-from the mended RTL yet, so their last layouts (release 1.5) still carry
-the fault:
+All nine configurations are laid out from the mended RTL on the working
+build at `THREADS=8` and end SIGNOFF PASS. Run R30 laid six out by the
+same scripts: revision A, both ECOs on its routed database, the spare
+pool and the metal step on it, and stepping C. Run R31 laid out the other
+three, each after a script mend:
 
-- Compact base and compact metal. The merge rule's trial on the new
-  compact layout matches revision B's netlist on 3 x 8,192 random vectors,
-  but its equivalence proof ends INCONCLUSIVE, and the stage stops there.
-- Stepping C metal. On the new stepping C no net carries the near-above
-  term in the polarity that the metal stage's gate takes. With a pooled
-  inverter for it, the stage's held-wiring route leaves 3 DRC markers and
-  2 wiring faults, and the stage stops.
+- Compact base and compact metal. The merge rule's patch on the compact
+  netlist now leaves the loads of its own cells alone when it folds the
+  equal compares, and its random words include ones that differ only in
+  one field of bits (`--fields 0.3`): a net that compared only part of
+  the energy words had passed for the whole compare. The patch is proved
+  EQUIVALENT to revision B's RTL on both compact layouts.
+- Stepping C metal. The stage takes five pooled gates where only the
+  inverted near-above term is carried, and routes the branches of nets
+  with Metal4 wiring from one anchor pin with their old wiring held. Five
+  masks change (Metal1 to Metal3, Via1, Via2), one fewer than in
+  release 1.5.
 
-Release 1.5 (commit 902dff0, run R29) stays the last complete release.
+No clean-checkout run has rebuilt these nine layouts yet, so no release
+follows 1.5. `runs/release-1.6.sha256` holds the working build's nine
+final DEFs and netlists, which such a run must rebuild byte for byte.
+Release 1.5 (commit 902dff0, run R29) stays the last complete release,
+and its layouts carry the old crossing.
 Commit 3b3ac3c, the last before the mend, builds the same layouts as
 902dff0, and `make released-unchanged` there holds them to release 1.5's
 hashes; R30 rebuilt its revision A byte for byte before the mend.
 
 ## Targets and results
 
-Figures are from run R30 (working build, commit 12f061d). Insertion and
+Figures are from run R30 (working build, commit 12f061d); those of the
+compact derivative and stepping C metal (R31) are in the run record of
+R31. Insertion and
 skew come from the project's own clock figures (`clock-figures`,
 `eco-checks-merge`, `eco-checks-revc`), the rest from the sign-off
 command. Slacks include 5% OCV and the specification's uncertainty. The
@@ -85,10 +94,10 @@ sign-off DRC runs without the kit's density rules.
 | revision B | `signoff/srch_revb.toml` | SIGNOFF PASS | R30 | 12f061d |
 | B base | `signoff/srch_revb_spare.toml` | SIGNOFF PASS | R30 | 12f061d |
 | B metal | `signoff/srch_revb_metal.toml` | SIGNOFF PASS | R30 | 12f061d |
-| compact base | `signoff/srch_compact.toml` | not laid out from the mended RTL; release 1.5's layout SIGNOFF PASS | R29 | 902dff0 |
-| compact metal | `signoff/srch_compact_metal.toml` | not laid out from the mended RTL; release 1.5's layout SIGNOFF PASS | R29 | 902dff0 |
+| compact base | `signoff/srch_compact.toml` | SIGNOFF PASS | R31 | 33ac576 |
+| compact metal | `signoff/srch_compact_metal.toml` | SIGNOFF PASS | R31 | 33ac576 |
 | stepping C | `signoff/srch_revc.toml` | SIGNOFF PASS | R30 | 12f061d |
-| stepping C metal | `signoff/srch_revc_metal.toml` | not laid out from the mended RTL; release 1.5's layout SIGNOFF PASS | R29 | 902dff0 |
+| stepping C metal | `signoff/srch_revc_metal.toml` | SIGNOFF PASS | R31 | 732c02d |
 
 The other configurations' figures, the layouts and views of each, the
 releases, the proofs and the remaining pictures are in
@@ -130,11 +139,10 @@ quiet machine, 14 of 14 steps.
 signoff` builds and signs off all nine configurations, runs every own
 script of each, and holds the nine layouts to `runs/release-1.6.sha256`.
 It fails unless every sign-off ends SIGNOFF PASS and every script passes.
-From the mended RTL it does not pass yet: the layouts stop at compact
-base's merge-rule trial and at stepping C metal's stage (see above), and
-`runs/release-1.6.sha256` is written only once all nine are laid out.
-Run R30 ran the six other layouts, their sign-offs and their own scripts
-step by step on the working build. `make released-unchanged-1.5` and
+From the mended RTL it has not been run as one command: runs R30 and
+R31 ran the nine layouts, their sign-offs and their own scripts step by
+step on the working build, and `runs/release-1.6.sha256` was written from
+that build (`make released-hashes`). `make released-unchanged-1.5` and
 `make revb-unchanged` hold a build of commit 3b3ac3c to the hashes of
 releases 1.3 to 1.5 and 1.0; with release 1.5's nine configurations
 `make signoff` took 2 h 42 min (9,745 s) from a clean checkout of 902dff0
@@ -175,18 +183,20 @@ Revisions A and B:
 - The sign-off mutant draw has no floor-logic mutant (planted faults stand
   in).
 
-The compact derivative (release 1.5's layouts, R22, which still carry
-the old reset crossing):
+The compact derivative (R31):
 
-- Its pool has no general clusters, because the merge rule's targeted part
-  and its ties fill the 1% budget (450 of 452), so any other later fix
-  needs new base masks.
-- Its merge-rule patch is 306 cells and rests on three nets found by their
-  signatures and replaced by copies of revision B's synthesized logic
-  (proved EQUIVALENT, R21).
-- Its list loop has +0.458 ns, against +0.589 ns in B metal (R22).
-- Its worst hold is +0.012 ns, the core reset input to its synchronizer
-  in shift mode at the fast corner, against +0.066 ns in revision A (R22).
+- Its pool's general clusters hold no flip-flop, and the targeted part
+  and 56 general gates fill 454 of its 460 cells, so a later fix that
+  needs a register needs new base masks.
+- Its merge-rule patch (250 cells, proved EQUIVALENT) rests on nets found
+  by their signatures on random words, which needed words that differ in
+  one bit field only (`--fields 0.3`) to tell a partial energy compare
+  from a whole one; the proof, not the draws, is what holds it.
+- Its worst func setup is +0.509 ns in compact metal, against +0.367 ns
+  in B metal (R30, R31).
+- Its worst hold is +0.068 ns, in shift mode at the fast corner (R31).
+- Its global route ends with 2 tracks of overflow, which detailed
+  routing cleared (0 DRC in the sign-off, R31).
 - Its density rules were not run, and the early sign-off check is not run
   on its placement in CI.
 
@@ -203,16 +213,18 @@ Stepping C:
   high, because the locked workload sends a sample every 15 cycles where
   122.88 MHz gives one every 16. The figure is an upper bound on capture.
 
-Stepping C metal (release 1.5's layout, R26, R29, which still carries
-the old reset crossing):
+Stepping C metal (R31):
 
-- Six masks change, one more than the aim: a single Via3 where the branch
-  of `_04170_`, the only net that carries the last entry's distance test,
-  lands on its Metal4 wire.
-- The list loop's slack falls from at least +0.750 ns to +0.372 ns in the sign-off
-  (+0.683 to +0.064 ns in the flow), because the merge set's weak driver
-  takes a 150 um branch. The plans that kept more slack changed nine masks.
-- No sign-off mutant landed in the new logic. Two hand-planted faults
+- Both nets that give the set term's near part (`_06385_`, the inverted
+  merge set above the last entry, and `_03960_`, the last entry's
+  distance test) have Metal4 wiring 70 to 90 um south of the path list's
+  pool, so their branches are long Metal2 and Metal3 runs from one anchor
+  pin each. The splice joins the new wiring to an old via at
+  `_34175_/A1` by a short Metal2 run, a case that the stage's DRC and
+  wiring checks passed here but that no other layout has met.
+- No release run (`signoff run --release`) was made on its layout.
+- No sign-off mutant of R26's draw landed in the new logic, and none of
+  R31's survivors lies there. Two hand-planted faults
   (cand_valid dropped from the set term, set given priority over clear)
   survive the bench, and are reasoned unobservable at the ports, not
   proved. The cycles in which they could act never come in the bench's
