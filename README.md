@@ -128,12 +128,13 @@ bound into the path list (`make overflow-premises`, R28), so that each
 simulator builds and runs that bench once. The steps run one at a time,
 each at a pinned eight cores (`CI_THREADS`), and the sign-off's bench
 runs take `-j` of the same count. The sign-off's bench checks also run
-the directed enable bench (`tests/enable_tb.sv`). From a clone of 33966a2, at four cores beside three sign-off runs, CI
-took 2,984 s and passed 12 of 14 steps. `tb-revb-floor` and
-`overflow-premises` passed every run but summed 44.2 s and 43.9 s in
-Verilator under that load, over the 40 s budget. With release 1.5's
-bench it took 966 s from a fresh clone of bdf558b at eight cores on a
-quiet machine, 14 of 14 steps.
+the directed enable bench (`tests/enable_tb.sv`). From a fresh clone of
+dc7efc9, at eight cores on a quiet machine with an empty HOME, CI took
+2,024 s and passed 14 of 14 steps; `tb-revb-floor` and
+`overflow-premises` summed 42.5 s and 43.3 s in Verilator, within the
+bench script's 50 s budget. The clone of 4881105 before it failed
+`overflow-premises` on the earlier 40 s budget alone (40.5 s, every run
+passed).
 
 `make` builds the routed GDS of revision A in `build/final/`. `make
 signoff` builds and signs off all nine configurations, runs every own
@@ -166,6 +167,10 @@ Revisions A and B:
 - The surviving mutants listed in [tb/README.rst](tb/README.rst) are
   reasoned unreachable, not proved, and mutant 98 survives again in
   R30's draws, for a reason not analysed.
+- The locked bench's runs sum 41 to 48 s in the sign-off's own count
+  (R30, R31), above its 40 s guidance, so its gatesim and mutant checks
+  run slower. The bench script's own budget was raised from 40 to 50 s
+  after CI of 4881105 failed on it alone (40.5 s in Verilator).
 - The enable bench (`tests/enable_tb.sv`) counts for mutants in the
   sign-off but not at a release, where revision A's draw is 25 of 30
   (83.3%, at least 85%), so a release run of it would fail.
