@@ -209,7 +209,11 @@ With ``THREADS=8`` (the compact steps at 4, beside the two sign-offs):
 
 ``make released-hashes`` then wrote ``runs/release-1.6.sha256`` from the
 working build's nine final DEFs and netlists (six of R30, three of this
-run), and ``make released-unchanged`` passes on that build.
+run), and ``make released-unchanged`` passes on that build. At commit
+657d195 ``make revc-metal-layouts THREADS=8`` ran stepping C metal's
+stage again (its stamp had changed with the masks list of the Makefile),
+and its final DEF and netlist matched the hash file byte for byte; 18 of
+18 files pass ``make released-unchanged``.
 
 Not run
 -------
