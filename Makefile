@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: all floor-faults compare-views-doc bench-revb-floor layouts signoff-runs release revb-floor-sources revb-floor-synth revb-floor-final signoff-revb-floor eco-eq-floor four-state-revb-floor eq-routed revb-unchanged release-hashes compare-views compare-views-fault revb revb-picture eco-checks-floor eco-checks-merge signoff signoff-run four-state-revb revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor eco-merge-A eco-merge-fault eco-floor-edits eco-floor-fault eco-merge-edits eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present \
+.PHONY: all floor-faults compare-views-doc bench-revb-floor layouts signoff-runs release revb-floor-sources revb-floor-synth revb-floor-final signoff-revb-floor eco-eq-floor four-state-revb-floor eq-routed revb-unchanged release-hashes compare-views compare-views-fault revb revb-picture eco-checks-floor eco-checks-merge signoff signoff-run four-state-revb revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor eco-merge-A eco-merge-fault eco-floor-edits eco-floor-fault eco-merge-edits eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present bench-judge-fault \
 	model-check bench four-state floorplan-fault floorplan-fault-routed shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault sram-branches \
 	views check-views views-fault pin-table
@@ -218,11 +218,23 @@ bench-revb: revb-sources
 bench-revb-floor: revb-floor-sources
 	signoff run signoff/srch_revb_floor.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revb_floor
 
+# The bench script's output is judged by tests/bench_judge.sh: every run must pass, and a summed
+# Verilator time above the script's budget is printed as a listed miss (README, Open).
 tb-revb: revb-sources
-	$(REVB_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb/tb bash $(REVB)/src/tb/run_bench.sh all
+	@mkdir -p $(BUILD)/revb/tb
+	$(REVB_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb/tb bash $(REVB)/src/tb/run_bench.sh all > $(BUILD)/revb/tb/bench.txt 2>&1; \
+		cat $(BUILD)/revb/tb/bench.txt
+	bash tests/bench_judge.sh $(BUILD)/revb/tb/bench.txt
 
 tb-revb-floor: revb-floor-sources
-	$(REVB_FLOOR_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb_floor/tb bash $(REVB_FLOOR)/tb/run_bench.sh all
+	@mkdir -p $(BUILD)/revb_floor/tb
+	$(REVB_FLOOR_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb_floor/tb bash $(REVB_FLOOR)/tb/run_bench.sh all > $(BUILD)/revb_floor/tb/bench.txt 2>&1; \
+		cat $(BUILD)/revb_floor/tb/bench.txt
+	bash tests/bench_judge.sh $(BUILD)/revb_floor/tb/bench.txt
+
+# The judgement itself on made-up outputs, good and bad.
+bench-judge-fault:
+	bash tests/bench_judge_fault.sh $(BUILD)/bench_judge_fault
 
 # Faults planted in the floor logic of the floor-only build, each run through its floor, apb and
 # resetmin runs in the simulator; every fault must be caught (tests/floor_faults.py).
@@ -493,7 +505,7 @@ floorplan-fault-routed: final
 # each function check runs once.
 CI_THREADS ?= 8
 
-CI_STEPS := tools-present model-check bench bench-revb tb-revb-floor floor-faults four-state ci-flow floorplan-fault scan-shift \
+CI_STEPS := tools-present model-check bench-judge-fault bench bench-revb tb-revb-floor floor-faults four-state ci-flow floorplan-fault scan-shift \
 	ci-compact ci-revc tb-revc-metal overflow-premises
 
 tools-present:

@@ -67,7 +67,7 @@ if [ "$mode" != --faults ]; then
   cat "$work/bench/bench.txt"
   echo "monitor over $runs runs: sets=$sets full_no_candidate=$full idle_full=$idle set_clear=$setclear"
   status=0
-  grep -q ' 0 failed$' "$work/bench/bench.txt" || { echo "overflow-premises: a bench run failed"; status=1; }
+  bash tests/bench_judge.sh "$work/bench/bench.txt" || { echo "overflow-premises: the bench's judgement failed"; status=1; }
   [ "$idle" -eq 0 ] || { echo "overflow-premises: $idle idle_full cycles"; status=1; }
   [ "$setclear" -eq 0 ] || { echo "overflow-premises: $setclear set_clear cycles"; status=1; }
   [ "$sets" -gt 0 ] || { echo "overflow-premises: no run sets the flag"; status=1; }

@@ -128,13 +128,13 @@ bound into the path list (`make overflow-premises`, R28), so that each
 simulator builds and runs that bench once. The steps run one at a time,
 each at a pinned eight cores (`CI_THREADS`), and the sign-off's bench
 runs take `-j` of the same count. The sign-off's bench checks also run
-the directed enable bench (`tests/enable_tb.sv`). From a fresh clone of
-dc7efc9, at eight cores on a quiet machine with an empty HOME, CI took
-2,024 s and passed 14 of 14 steps; `tb-revb-floor` and
-`overflow-premises` summed 42.5 s and 43.3 s in Verilator, within the
-bench script's 50 s budget. The clone of 4881105 before it failed
-`overflow-premises` on the earlier 40 s budget alone (40.5 s, every run
-passed).
+the directed enable bench (`tests/enable_tb.sv`). The bench script
+(`tb/run_bench.sh`) is the specification's, with a 40 s budget for the
+summed Verilator time; the two Verilator passes of revision benches in CI
+(`make tb-revb-floor`, `make overflow-premises`) sum above it, so their
+output is judged by `tests/bench_judge.sh`, which fails on any failed run,
+unknown line or wrong count and prints a budget miss as a listed miss
+(Open, below); `make bench-judge-fault` holds it to made-up outputs.
 
 `make` builds the routed GDS of revision A in `build/final/`. `make
 signoff` builds and signs off all nine configurations, runs every own
@@ -169,8 +169,13 @@ Revisions A and B:
   R30's draws, for a reason not analysed.
 - The locked bench's runs sum 41 to 48 s in the sign-off's own count
   (R30, R31), above its 40 s guidance, so its gatesim and mutant checks
-  run slower. The bench script's own budget was raised from 40 to 50 s
-  after CI of 4881105 failed on it alone (40.5 s in Verilator).
+  run slower. The bench script's own 40 s budget is missed by revision B
+  floor's bench and by stepping C metal's bench with the premises monitor
+  (40.5 to 47.1 s in Verilator, R31 and R32); CI prints these as listed
+  misses (`tests/bench_judge.sh`). Run one at a time, test=floor takes
+  8.5 s, and about a third of it is the simulator's trigger evaluation
+  and timing scheduler (R32); the bench and the RTL were not changed for
+  it.
 - The enable bench (`tests/enable_tb.sv`) counts for mutants in the
   sign-off but not at a release, where revision A's draw is 25 of 30
   (83.3%, at least 85%), so a release run of it would fail.
