@@ -174,8 +174,11 @@ revision B, B base, B metal and stepping C out again from the mended RTL
 by the same scripts, and run R31 compact base, compact metal and stepping
 C metal after mends of the merge rule's patch script and of stepping C
 metal's stage. All nine end SIGNOFF PASS on the working build, and
-``runs/release-1.6.sha256`` holds their final DEFs and netlists, but no
-clean-checkout run has rebuilt them, so no release follows 1.5 yet. The
+``runs/release-1.6.sha256`` holds their final DEFs and netlists. Run
+R32, ``make signoff`` from a clean checkout of 2ddd847 beside the
+specification's locked copies, rebuilt all nine byte for byte, and
+its nine sign-offs end SIGNOFF PASS with the lock check run. No release run has been made on them, so no release
+follows 1.5 yet. The
 commit before the mend, 3b3ac3c, builds release 1.5's nine layouts.
 
 Release 1.2 was commit 43f3efc: the clean-checkout run R19 ends SIGNOFF

@@ -350,6 +350,18 @@ from the placement. A dash means the stage was not reached.
      - 800,807 (compact base)
      - 63.60% (compact)
 
+   * - R32
+     - 2ddd847 (clean checkout)
+     - 24
+     - make signoff beside the locked copies: nine layouts byte for byte those of release-1.6.sha256; nine SIGNOFF PASS with the lock check run
+     - 0.000 (slack as R30 and R31)
+     - 0.000
+     - as R30 and R31
+     - as R30 and R31
+     - 0
+     - as R30 and R31
+     - as R30 and R31
+
 Records
 -------
 
@@ -437,10 +449,14 @@ Records
   field anew) and proved, stepping C metal's stage mended (five gates,
   layer-aware trim, anchored branches) in six attempts, the three layouts
   and their sign-offs and own scripts, and ``release-1.6.sha256``.
+- ``R32-bench-judgement-clean-checkout.rst``: the bench script back to
+  the specification's, CI's judgement of its output with the 40 s budget
+  as a listed miss, and ``make signoff`` from a clean checkout beside the
+  locked copies.
 - ``release-1.6.sha256``: the final DEF and netlist of the nine
   configurations laid out from the mended RTL (R30 and R31), written by
-  ``make released-hashes`` on the working build; no clean-checkout run
-  has rebuilt them yet.
+  ``make released-hashes`` on the working build; R32 rebuilt all nine
+  byte for byte from a clean checkout.
 - ``timing_8138/``: the two sign-off configurations of R24.
 - ``release-1.5.sha256``: the final DEF and netlist of the nine
   configurations of release 1.5, written by ``make released-hashes`` on

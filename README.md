@@ -53,11 +53,15 @@ three, each after a script mend:
   masks change (Metal1 to Metal3, Via1, Via2), one fewer than in
   release 1.5.
 
-No clean-checkout run has rebuilt these nine layouts yet, so no release
-follows 1.5. `runs/release-1.6.sha256` holds the working build's nine
-final DEFs and netlists, which such a run must rebuild byte for byte.
-Release 1.5 (commit 902dff0, run R29) stays the last complete release,
-and its layouts carry the old crossing.
+`make signoff` from a clean checkout of 2ddd847, beside the
+specification's locked copies (R32), rebuilt the nine final DEFs and
+netlists byte for byte against `runs/release-1.6.sha256`, which was
+written from the working build, and all nine of its sign-offs end
+SIGNOFF PASS with the lock check run, every figure but the bench's run
+time equal to R30's and R31's.
+No release follows 1.5 yet: `signoff run --release` has not been run on
+the mended layouts. Release 1.5 (commit 902dff0, run R29) stays the last
+complete release, and its layouts carry the old crossing.
 Commit 3b3ac3c, the last before the mend, builds the same layouts as
 902dff0, and `make released-unchanged` there holds them to release 1.5's
 hashes; R30 rebuilt its revision A byte for byte before the mend.
@@ -89,15 +93,15 @@ sign-off DRC runs without the kit's density rules.
 
 | configuration | sign-off configuration | verdict | run | commit |
 |---|---|---|---|---|
-| revision A | `signoff/srch.toml` | SIGNOFF PASS | R30 | 12f061d |
-| B without the merge rule | `signoff/srch_revb_floor.toml` | SIGNOFF PASS | R30 | 12f061d |
-| revision B | `signoff/srch_revb.toml` | SIGNOFF PASS | R30 | 12f061d |
-| B base | `signoff/srch_revb_spare.toml` | SIGNOFF PASS | R30 | 12f061d |
-| B metal | `signoff/srch_revb_metal.toml` | SIGNOFF PASS | R30 | 12f061d |
-| compact base | `signoff/srch_compact.toml` | SIGNOFF PASS | R31 | 33ac576 |
-| compact metal | `signoff/srch_compact_metal.toml` | SIGNOFF PASS | R31 | 33ac576 |
-| stepping C | `signoff/srch_revc.toml` | SIGNOFF PASS | R30 | 12f061d |
-| stepping C metal | `signoff/srch_revc_metal.toml` | SIGNOFF PASS | R31 | 732c02d |
+| revision A | `signoff/srch.toml` | SIGNOFF PASS | R30; R32 (clean checkout) | 12f061d; 2ddd847 |
+| B without the merge rule | `signoff/srch_revb_floor.toml` | SIGNOFF PASS | R30; R32 (clean checkout) | 12f061d; 2ddd847 |
+| revision B | `signoff/srch_revb.toml` | SIGNOFF PASS | R30; R32 (clean checkout) | 12f061d; 2ddd847 |
+| B base | `signoff/srch_revb_spare.toml` | SIGNOFF PASS | R30; R32 (clean checkout) | 12f061d; 2ddd847 |
+| B metal | `signoff/srch_revb_metal.toml` | SIGNOFF PASS | R30; R32 (clean checkout) | 12f061d; 2ddd847 |
+| compact base | `signoff/srch_compact.toml` | SIGNOFF PASS | R31; R32 (clean checkout) | 33ac576; 2ddd847 |
+| compact metal | `signoff/srch_compact_metal.toml` | SIGNOFF PASS | R31; R32 (clean checkout) | 33ac576; 2ddd847 |
+| stepping C | `signoff/srch_revc.toml` | SIGNOFF PASS | R30; R32 (clean checkout) | 12f061d; 2ddd847 |
+| stepping C metal | `signoff/srch_revc_metal.toml` | SIGNOFF PASS | R31; R32 (clean checkout) | 732c02d; 2ddd847 |
 
 The other configurations' figures, the layouts and views of each, the
 releases, the proofs and the remaining pictures are in
@@ -145,10 +149,15 @@ and with a `make signoff` running beside it, CI took 1,761 s and passed
 signoff` builds and signs off all nine configurations, runs every own
 script of each, and holds the nine layouts to `runs/release-1.6.sha256`.
 It fails unless every sign-off ends SIGNOFF PASS and every script passes.
-From the mended RTL it has not been run as one command: runs R30 and
-R31 ran the nine layouts, their sign-offs and their own scripts step by
-step on the working build, and `runs/release-1.6.sha256` was written from
-that build (`make released-hashes`). `make released-unchanged-1.5` and
+From the mended RTL it ran once from a clean checkout of 2ddd847 (R32,
+THREADS=8): the nine layouts took 1 h 16 min and matched
+`runs/release-1.6.sha256`, written from the working build of R30 and R31
+(`make released-hashes`), byte for byte, and the nine sign-offs, three
+at a time, took 4 h 3 min (09:53 to 13:56) and ended SIGNOFF PASS. Of the
+own scripts that follow, 55 steps had passed and none failed when this
+README was written; stepping C's 8.138 ns check and stepping C metal's
+scripts had not ended, so the run's verdict as one command is not
+recorded (R32). `make released-unchanged-1.5` and
 `make revb-unchanged` hold a build of commit 3b3ac3c to the hashes of
 releases 1.3 to 1.5 and 1.0; with release 1.5's nine configurations
 `make signoff` took 2 h 42 min (9,745 s) from a clean checkout of 902dff0
@@ -172,8 +181,9 @@ Revisions A and B:
 - The surviving mutants listed in [tb/README.rst](tb/README.rst) are
   reasoned unreachable, not proved, and mutant 98 survives again in
   R30's draws, for a reason not analysed.
-- The locked bench's runs sum 41 to 48 s in the sign-off's own count
-  (R30, R31), above its 40 s guidance, so its gatesim and mutant checks
+- The locked bench's runs sum up to 48 s in the sign-off's own count
+  (R30, R31; 24.6 to 41.4 s in R32), above its 40 s guidance for several
+  configurations, so its gatesim and mutant checks
   run slower. The bench script's own 40 s budget is missed by revision B
   floor's bench and by stepping C metal's bench with the premises monitor
   (40.5 to 47.1 s in Verilator, R31 and R32); CI prints these as listed
@@ -181,6 +191,8 @@ Revisions A and B:
   8.5 s, and about a third of it is the simulator's trigger evaluation
   and timing scheduler (R32); the bench and the RTL were not changed for
   it.
+- No `signoff run --release` has been run on the layouts from the
+  mended RTL; R32 ran `make signoff` alone.
 - The enable bench (`tests/enable_tb.sv`) counts for mutants in the
   sign-off but not at a release, where revision A's draw is 25 of 30
   (83.3%, at least 85%), so a release run of it would fail.
