@@ -219,17 +219,19 @@ bench-revb-floor: revb-floor-sources
 	signoff run signoff/srch_revb_floor.toml -j $(THREADS) --only design,bench,mutants,coverage --out $(BUILD)/signoff/bench_revb_floor
 
 # The bench script's output is judged by tests/bench_judge.sh: every run must pass, and a summed
-# Verilator time above the script's budget is printed as a listed miss (README, Open).
+# Verilator time above the script's budget is printed as a listed miss (README, Open). The script's
+# own exit status also counts the budget line, so the judgement, not that status, decides; a script
+# that stops early leaves no closing count, which the judgement fails.
 tb-revb: revb-sources
 	@mkdir -p $(BUILD)/revb/tb
-	$(REVB_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb/tb bash $(REVB)/src/tb/run_bench.sh all > $(BUILD)/revb/tb/bench.txt 2>&1; \
-		cat $(BUILD)/revb/tb/bench.txt
+	$(REVB_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb/tb bash $(REVB)/src/tb/run_bench.sh all > $(BUILD)/revb/tb/bench.txt 2>&1 || true
+	cat $(BUILD)/revb/tb/bench.txt
 	bash tests/bench_judge.sh $(BUILD)/revb/tb/bench.txt
 
 tb-revb-floor: revb-floor-sources
 	@mkdir -p $(BUILD)/revb_floor/tb
-	$(REVB_FLOOR_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb_floor/tb bash $(REVB_FLOOR)/tb/run_bench.sh all > $(BUILD)/revb_floor/tb/bench.txt 2>&1; \
-		cat $(BUILD)/revb_floor/tb/bench.txt
+	$(REVB_FLOOR_BENCH_ENV) TB_WORK=$(CURDIR)/$(BUILD)/revb_floor/tb bash $(REVB_FLOOR)/tb/run_bench.sh all > $(BUILD)/revb_floor/tb/bench.txt 2>&1 || true
+	cat $(BUILD)/revb_floor/tb/bench.txt
 	bash tests/bench_judge.sh $(BUILD)/revb_floor/tb/bench.txt
 
 # The judgement itself on made-up outputs, good and bad.
