@@ -124,4 +124,4 @@ reason = "no register has a writable field above bit 17"
 [[extra_bench]]
 top = "enable_tb"
 files = ["tb/srch_tb_pkg.sv", "tests/enable_tb.sv"]
-plusargs = ["+seed=1"]
+plusargs = ["+seed=1", "+seed=1 +missed", "+seed=1 +held"]

@@ -64,6 +64,7 @@ module enable_tb;
   real reset_length = 200.0;
   real watchdog_us = 400.0;
   bit  clocks_go = 1'b0;
+  bit  core_hold = 1'b0;     // holds clk_core low from its next falling edge
 
   // BOUNDS IN PCLK CYCLES
   // The interface gives no figure for the enable crossing, so a window start
@@ -94,7 +95,8 @@ module enable_tb;
     wait (clocks_go);
     forever begin
       #(core_period / 2.0);
-      clk_core = ~clk_core;
+      if (!core_hold || clk_core)
+        clk_core = ~clk_core;
     end
   end
 
@@ -371,6 +373,141 @@ module enable_tb;
     reg_expect(REG_SLOTS, slots_value(prestrobes, 0, 0), "window running");
   endtask
 
+  // MISSED COUNT THROUGH A CORE RESET
+  // Both sides full, then strobes that find no free side, then rst_core_n
+  // alone. The reset clears the side, slot and missed counters (Searcher
+  // interface, Resets), and with nothing new in clk_core after its release
+  // no status snapshot follows, so SLOTS must read 0 until the next strobe.
+  // A missed count taken from the status crossing's held word outside its
+  // valid cycle would show the count from before the reset here.
+  task automatic run_missed_sequence();
+    int          missed;
+    int          errors_before;
+    real         since;
+
+    start_up();
+    step = "reset";
+    wait_register(REG_STATUS, 32'h0, $realtime, STATUS_SETTLE, "after both resets");
+    reg_expect(REG_SLOTS, 32'h0, "after both resets");
+
+    // two snapshots fill both sides
+    step = "both sides full";
+    errors_before = errors;
+    reg_write(REG_CTRL, CAPTURE_EN);
+    wait_pclk(10);
+    snapshot_start();
+    wait (!snapshot_busy);
+    since = $realtime;
+    wait_register(REG_STATUS, status_expected(SIDE_FULL, SIDE_FREE, 0, 0, 0), since, STATUS_SETTLE,
+                  "first snapshot complete");
+    snapshot_start();
+    wait (!snapshot_busy);
+    since = $realtime;
+    wait_register(REG_STATUS, status_expected(SIDE_FULL, SIDE_FULL, 0, 0, 0), since, STATUS_SETTLE,
+                  "second snapshot complete");
+    wait_register(REG_SLOTS, slots_value(0, 1, 0), since, STATUS_SETTLE, "slot numbers of both sides");
+    if (errors == errors_before)
+      note("both sides full, slots 0 and 1");
+
+    // strobes with no free side
+    step = "missed strobes";
+    errors_before = errors;
+    missed = 2 + $urandom_range(3);
+    send_strobes(missed);
+    since = $realtime;
+    wait_register(REG_SLOTS, slots_value(0, 1, missed), since, STATUS_SETTLE, "strobes with no free side");
+    reg_expect(REG_STATUS, status_expected(SIDE_FULL, SIDE_FULL, 0, 0, 0), "strobes with no free side");
+    if (errors == errors_before)
+      note($sformatf("%0d strobes missed", missed));
+
+    // rst_core_n alone
+    step = "core reset";
+    errors_before = errors;
+    wait_core(2);
+    #(drive_delay);
+    rst_core_n = 1'b0;
+    #(reset_length);
+    rst_core_n = 1'b1;
+    since = $realtime;
+    wait_register(REG_STATUS, 32'h0, since, STATUS_SETTLE, "after rst_core_n alone");
+    hold_register(REG_SLOTS, 32'h0, LONG_WAIT, "missed count after rst_core_n alone");
+    hold_register(REG_STATUS, 32'h0, STATUS_SETTLE, "after rst_core_n alone");
+    reg_expect(REG_CTRL, CAPTURE_EN, "after rst_core_n alone");
+    if (errors == errors_before)
+      note($sformatf("SLOTS read 0 for %0d pclk cycles after rst_core_n alone", LONG_WAIT));
+
+    // the next strobe is slot 0 again and starts a capture on side 0
+    step = "capture after the core reset";
+    errors_before = errors;
+    snapshot_start();
+    since = $realtime;
+    wait_register(REG_STATUS, status_expected(SIDE_CAPTURING, SIDE_FREE, 0, 0, 0), since, STATUS_SETTLE,
+                  "strobe after rst_core_n alone");
+    reg_expect(REG_SLOTS, slots_value(0, 0, 0), "strobe after rst_core_n alone");
+    wait (!snapshot_busy);
+    if (errors == errors_before)
+      note("first strobe after the core reset captured as slot 0");
+  endtask
+
+  // A PROMPT LOAD WITH CLK_CORE HELD
+  // A commit that meets a full side, SEARCH_EN and an idle searcher is
+  // loaded by a window at once. clk_core is stopped a few cycles after the
+  // commit, which can hold the settings' acknowledge while the load is
+  // reported to pclk, so STATUS can read the window loaded with COMMIT_BUSY
+  // still set. COMMIT_BUSY implies COMMIT_WAITING (Searcher interface,
+  // Registers), in every read. Each window is then ended by rst_core_n
+  // alone, before it reports.
+  task automatic run_held_sequence();
+    logic [31:0] status;
+    int          overlaps;
+    int          errors_before;
+    real         since;
+
+    start_up();
+    step = "reset";
+    wait_register(REG_STATUS, 32'h0, $realtime, STATUS_SETTLE, "after both resets");
+    reg_write(REG_CTRL, CAPTURE_EN | SEARCH_EN);
+    overlaps = 0;
+    for (int cycles = 6; cycles <= 16; cycles++) begin
+      step = $sformatf("clk_core held %0d cycles after a commit", cycles);
+      errors_before = errors;
+      snapshot_start();
+      wait (!snapshot_busy);
+      since = $realtime;
+      wait_register(REG_STATUS, status_expected(SIDE_FULL, SIDE_FREE, 0, 0, 0), since, STATUS_SETTLE,
+                    "full side waits for a commit");
+      @(posedge clk_core);
+      core_hold = 1'b1;
+      reg_write(REG_CTRL, CAPTURE_EN | SEARCH_EN | COMMIT);
+      core_hold = 1'b0;
+      wait_core(cycles);
+      core_hold = 1'b1;
+      for (int r = 0; r < 12; r++) begin
+        reg_read(REG_STATUS, status);
+        if (status[COMMIT_BUSY_BIT] && !status[COMMIT_WAITING_BIT])
+          fail($sformatf("STATUS has COMMIT_BUSY without COMMIT_WAITING: %s", status_text(status)));
+        if (status[BUSY_BIT] && status[COMMIT_BUSY_BIT])
+          overlaps++;
+      end
+      core_hold = 1'b0;
+      since = $realtime;
+      wait_register(REG_STATUS, status_expected(SIDE_SEARCHING, SIDE_FREE, 1, 0, 0), since, STATUS_SETTLE,
+                    "window loaded once clk_core runs");
+      wait_core(2);
+      #(drive_delay);
+      rst_core_n = 1'b0;
+      #(reset_length);
+      rst_core_n = 1'b1;
+      since = $realtime;
+      wait_register(REG_STATUS, 32'h0, since, STATUS_SETTLE, "window ended by rst_core_n alone");
+      if (errors != errors_before)
+        break;
+    end
+    note($sformatf("%0d STATUS reads with the window loaded and COMMIT_BUSY set", overlaps));
+    if (overlaps == 0)
+      fail("no STATUS read found the window loaded while COMMIT_BUSY was set");
+  endtask
+
   // RUN
   task automatic finish_run();
     if (finished)
@@ -389,6 +526,8 @@ module enable_tb;
       seed = 1;
     if ($value$plusargs("period_ns=%f", value))
       core_period = value;
+    if ($test$plusargs("held"))
+      watchdog_us = 1500.0;
     if ($value$plusargs("watchdog_us=%f", value))
       watchdog_us = value;
     void'($urandom(seed));
@@ -404,7 +543,12 @@ module enable_tb;
       end
     join_none
 
-    run_sequence();
+    if ($test$plusargs("missed"))
+      run_missed_sequence();
+    else if ($test$plusargs("held"))
+      run_held_sequence();
+    else
+      run_sequence();
     finish_run();
   end
 
