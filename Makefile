@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: all floor-faults compare-views-doc bench-revb-floor layouts signoff-runs release revb-floor-sources revb-floor-synth revb-floor-final signoff-revb-floor eco-eq-floor four-state-revb-floor eq-routed revb-unchanged release-hashes compare-views compare-views-fault revb revb-picture eco-checks-floor eco-checks-merge signoff signoff-run four-state-revb revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor eco-merge-A eco-merge-fault eco-floor-edits eco-floor-fault eco-merge-edits eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present bench-judge-fault \
+.PHONY: all floor-faults enable-faults enable-faults-control compare-views-doc bench-revb-floor layouts signoff-runs release revb-floor-sources revb-floor-synth revb-floor-final signoff-revb-floor eco-eq-floor four-state-revb-floor eq-routed revb-unchanged release-hashes compare-views compare-views-fault revb revb-picture eco-checks-floor eco-checks-merge signoff signoff-run four-state-revb revb-sources revb-synth revb-eq-synth bench-revb tb-revb tb-revb-floor eco-merge-A eco-merge-fault eco-floor-edits eco-floor-fault eco-merge-edits eco-equivalence scan-shift-final synth floorplan place picture check-floorplan check-floorplan-routed eq eq-synth early ci-flow versions ci tools-present bench-judge-fault \
 	model-check bench four-state floorplan-fault floorplan-fault-routed shift-timing scan-shift \
 	cts route final gds routed-picture clock-figures clock-figures-fault sram-branches \
 	views check-views views-fault pin-table
@@ -242,6 +242,17 @@ bench-judge-fault:
 # resetmin runs in the simulator; every fault must be caught (tests/floor_faults.py).
 floor-faults: revb-floor-sources
 	python3 tests/floor_faults.py --source $(REVB_FLOOR) --work $(BUILD)/revb_floor/floor_faults --jobs $(THREADS)
+
+# Mutants 6 and 98 of revision A's draw, which the main bench leaves, written by hand into copies of
+# the RTL; the enable bench's held-clock and missed-count runs must fail on them and pass on the
+# unchanged RTL (tests/enable_faults.py). enable-faults-control adds a change that alters nothing,
+# which the script must report as a miss.
+enable-faults:
+	python3 tests/enable_faults.py --work $(BUILD)/enable_faults --jobs 3
+
+enable-faults-control:
+	status=0; python3 tests/enable_faults.py --work $(BUILD)/enable_faults_control --jobs 3 --control || status=$$?; \
+		test $$status -eq 1
 
 # Revision A's RTL and testbench with the floor patch alone.
 revb-floor-sources:
@@ -507,7 +518,7 @@ floorplan-fault-routed: final
 # each function check runs once.
 CI_THREADS ?= 8
 
-CI_STEPS := tools-present model-check bench-judge-fault bench bench-revb tb-revb-floor floor-faults four-state ci-flow floorplan-fault scan-shift \
+CI_STEPS := tools-present model-check bench-judge-fault bench enable-faults bench-revb tb-revb-floor floor-faults four-state ci-flow floorplan-fault scan-shift \
 	ci-compact ci-revc tb-revc-metal overflow-premises
 
 tools-present:
