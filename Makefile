@@ -99,7 +99,10 @@ SIGNOFF_CONFIGS := srch:signoff/srch.toml srch_revb_floor:signoff/srch_revb_floo
 	srch_revc:signoff/srch_revc.toml srch_revc_metal:signoff/srch_revc_metal.toml
 SIGNOFF_PREFIX := $(if $(RELEASE),release_,)
 
-signoff-runs:
+# The function checks of the revisions read their patched RTL and testbench from the source stages,
+# so these are brought up to date first: a testbench change then reaches every configuration's bench
+# even on a build whose layouts are already made (R33). The stages copy and patch files only.
+signoff-runs: revb-sources revb-floor-sources revc-sources revc-metal-sources
 	@mkdir -p $(BUILD)/signoff
 	@for pair in $(SIGNOFF_CONFIGS); do \
 		while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_PARALLEL) ]; do wait -n || true; done; \
