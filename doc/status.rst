@@ -177,8 +177,14 @@ metal's stage. All nine end SIGNOFF PASS on the working build, and
 ``runs/release-1.6.sha256`` holds their final DEFs and netlists. Run
 R32, ``make signoff`` from a clean checkout of 2ddd847 beside the
 specification's locked copies, rebuilt all nine byte for byte, and
-its nine sign-offs end SIGNOFF PASS with the lock check run. No release run has been made on them, so no release
-follows 1.5 yet. The
+its nine sign-offs end SIGNOFF PASS with the lock check run. Run R33,
+``make release`` at commit 5929a2f on the working build (its 18 final
+files those of ``runs/release-1.6.sha256``), ends SIGNOFF PASS for all
+nine with ``--release``, after the specification's testbench gained
+test=midcommit's window D; stepping C and stepping C metal were run again
+once their patched sources had been refreshed. No ``make signoff`` from a
+clean checkout has ended as one command since the mend (R32 left 15 of
+71 steps unrun), so no release follows 1.5 yet. The
 commit before the mend, 3b3ac3c, builds release 1.5's nine layouts.
 
 Release 1.2 was commit 43f3efc: the clean-checkout run R19 ends SIGNOFF

@@ -362,6 +362,18 @@ from the placement. A dash means the stage was not reached.
      - as R30 and R31
      - as R30 and R31
 
+   * - R33
+     - 5929a2f (working build)
+     - 24
+     - make release on the layouts of release-1.6.sha256 with test=midcommit's window D: nine SIGNOFF PASS with --release (stepping C and C metal after refreshed sources)
+     - 0.000 (slack as R30 and R31)
+     - 0.000
+     - as R30 and R31
+     - as R30 and R31
+     - 0
+     - as R30 and R31
+     - as R30 and R31
+
 Records
 -------
 
@@ -453,6 +465,10 @@ Records
   the specification's, CI's judgement of its output with the 40 s budget
   as a listed miss, and ``make signoff`` from a clean checkout beside the
   locked copies.
+- ``R33-midcommit-enable-runs-release.rst``: test=midcommit's window D
+  from the specification's testbench, revision A's mutant draw at a
+  release, the enable bench's missed-count and held-clock runs with their
+  planted faults, and ``make release`` on the nine layouts.
 - ``release-1.6.sha256``: the final DEF and netlist of the nine
   configurations laid out from the mended RTL (R30 and R31), written by
   ``make released-hashes`` on the working build; R32 rebuilt all nine

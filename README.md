@@ -59,8 +59,15 @@ netlists byte for byte against `runs/release-1.6.sha256`, which was
 written from the working build, and all nine of its sign-offs end
 SIGNOFF PASS with the lock check run, every figure but the bench's run
 time equal to R30's and R31's.
-No release follows 1.5 yet: `signoff run --release` has not been run on
-the mended layouts. Release 1.5 (commit 902dff0, run R29) stays the last
+`make release` (`signoff run --release` for each) on the working build,
+whose 18 final files match `runs/release-1.6.sha256`, ends SIGNOFF PASS
+for all nine configurations (R33, commit 5929a2f; stepping C and stepping
+C metal run again after their patched sources were refreshed). With the
+specification's testbench as it now stands (test=midcommit's window D),
+the main bench alone catches 26 of revision A's 30 drawn mutants, which a
+release needs. No release follows 1.5 yet: no `make signoff` from a clean
+checkout has ended as one command since the mend (R32 left 15 of its 71
+steps unrun). Release 1.5 (commit 902dff0, run R29) stays the last
 complete release, and its layouts carry the old crossing.
 Commit 3b3ac3c, the last before the mend, builds the same layouts as
 902dff0, and `make released-unchanged` there holds them to release 1.5's
@@ -93,15 +100,15 @@ sign-off DRC runs without the kit's density rules.
 
 | configuration | sign-off configuration | verdict | run | commit |
 |---|---|---|---|---|
-| revision A | `signoff/srch.toml` | SIGNOFF PASS | R30; R32 (clean checkout) | 12f061d; 2ddd847 |
-| B without the merge rule | `signoff/srch_revb_floor.toml` | SIGNOFF PASS | R30; R32 (clean checkout) | 12f061d; 2ddd847 |
-| revision B | `signoff/srch_revb.toml` | SIGNOFF PASS | R30; R32 (clean checkout) | 12f061d; 2ddd847 |
-| B base | `signoff/srch_revb_spare.toml` | SIGNOFF PASS | R30; R32 (clean checkout) | 12f061d; 2ddd847 |
-| B metal | `signoff/srch_revb_metal.toml` | SIGNOFF PASS | R30; R32 (clean checkout) | 12f061d; 2ddd847 |
-| compact base | `signoff/srch_compact.toml` | SIGNOFF PASS | R31; R32 (clean checkout) | 33ac576; 2ddd847 |
-| compact metal | `signoff/srch_compact_metal.toml` | SIGNOFF PASS | R31; R32 (clean checkout) | 33ac576; 2ddd847 |
-| stepping C | `signoff/srch_revc.toml` | SIGNOFF PASS | R30; R32 (clean checkout) | 12f061d; 2ddd847 |
-| stepping C metal | `signoff/srch_revc_metal.toml` | SIGNOFF PASS | R31; R32 (clean checkout) | 732c02d; 2ddd847 |
+| revision A | `signoff/srch.toml` | SIGNOFF PASS | R30; R32 (clean checkout); R33 (`--release`) | 12f061d; 2ddd847; 5929a2f |
+| B without the merge rule | `signoff/srch_revb_floor.toml` | SIGNOFF PASS | R30; R32 (clean checkout); R33 (`--release`) | 12f061d; 2ddd847; 5929a2f |
+| revision B | `signoff/srch_revb.toml` | SIGNOFF PASS | R30; R32 (clean checkout); R33 (`--release`) | 12f061d; 2ddd847; 5929a2f |
+| B base | `signoff/srch_revb_spare.toml` | SIGNOFF PASS | R30; R32 (clean checkout); R33 (`--release`) | 12f061d; 2ddd847; 5929a2f |
+| B metal | `signoff/srch_revb_metal.toml` | SIGNOFF PASS | R30; R32 (clean checkout); R33 (`--release`) | 12f061d; 2ddd847; 5929a2f |
+| compact base | `signoff/srch_compact.toml` | SIGNOFF PASS | R31; R32 (clean checkout); R33 (`--release`) | 33ac576; 2ddd847; 5929a2f |
+| compact metal | `signoff/srch_compact_metal.toml` | SIGNOFF PASS | R31; R32 (clean checkout); R33 (`--release`) | 33ac576; 2ddd847; 5929a2f |
+| stepping C | `signoff/srch_revc.toml` | SIGNOFF PASS | R30; R32 (clean checkout); R33 (`--release`) | 12f061d; 2ddd847; 5929a2f |
+| stepping C metal | `signoff/srch_revc_metal.toml` | SIGNOFF PASS | R31; R32 (clean checkout); R33 (`--release`) | 732c02d; 2ddd847; 5929a2f |
 
 The other configurations' figures, the layouts and views of each, the
 releases, the proofs and the remaining pictures are in
@@ -132,7 +139,9 @@ bound into the path list (`make overflow-premises`, R28), so that each
 simulator builds and runs that bench once. The steps run one at a time,
 each at a pinned eight cores (`CI_THREADS`), and the sign-off's bench
 runs take `-j` of the same count. The sign-off's bench checks also run
-the directed enable bench (`tests/enable_tb.sv`). The bench script
+the directed enable bench (`tests/enable_tb.sv`) in three runs, and `make
+enable-faults` holds its missed-count and held-clock runs to two faults
+written by hand into copies of the RTL (R33). The bench script
 (`tb/run_bench.sh`) is the specification's, with a 40 s budget for the
 summed Verilator time; the two Verilator passes of revision benches in CI
 (`make tb-revb-floor`, `make overflow-premises`) sum above it, so their
@@ -179,8 +188,13 @@ Revisions A and B:
   where release 1.5's met it by +0.045 ns (R24), so stepping B parts laid
   out from the mended RTL do not run at 122.88 MHz.
 - The surviving mutants listed in [tb/README.rst](tb/README.rst) are
-  reasoned unreachable, not proved, and mutant 98 survives again in
-  R30's draws, for a reason not analysed.
+  reasoned unreachable, not proved. Revision A's mutants 6 (COMMIT_WAITING
+  without its COMMIT_BUSY term, seen only with clk_core stopped) and 98
+  (the missed count read from the status crossing's held word after
+  rst_core_n alone) are reachable and survive the specification's bench;
+  the enable bench's `+held` and `+missed` runs catch them, but a release
+  does not count that bench, so at a release revision A's draw is 26 of
+  30 and 16 of 20 (R33).
 - The locked bench's runs sum up to 48 s in the sign-off's own count
   (R30, R31; 24.6 to 41.4 s in R32), above its 40 s guidance for several
   configurations, so its gatesim and mutant checks
@@ -191,11 +205,13 @@ Revisions A and B:
   8.5 s, and about a third of it is the simulator's trigger evaluation
   and timing scheduler (R32); the bench and the RTL were not changed for
   it.
-- No `signoff run --release` has been run on the layouts from the
-  mended RTL; R32 ran `make signoff` alone.
-- The enable bench (`tests/enable_tb.sv`) counts for mutants in the
-  sign-off but not at a release, where revision A's draw is 25 of 30
-  (83.3%, at least 85%), so a release run of it would fail.
+- The release runs of R33 were made on the working build, not from a
+  clean checkout, and no clean-checkout `make signoff` has ended as one
+  command since the mend, so no release 1.6 is declared.
+- The nine sign-offs without `--release` (R30 to R32) ran the enable
+  bench's first run only; with its three runs, only the function checks
+  (design, coverage, mutants) of revision A, B without the merge rule,
+  revision B, stepping C and stepping C metal were run (R33).
 - The floor's clk_core flops have scan detours of up to 2.3 mm (R12).
 - Leaf clock nets are joined at 8 loads and B base's pool holds no
   flip-flop, so a change that needs a register needs new base masks.
@@ -229,8 +245,9 @@ The compact derivative (R31):
 
 Stepping C:
 
-- No release run (`signoff run --release`) was made on its layout from
-  the mended RTL (R30).
+- Its release run passes on the working build (R33) only after its
+  patched sources were refreshed: on sources from before test=midcommit's
+  window D it failed on mutants, 25 of 30 (83.3%).
 - Its density rules were not run, and CI places it but does not run the
   early sign-off check on that placement.
 - Its worst shift hold is small: +0.035 ns, the core reset input to its synchronizer, at the fast corner (R30).
@@ -249,7 +266,8 @@ Stepping C metal (R31):
   pin each. The splice joins the new wiring to an old via at
   `_34175_/A1` by a short Metal2 run, a case that the stage's DRC and
   wiring checks passed here but that no other layout has met.
-- No release run (`signoff run --release`) was made on its layout.
+- Its release run passes on the working build (R33), with 27 of 30
+  and 17 of 20 mutants caught by the main bench alone.
 - No sign-off mutant of R26's draw landed in the new logic, and none of
   R31's survivors lies there. Two hand-planted faults
   (cand_valid dropped from the set term, set given priority over clear)
