@@ -148,11 +148,12 @@ summed Verilator time; the two Verilator passes of revision benches in CI
 output is judged by `tests/bench_judge.sh`, which fails on any failed run,
 unknown line or wrong count and prints a budget miss as a listed miss
 (Open, below); `make bench-judge-fault` holds it to made-up outputs.
-From a fresh clone of 2ddd847 beside the specification's locked copies,
+From a fresh clone of 029b330 beside the specification's locked copies,
 so that the lock check compared them, at eight cores with an empty HOME
-and with a `make signoff` running beside it, CI took 1,761 s and passed
-15 of 15 steps; `tb-revb-floor` summed 35.2 s in Verilator and
-`overflow-premises` 40.4 s, a listed miss (R32).
+and with two sign-off function checks running beside it, CI took 1,964 s
+and passed 16 of 16 steps; `tb-revb-floor` summed 38.9 s in Verilator
+and `overflow-premises` 37.7 s, both within the budget this time (R33).
+From 2ddd847, `overflow-premises` summed 40.4 s, a listed miss (R32).
 
 `make` builds the routed GDS of revision A in `build/final/`. `make
 signoff` builds and signs off all nine configurations, runs every own
