@@ -177,8 +177,9 @@ Function checks with the new enable bench
 -----------------------------------------
 
 ``signoff run --only design,coverage,mutants`` with the three enable
-runs (81a4aac's configurations), on the five function sources: revision
-A as above, and, for the others, after their sources were refreshed:
+runs (81a4aac's configurations) for all nine configurations: revision A
+as above, and the others after their sources were refreshed (the last
+four at 060f018, beside CI):
 
 .. code-block:: text
 
@@ -188,13 +189,25 @@ A as above, and, for the others, after their sources were refreshed:
    srch_revb         100%, 99.13%                 26/30, 17/20             none
    srch_revc         100%, 99.13%                 26/30, 17/20             none
    srch_revc_metal   100%, 99.14%                 27/30, 17/20             none
+   srch_revb_spare   100%, 99.13%                 27/30, 17/20             none
+   srch_revb_metal   100%, 99.13%                 26/30, 17/20             none
+   srch_compact      100%, 99.13%                 27/30, 17/20             none
+   srch_compact_metal 100%, 99.13%                26/30, 17/20             none
 
 Every run was SIGNOFF PARTIAL, as ``--only`` gives, with the three
-checks passed. B base and the compact derivative share B without the
-merge rule's design and benches, and B metal and compact metal revision
-B's; their own configurations were not run with the new enable runs. The
-first runs of stepping C and stepping C metal, on the stale sources,
-were stopped and made again.
+checks passed. The first runs of stepping C and stepping C metal, on the
+stale sources, were stopped and made again.
+
+CI
+--
+
+CI of 029b330 from a fresh clone in a folder beside the locked copies,
+with an empty HOME, at eight cores, with two of the function checks above
+running beside it: 16 of 16 steps passed in 1,964 s (``ci: 16 passed, 0
+failed``). ``enable-faults`` caught 2 of 2 faults; ``tb-revb-floor``
+summed 38.9 s and ``overflow-premises`` 37.7 s in Verilator, within the
+40 s budget this time. An earlier CI of 5929a2f was stopped at its fifth
+step, since the commits after it change the enable bench.
 
 Open
 ----
@@ -203,8 +216,7 @@ Open
   since the mend: R32's own scripts had 15 of 71 steps unrun at its
   stop. So these release runs, on the working build, do not yet make a
   release 1.6.
-- The nine sign-offs without ``--release`` were not run again with the
-  enable bench's new runs; the five function checks above stand for
-  their function part only.
+- The nine sign-offs without ``--release`` were not run again whole
+  with the enable bench's new runs; only their function checks were.
 - At a release, revision A's mutant 6 and 98 survive: only the enable
   bench, which a release does not count, catches them.
