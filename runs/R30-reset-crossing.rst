@@ -180,6 +180,57 @@ limits: func setup at the slow corner is now -0.113 ns (26 of 13,831
 endpoints, the list loop from ``u_peak.cand_delay[2]``), where release
 1.5's revision B had +0.045 ns (R24).
 
+Stepping B at 8.138 ns
+----------------------
+
+The figures of ``revb-at-8138`` and ``path-classes-revc`` in full, read
+from this run's reports in ``build/signoff/srch_revb_8138``,
+``build/signoff/srch_revb_metal_8138``, ``build/revb/path_classes_8138``
+and ``build/revc/path_classes``. The layouts that they timed have the DEF
+files listed in ``runs/release-1.6.sha256`` (the reports' input lists
+give the same SHA-256). Both configurations end:
+
+.. code-block:: text
+
+   SIGNOFF FAIL srch_revb_8138 (not signed off): 8 passed; failed: slack; not run: lock, bench, ...
+   SIGNOFF FAIL srch_revb_metal_8138 (not signed off): 8 passed; failed: slack; not run: lock, bench, ...
+
+Slack in ns, sign-off, with OCV and the specification's uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - func setup slow / typ / fast
+     - func hold slow / typ / fast
+     - shift setup slow / typ / fast
+     - shift hold slow / typ / fast
+   * - revision B
+     - -0.113 / +2.447 / +2.962
+     - +0.249 / +0.150 / +0.089
+     - +6.978 / +7.434 / +7.694
+     - +0.249 / +0.150 / +0.089
+   * - B metal
+     - -0.175 / +2.447 / +2.962
+     - +0.249 / +0.150 / +0.089
+     - +6.978 / +7.434 / +7.694
+     - +0.249 / +0.150 / +0.089
+
+Func setup misses at 26 of 13,831 endpoints in revision B (2.281 ns in
+all) and at 42 in B metal (4.054 ns in all). The worst path of both is
+the list loop from u_peak.cand_delay[2] (clock arrival 1.93 ns) through
+the delay compares, the merge rule's near-above term and the clear of
+the last entry's reject, into u_pathlist.energy_q[7][15] in revision B
+and u_pathlist.energy_q[6][29] in B metal, where the merge rule's cells
+are pooled spares (``spare_list_*``). The worst removal is +0.115 ns
+(presetn, shift, fast corner) and every other check passed. The flow's
+own report of revision B's layout at 8.138 ns gives the list loop
+-0.388 ns (u_peak.cand_delay[2] to u_pathlist.energy_q[6][26]); the same
+report of stepping C gives +0.846 ns (u_peak.cand_delay[2] to
+u_pathlist.energy_q[14][9]) and +0.720 ns for its worst class, the
+profile SRAM read. B metal's layout was not run through the flow's own
+report at 8.138 ns.
+
 Not laid out from the mended RTL
 --------------------------------
 
