@@ -848,10 +848,15 @@ No metal-only removal of the merge rule is planned.
 Stepping B at 122.88 MHz
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Revision B and B metal were timed at 8.138 ns on their routed layouts
-with stepping C's limits and SDC, by the sign-off command's timing checks
-alone (``make revb-at-8138``, R24). This is a record of what those parts
-do at the faster grade, not a sign-off of stepping B at that clock.
+Stepping B parts, revision B and B metal as delivered, do not run at
+122.88 MHz. Their rated clock is 115.2 MHz. The parts laid out and
+signed off for 122.88 MHz are stepping C and stepping C metal.
+
+Revision B's and B metal's routed layouts were timed at 8.138 ns with
+stepping C's limits and SDC by the sign-off command's timing checks alone
+(``make revb-at-8138``, R30). This is a record of what those parts do at
+the faster grade, not a sign-off of stepping B at that clock. Both end
+SIGNOFF FAIL on the slack check.
 
 .. list-table::
    :header-rows: 1
@@ -860,20 +865,28 @@ do at the faster grade, not a sign-off of stepping B at that clock.
      - revision B
      - B metal
    * - func setup, slow corner, with OCV
-     - +0.045 ns
-     - +0.047 ns
+     - -0.113 ns, 26 of 13,831 endpoints miss
+     - -0.175 ns, 42 of 13,831 endpoints miss
+   * - func setup, typical / fast corner
+     - +2.447 / +2.962 ns
+     - +2.447 / +2.962 ns
    * - worst hold or removal, every mode and corner
-     - +0.067 ns
-     - +0.067 ns
+     - +0.089 ns
+     - +0.089 ns
    * - list loop, the flow's own report
-     - -0.304 ns
-     -
+     - -0.388 ns
+     - not run
 
-The worst setup path of both is the list loop, from u_peak.cand_energy[4]
-through the energy compares into u_pathlist.delay_q[5][2]. Stepping B
-parts meet 122.88 MHz in the sign-off's timing with 45 ps to spare and no
-margin beyond it, while the flow's own report misses by 0.304 ns.
-Stepping C, laid out for the clock, has +0.750 ns at the same corner.
+The worst setup path of both is the list loop: from u_peak.cand_delay[2]
+(clock arrival 1.93 ns) through the delay compares, the merge rule's
+near-above term and the clear of the last entry's reject, into
+u_pathlist.energy_q[7][15] in revision B and u_pathlist.energy_q[6][29]
+in B metal, where the merge rule is built from pooled spares. Each miss
+is the part's slack at 8.68 ns less the 0.542 ns of the shorter period,
+from +0.429 ns in revision B and +0.367 ns in B metal (R30). Stepping C,
+laid out for the clock, has +0.729 ns at the same corner (R30), with the
+profile SRAM read as its worst path, and its list loop has +0.846 ns in
+the flow's own report (R30).
 
 Stepping C's views compared
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
