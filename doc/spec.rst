@@ -1497,7 +1497,8 @@ Every path that fits in one clk_core cycle has 0.542 ns less than at
 8.68 ns. Port budgets are kept in ns and still count from the mean clock
 arrival at the port registers. Measured slacks are from the worst path of
 each class on the routed layout with the pool, at the slow corner with
-its own extraction (``make path-classes-revc``, R23).
+its own extraction (``make path-classes-revc``, R30), and from the
+sign-off's slack check (R30) where the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -1505,24 +1506,24 @@ its own extraction (``make path-classes-revc``, R23).
    * - path
      - budget at 8.138 ns
      - derivation
-     - measured slack (R23)
+     - measured slack (R30)
    * - sample input
      - 4.64 ns, 4.38 ns after uncertainty
      - 8.138 - 3.5, less 0.26
-     - +2.517 ns (smp_valid to u_capture.sample_slot)
+     - +3.033 ns (smp_data[6] to u_capture.sample[6])
    * - path report
      - 4.24 ns, 3.98 ns after uncertainty
      - 8.138 - 3.9, less 0.26, output and ready input alike
-     - +1.799 ns (rpt_ready to u_report.word[0]); rpt_valid output
-       +2.544 ns in the sign-off
+     - +1.638 ns (rpt_ready to u_report.word[33]); report outputs
+       +2.730 ns in the sign-off (u_report.word[54] to rpt_data[58])
    * - SRAM read to register
      - about 0.73 ns (512x64) and 0.77 ns (512x32) for wire and skew
      - 1.27 and 1.31 ns at 8.68 ns, less 0.542
-     - +0.734 ns (u_sram_profile A_DOUT[63] to u_profile.old_word[63])
+     - +0.720 ns (u_sram_profile A_DOUT[1] to u_profile.old_word[1])
    * - path-list loop
      - one cycle
      - insert and merge stay in one cycle
-     - +0.683 ns (u_peak.cand_delay[3] to u_pathlist.energy_q[5][22])
+     - +0.846 ns (u_peak.cand_delay[2] to u_pathlist.energy_q[14][9])
    * - crossings
      - set_max_delay 8.138 ns, no hold check
      - one clk_core period in both modes
@@ -1531,7 +1532,7 @@ its own extraction (``make path-classes-revc``, R23).
      - set_max_delay 8.138 ns, no hold check, in func; tester inputs at
        25% of the period in shift, with removal checked
      - one clk_core period
-     - +0.019 ns removal in shift at the fast corner (sign-off)
+     - +0.035 ns removal in shift at the fast corner (sign-off)
    * - test ports on clk_core
      - 2.0345 ns
      - 25% of the period
@@ -1547,11 +1548,14 @@ and tie term (or the distance bounds) in the idle cycle before an insert,
 was not built. After routing and the pool the loop's worst path starts at
 the candidate's delay. At 8.138 ns, like with like:
 
-- flow's own report: stepping C +0.683 ns (R23), revision B -0.304 ns
-  (R24)
-- sign-off: stepping C at least +0.750 ns (R23), revision B +0.045 ns
-  (R24), from u_peak.cand_energy[4] through the compares into
-  u_pathlist.delay_q[5][2]
+- flow's own report: stepping C +0.846 ns (R30), revision B -0.388 ns
+  (R30)
+- sign-off, slow corner with OCV: stepping C's five worst clk_core
+  endpoints are profile SRAM reads at +0.729 to +0.747 ns, so its loop
+  has more than +0.746 ns (R30); revision B misses by -0.113 ns and
+  B metal by -0.175 ns (R30, ``make revb-at-8138``), from
+  u_peak.cand_delay[2] through the delay compares and the merge rule
+  into u_pathlist.energy_q[7][15] and u_pathlist.energy_q[6][29]
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -457,11 +457,13 @@ utilization target.
 Stepping C figures
 ^^^^^^^^^^^^^^^^^^
 
-Stepping C's other figures, from run R23 on the
-working build. Placement and routing figures before the pool are the
-flow's own reports, the list loop is the project's own path report at the
-slow corner on its own extraction (``make path-classes-revc``), and the
-rest is the sign-off command's.
+Stepping C's other figures. The timing rows after routing and the pool
+are from R30, on the layout laid out from the mended RTL, which is the
+one delivered. The other rows are still those of R23's layout, before the
+mend, and were not renewed. Placement and routing figures before the
+pool are the flow's own reports, the list loop is the project's own path
+report at the slow corner on its own extraction (``make
+path-classes-revc``), and the rest is the sign-off command's.
 
 .. list-table::
    :header-rows: 1
@@ -477,20 +479,21 @@ rest is the sign-off command's.
    * - routed before the pool, slow / typ / fast
      - setup +0.735 / +2.622 / +3.071 ns, hold +0.237 / +0.149 / +0.083 ns,
        45,874 cells
-   * - setup, func, slow / typ / fast, with OCV
-     - +0.750 / +2.697 / +3.140 ns, the worst path at the slow corner
+   * - setup, func, slow / typ / fast, with OCV (R30)
+     - +0.729 / +2.647 / +3.109 ns, the worst path at the slow corner
        being the profile SRAM read (u_sram_profile to
-       u_profile.old_word[63])
-   * - hold, func, slow / typ / fast
-     - +0.260 / +0.154 / +0.082 ns
-   * - setup, shift (40 ns), slow / typ / fast
-     - +4.587 / +5.950 / +6.745 ns
-   * - hold, shift, slow / typ / fast
-     - +0.172 / +0.071 / +0.019 ns, the worst at the fast corner on the
-       core reset input to its synchronizer
-   * - list loop, own report
-     - +0.683 ns (u_peak.cand_delay[3] to u_pathlist.energy_q[5][22]),
-       against revision B's +0.587 ns at 8.68 ns in the sign-off
+       u_profile.old_word[1])
+   * - hold, func, slow / typ / fast (R30)
+     - +0.258 / +0.158 / +0.080 ns
+   * - setup, shift (40 ns), slow / typ / fast (R30)
+     - +6.977 / +7.431 / +7.693 ns
+   * - hold and removal, shift, slow / typ / fast (R30)
+     - hold +0.258 / +0.158 / +0.080 ns, removal +0.223 / +0.102 /
+       +0.035 ns, the worst removal at the fast corner on the core reset
+       input to its synchronizer
+   * - list loop, own report (R30)
+     - +0.846 ns (u_peak.cand_delay[2] to u_pathlist.energy_q[14][9]),
+       against revision B's +0.429 ns at 8.68 ns in the sign-off
    * - spare pool
      - 316 spares and 88 ties, 404 of a 1% budget of 458, in 22 clusters
        (two inv_1, nand2, nor2, a21oi, o21ai, mux2, xor2, buf_2, buf_4,
@@ -520,11 +523,14 @@ both written from R23's build.
 
 Revision B and B metal were also timed at 8.138 ns on their routed
 layouts by the sign-off command's timing checks with stepping C's limits
-and SDC (R24, ``make revb-at-8138``). This is a record, not a sign-off of
-stepping B at that clock. Func setup at the slow corner is +0.045 ns in
-revision B and +0.047 ns in B metal, with the worst path from
-u_peak.cand_energy[4] to u_pathlist.delay_q[5][2]. The flow's own report
-of revision B's layout at 8.138 ns gives -0.304 ns for the list loop.
+and SDC (R30, ``make revb-at-8138``). This is a record, not a sign-off of
+stepping B at that clock. Func setup at the slow corner misses: -0.113 ns
+in revision B (26 of 13,831 endpoints) and -0.175 ns in B metal (42),
+with the worst path from u_peak.cand_delay[2] through the merge rule to
+u_pathlist.energy_q[7][15] and u_pathlist.energy_q[6][29]. The worst
+hold or removal is +0.089 ns. The flow's own report of revision B's
+layout at 8.138 ns gives -0.388 ns for the list loop. Stepping B parts
+therefore do not run at 122.88 MHz; they are rated at 115.2 MHz.
 
 Equivalence and RTL match
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -185,9 +185,10 @@ Revisions A and B:
   and +0.367 ns in B metal, against +1.252 ns in revision A (R30). In
   release 1.5 a revision A NOR4 at fanout 7 took 0.86 ns of that path
   (R17).
-- Revision B timed at stepping C's 8.138 ns misses by -0.113 ns (R30),
-  where release 1.5's met it by +0.045 ns (R24), so stepping B parts laid
-  out from the mended RTL do not run at 122.88 MHz.
+- Timed at stepping C's 8.138 ns, revision B misses by -0.113 ns and
+  B metal by -0.175 ns in the list loop (R30, `make revb-at-8138`), so
+  stepping B parts do not run at 122.88 MHz; their rated clock is
+  115.2 MHz.
 - The surviving mutants listed in [tb/README.rst](tb/README.rst) are
   reasoned unreachable, not proved. Revision A's mutants 6 (COMMIT_WAITING
   without its COMMIT_BUSY term, seen only with clk_core stopped) and 98
