@@ -848,9 +848,12 @@ No metal-only removal of the merge rule is planned.
 Stepping B at 122.88 MHz
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Stepping B parts, revision B and B metal as delivered, do not run at
-122.88 MHz. Their rated clock is 115.2 MHz. The parts laid out and
-signed off for 122.88 MHz are stepping C and stepping C metal.
+Stepping B parts are rated at 115.2 MHz and do not run at 122.88 MHz.
+Revision B and B metal as delivered, the parts with the merge rule, miss
+setup at 8.138 ns (below). Revision B without the merge rule and B base
+were not timed at 8.138 ns, and no stepping B part is signed off at that
+clock. The parts laid out and signed off for 122.88 MHz are stepping C
+and stepping C metal.
 
 Revision B's and B metal's routed layouts were timed at 8.138 ns with
 stepping C's limits and SDC by the sign-off command's timing checks alone

@@ -529,8 +529,10 @@ in revision B (26 of 13,831 endpoints) and -0.175 ns in B metal (42),
 with the worst path from u_peak.cand_delay[2] through the merge rule to
 u_pathlist.energy_q[7][15] and u_pathlist.energy_q[6][29]. The worst
 hold or removal is +0.089 ns. The flow's own report of revision B's
-layout at 8.138 ns gives -0.388 ns for the list loop. Stepping B parts
-therefore do not run at 122.88 MHz; they are rated at 115.2 MHz.
+layout at 8.138 ns gives -0.388 ns for the list loop. Revision B and
+B metal therefore do not run at 122.88 MHz; stepping B is rated at
+115.2 MHz, and its parts without the merge rule were not timed at
+8.138 ns.
 
 Equivalence and RTL match
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -187,8 +187,8 @@ Revisions A and B:
   (R17).
 - Timed at stepping C's 8.138 ns, revision B misses by -0.113 ns and
   B metal by -0.175 ns in the list loop (R30, `make revb-at-8138`), so
-  stepping B parts do not run at 122.88 MHz; their rated clock is
-  115.2 MHz.
+  they do not run at 122.88 MHz; stepping B is rated at 115.2 MHz, and
+  its parts without the merge rule were not timed at 8.138 ns.
 - The surviving mutants listed in [tb/README.rst](tb/README.rst) are
   reasoned unreachable, not proved. Revision A's mutants 6 (COMMIT_WAITING
   without its COMMIT_BUSY term, seen only with clk_core stopped) and 98
