@@ -262,7 +262,7 @@ Clocks
   as its clock tree paths, and ``make views`` prints them (the
   ``clock tree`` lines of ``build/views/REVISION/reports/check.log``).
 
-clk_core figures of the three revisions (run R14: ``make clock-figures``
+clk_core figures of the three revisions (run R30: ``make clock-figures``
 for revision A, ``make eco-checks-floor`` and ``eco-checks-merge`` for the
 two revisions B; each corner with its own extracted RC, over every clk_core
 flop and the 13 SRAM clock pins; insertion latest / earliest and skew, in
@@ -276,25 +276,26 @@ ns):
      - B without the merge rule (6,263 flops)
      - revision B (6,263 flops)
    * - slow
-     - 1.941 / 1.636, skew 0.305
-     - 1.942 / 1.637, skew 0.305
-     - 1.942 / 1.637, skew 0.305
+     - 1.977 / 1.662, skew 0.315
+     - 1.977 / 1.663, skew 0.315
+     - 1.977 / 1.663, skew 0.315
    * - typical
-     - 1.205 / 1.019, skew 0.185
-     - 1.205 / 1.020, skew 0.185
-     - 1.205 / 1.020, skew 0.185
+     - 1.225 / 1.039, skew 0.186
+     - 1.225 / 1.039, skew 0.186
+     - 1.225 / 1.039, skew 0.186
    * - fast
-     - 0.799 / 0.665, skew 0.134
-     - 0.799 / 0.665, skew 0.134
-     - 0.799 / 0.665, skew 0.134
+     - 0.798 / 0.685, skew 0.113
+     - 0.798 / 0.685, skew 0.113
+     - 0.798 / 0.685, skew 0.113
 
 The floor's 16 new clk_core flops joined existing leaf nets and the merge
 rule adds none, so the figures of the three revisions agree to within
-1 ps and the chip balances all three alike.
+1 ps and the chip balances all three alike. B base and B metal give the
+same figures (R30, ``make eco-checks-spare`` and ``eco-checks-metal``).
 
-The sign-off command's own clocks check gives 1.790 ns latency and
-0.130 ns skew at the slow corner for revision A, and 1.791 ns and 0.130 ns
-for both revisions B (R14). pclk's insertion is
+The sign-off command's own clocks check gives 1.803 ns latency and
+0.179 ns skew at the slow corner for revision A, and 1.804 ns and
+0.178 ns for both revisions B (R30). pclk's insertion is
 about 0.5 ns at the slow corner (the sign-off report's clock arrival).
 
 Port budgets
@@ -396,8 +397,10 @@ Test
 - The SRAMs' BIST ports are tied inactive. Memory test goes through the
   functional path.
 
-Nine scan chains run from scan_in[i] to scan_out[i]. The lengths are those
-of the stitched placement of R06, which routing does not change.
+Nine scan chains run from scan_in[i] to scan_out[i]. The lengths below
+are revision A's, from the chain record of its placement and the scan
+shift run on its routed netlist (R30, ``make scan-shift-final``). The
+revisions B and the later parts give theirs in their own sections.
 
 .. list-table::
    :header-rows: 1
@@ -467,32 +470,35 @@ Notes on the views:
   match those of the mode's own file.
 - The SPEF and the models rest on the extraction of ``flow/extract.tcl``.
 
-The five revisions' views side by side (``make compare-views``, run R19;
-the whole report is in Hand-off views of the five revisions compared):
+The five revisions' views side by side (``make compare-views`` on the
+views of R30; the whole report is in Hand-off views of the five revisions
+compared):
 
 - The LEF abstracts are the same file in all five revisions: size, pins
   with their layers, positions and antenna figures, and obstructions.
   The chip swaps one revision's abstract for another's without touching
   its floorplan, its straps or its routing to the block.
-- At the slow corner 92 of the 962 timing tables of the models differ by
+- At the slow corner 97 of the 962 timing tables of the models differ by
   more than 10 ps between two revisions. The floor's register and its
   settings transfer change the setup and hold of the APB inputs (paddr,
-  psel, penable, pwrite, pwdata, by up to 297 ps) and of scan_in[8] (the
-  pclk chain, 12 to 14 ps), the same in all four revisions B to within
-  1 ps, and pclk's minimum period (4.945 to 5.337 ns). The merge rule
-  changes clk_core's minimum period (7.498 ns to 8.442 ns in revision B
-  and 8.438 ns in B metal, against the 8.68 ns clock) and the
-  clock-to-output of a few report bits.
-- B base against revision B without the merge rule: no table differs by
+  psel, penable, pwrite, pwdata, by up to 524 ps, on psel and penable
+  setup), the clock-to-output of prdata[5] (12 to 14 ps later), pclk's
+  minimum period (5.703 ns in revision A, 5.757 ns in the four revisions
+  B) and clk_core's minimum pulse width (11 ps), the same in all four
+  revisions B to within 1 ps. The merge rule changes clk_core's minimum
+  period: 7.711 ns in revision A, 7.710 ns in revision B without the
+  merge rule, 8.526 ns in revision B and 8.591 ns in B metal, against the
+  8.68 ns clock.
+- B base against revision B without the merge rule: clk_core's minimum
+  period, 7.731 ns against 7.710 ns. No other listed table differs by
   more than 10 ps.
-- B metal against revision B: four tables differ, the clock-to-output of
-  rpt_data[62], 30 to 33 ps later in B metal.
-- B metal against B base: clk_core's minimum period and the
-  clock-to-output of rpt_data[59], rpt_data[60] and rpt_data[62], 10 to
-  33 ps later.
-- Every other arc, clk_core's clock tree paths among them, is within
-  10 ps. The chip must time the block with the views of the revision that
-  it integrates.
+- B metal against revision B: clk_core's minimum period, 65 ps longer in
+  B metal. No other listed table differs by more than 10 ps.
+- B metal against B base: clk_core's minimum period, 8.591 ns against
+  7.731 ns.
+- Every other arc, clk_core's clock tree paths and the report's
+  clock-to-output among them, is within 10 ps. The chip must time the
+  block with the views of the revision that it integrates.
 
 Revisions
 ---------
@@ -547,7 +553,9 @@ Which revision is integrated when:
      - the same ports
    * - scan chains
      - 8 x 780 or 781 flops on clk_core, 332 on pclk
-     - the floor's 32 new flops join the existing chains
+     - the floor's 32 new flops join the existing chains: 782 flops in
+       chains 0 to 4, 6 and 7, 783 in chain 5 and 348 on pclk (R30, chain
+       record of the floor stage), so a full load takes 783 shift cycles
      - the same chains as revision B without the merge rule; the merge
        rule adds no flop
    * - sign-off configuration
@@ -599,7 +607,7 @@ Which revision the chip takes when:
   revision B without the merge rule and revision B.
 
 The masks that change between B base and B metal (``make spare-metal``,
-``build/spare_metal/masks.txt``, run R19):
+``build/spare_metal/masks.txt``, run R30):
 
 .. list-table::
    :header-rows: 1
@@ -622,18 +630,21 @@ uses:
 
 .. include:: spare_pool.rst
 
-What the pool left after the merge rule can and cannot carry:
+What the pool left after the merge rule can and cannot carry (the pool of
+R30: the targeted part of 333 cells and three general clusters, 357
+spares and 92 ties, 449 of a budget of 457):
 
-- A fix of a few gates in the peak search, the energy unit, the control
-  unit, the APB registers or the capture unit, from the cluster beside
-  it (inv, NAND2, NOR2, AOI21, OAI21, MUX2, a buffer and a delay cell).
+- A fix of a few gates in the peak search, the energy unit or the control
+  unit, from the cluster beside it (inv, NAND2, NOR2, AOI21, OAI21, MUX2,
+  a buffer and a delay cell).
 - Not a fix beside the path list: the merge rule takes every logic spare
   of the targeted part, and only its eight antenna diodes are left. The
   nearest clusters are those of the peak search and the energy unit.
-- Not a fix in the profile, report, reader or code generator units
-  beyond what a cluster up to about 300 um away can reach.
-- Not a fix repeated in every lane (48 copies) or lane group (6 copies).
-  Each lane band holds two clusters.
+- Not a fix in the APB registers, the capture unit, the profile, report,
+  reader or code generator units beyond what one of the three clusters
+  can reach. The west corridor, which holds the capture unit, is more than
+  1.5 mm from the nearest cluster.
+- Not a fix in the lanes or lane groups. The lane bands hold no cluster.
 - Not a new register. The pool holds no flip-flop, and the leaf clock
   nets near the list and the registers are at 8 loads. Such a change
   needs new base masks.
@@ -718,8 +729,8 @@ Stepping C is an all-layer stepping with revision B's function, the
 threshold floor and the merge rule, synthesized whole and laid out anew
 on revision A's floorplan. It runs clk_core at 122.88 MHz and takes
 stepping B's slot, straps and routing unchanged. Its figures below are
-from its build and sign-off in R23 (SIGNOFF PASS), and its views come
-from ``make views-C`` into ``build/views/C``.
+from the build and sign-off of its delivered layout in R30 (SIGNOFF
+PASS), and its views come from ``make views-C`` into ``build/views/C``.
 
 What the chip sees change:
 
@@ -732,23 +743,27 @@ What the chip sees change:
   revision B, and no register tells it from revision B.
 - The LEF abstract has revision A's size, pins, shapes and obstructions,
   so the floorplan, straps and routing to the block stay. The antenna
-  figures differ on 111 pins, so the chip runs its antenna check again
+  figures differ on 112 pins, so the chip runs its antenna check again
   with stepping C's abstract.
 - The feed points written from stepping C's DEF equal revision A's (214
   VDD, 208 VSS), so the chip's TopMetal2 straps and TopVia2 stay where
   they are.
-- The static drop inside the block is 2.11% (25.4 mV on VDD) at
-  39.74 mW, against revision A's 2.17% (26.0 mV on VSS) at 38.0 mW (R19).
-  The chip's own drop adds to it.
-- The timing models differ from revision B's in 626 of the 962 tables at
+- The static drop inside the block is 2.72% (32.6 mV on VSS) at
+  39.1 mW, against revision A's 2.25% (27.0 mV on VSS) at 37.6 mW (R30,
+  sign-off IR and power checks). This leaves the chip 0.28% of the 3%
+  for its own drop down to the TopMetal2 straps, where revision A and the
+  revisions B leave 0.75%.
+- The timing models differ from revision B's in 662 of the 962 tables at
   the slow corner by more than 10 ps, because every path was laid out
   anew. The generated list follows this section. The chip must time
   stepping C with its own views.
 - Scan keeps nine chains, 783 flops in chain 0, 782 in chains 1 to 7 and
-  348 on pclk in chain 8 (shift run on the signed-off netlist, R23), so a
-  full load takes 783 shift cycles.
+  348 on pclk in chain 8 (chain record of the routed layout, and the
+  scan shift run of its checks, R30), so a full load takes 783 shift
+  cycles.
 
-The largest changes of the slow model against revision B (R23):
+The largest changes of the slow model against revision B (R30's views,
+``make compare-views-C``):
 
 .. list-table::
    :header-rows: 1
@@ -757,28 +772,31 @@ The largest changes of the slow model against revision B (R23):
      - revision B
      - stepping C
    * - clk_core minimum period
-     - 8.442 ns
-     - 7.455 ns
+     - 8.526 ns
+     - 7.418 ns
+   * - pclk minimum period
+     - 5.757 ns
+     - 4.795 ns
    * - clk_core clock tree paths
-     - 1.888 to 2.308 ns
-     - 110 to 176 ps later
-   * - smp_data setup and hold
+     - 1.520 to 1.850 ns
+     - 52 to 155 ps later
+   * - smp_data, smp_valid, smp_slot setup and hold
      -
-     - up to 0.62 ns apart from revision B's
+     - up to 0.73 ns apart from revision B's
    * - APB inputs setup and hold
      -
-     - up to 0.49 ns apart
+     - up to 0.53 ns apart
    * - rpt_data clock to output
      -
-     - up to 0.26 ns earlier
+     - up to 0.37 ns later
    * - rpt_valid clock to output
      -
-     - up to 0.14 ns later
+     - up to 0.12 ns earlier
 
-clk_core figures of stepping C (R23, clock figures script over 6,263
-flops and 13 SRAM clock pins, each corner with its own extraction;
-insertion latest / earliest and skew, in ns), against revision B's of
-R14:
+clk_core figures of stepping C (R30, clock figures script on the layout
+with the pool, over 6,263 flops and 13 SRAM clock pins, each corner with
+its own extraction; insertion latest / earliest and skew, in ns), against
+revision B's (R30):
 
 .. list-table::
    :header-rows: 1
@@ -787,19 +805,19 @@ R14:
      - stepping C
      - revision B
    * - slow
-     - 2.119 / 1.777, skew 0.342
-     - 1.942 / 1.637, skew 0.305
+     - 2.083 / 1.705, skew 0.379
+     - 1.977 / 1.663, skew 0.315
    * - typical
-     - 1.319 / 1.105, skew 0.214
-     - 1.205 / 1.020, skew 0.185
+     - 1.300 / 1.052, skew 0.248
+     - 1.225 / 1.039, skew 0.186
    * - fast
-     - 0.872 / 0.717, skew 0.155
-     - 0.799 / 0.665, skew 0.134
+     - 0.864 / 0.681, skew 0.183
+     - 0.798 / 0.685, skew 0.113
 
-Stepping C's insertion is 0.18 ns longer at the slow corner, so the chip
-balances clk_core again with the rake and descrambler blocks. The sign-off
-command's own clocks check gives 1.948 ns of latency and 0.149 ns of skew
-at the slow corner (R23).
+Stepping C's latest insertion is 0.11 ns longer at the slow corner, so the
+chip balances clk_core again with the rake and descrambler blocks. The
+sign-off command's own clocks check gives 1.892 ns of mean latency and
+0.204 ns of skew at the slow corner (R30).
 
 Spare pool and metal-only changes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -816,10 +834,11 @@ A spare flop has CLK, RESET_B, D, SCD and SCE on its cluster's tie. A
 metal-only change brings one into use as follows:
 
 - Cut its inputs from the tie, and clear dont_touch on it.
-- Join CLK to a clk_core leaf buffer with a spare load within reach. Of
-  the 1,215 leaf and tap nets of R23's netlist, 1,210 drive six loads or
-  fewer and can take two more below the fanout limit of 8; five drive
-  seven or eight.
+- Join CLK to a clk_core leaf buffer with a spare load within reach. The
+  1,188 nets that drive clock pins of flops or SRAMs in the routed
+  layout (R30, counted in its DEF, the pool's tie nets left out) each
+  drive six pins or fewer, and can take two more below the fanout limit
+  of 8.
 - Join RESET_B to the core reset net, the released output of
   rst_core_n's synchronizer.
 - Put it on a scan chain by splicing SCD and SCE between two neighbours
