@@ -154,8 +154,8 @@ estimate of 31,000 cells, against 39,612 logic cells at 32 lanes and
 44,317 at 40 (run R01). The planned size of the block is therefore the
 measured one at 24 lanes: 34,932 logic cells, and 36,395 counting every
 cell of the netlist with the SRAMs (run R01, first synthesis). Nothing
-was padded or cut to reach it. The built revision A synthesizes to 34,951
-logic cells and 36,571 cells in all (R06, sign-off figures).
+was padded or cut to reach it. The delivered revision A synthesizes to
+34,854 logic cells and 36,560 cells in all (R30, sign-off figures).
 
 The throughput targets are stated for 32 lanes, and the pass count and
 window time scale inversely with the lane count. At 24 lanes the
@@ -461,7 +461,7 @@ was derived.
      - 2,576.64 x 1,610.28 um
      - (0.795 + 1.107) / 0.46 = 4.13 mm2 at 1.6:1, on 5,368 sites of
        0.48 um by 426 rows of 3.78 um, with equal bands; 45.82% planned,
-       45.68% as built (R06); margins
+       45.93% in the delivered revision A (R30, sign-off); margins
        10.08 um east and west, 11.34 um north and south
    * - bands L and U
      - 419.58 and 415.80 um
@@ -534,9 +534,8 @@ parasitics. The slow corner binds. The trunk and the longest spine are
 about 800 um and 1,300 um. With buffers about every 200 um on Metal4 and
 Metal5 (about 0.12 ns each at the slow corner) and four leaf levels of
 about 0.2 ns, we planned for 2.3 to 2.6 ns of insertion. The built tree
-gives 1.941 ns of insertion and 0.305 ns of skew at the slow corner in
-revision A, and 1.942 ns and 0.305 ns in both revisions B (R14, own clock
-figures). Clock gates sit above
+gives 1.977 ns of insertion and 0.315 ns of skew at the slow corner in
+revision A and in both revisions B (R30, own clock figures). Clock gates sit above
 their flops by design and are held to clock-gating setup and hold, not to
 the skew figure.
 
@@ -569,8 +568,9 @@ Timing budgets
    * - path-list loop
      - about 5.7 ns of 8.42 ns (planned)
      - 32-bit compare, merge and position logic, two-place shift. The
-       built loop has a slack of +1.208 ns in revision A and +0.587 ns in
-       revision B at the slow corner (R13).
+       built loop has a slack of +0.969 ns in revision A and +0.154 ns in
+       revision B at the slow corner in the flow's own report (R34,
+       ``flow/path_classes.tcl`` on the routed layouts of R30).
    * - sample input
      - 8.68 - 3.5 ns
      - the RX filter abuts; samples land in the west corridor
@@ -604,13 +604,13 @@ the merge rule (``B-floor`` in the model). It is revision A with the floor
 added, and it keeps revision A's merge distance and tie rule. Its layout is
 the floor stage, the database from which the merge rule starts. Since
 release 1.1 it is a revision of its own, with its own sign-off
-configuration and hand-off views, and R14 signs off all three revisions.
-Revision A stays buildable from the frozen RTL and scripts, and neither
-change moves a macro, pin, power strap or clock buffer (R12). New flops
-join the spare loads of existing leaf buffers, and every leaf that they
-join then drives 8 loads, with none to spare for a later change (R12). New
-cells are placed at the middle of their loads, around revision A's locked
-cells (R10, R12).
+configuration and hand-off views. Revision A stays buildable from the
+frozen RTL and scripts, and neither change moves a macro, pin, power strap
+or clock buffer (R30, the sign-off's frozen check). New flops join the
+spare loads of existing leaf buffers, and every leaf that they join then
+drives 8 loads, with none to spare for a later change (R30, the floor
+stage's report). New cells are placed at the middle of their loads,
+around revision A's locked cells.
 
 .. list-table::
    :header-rows: 1
@@ -678,10 +678,10 @@ bits 35:20 of the sum are not all zero or bits 19:12 are at least
 THR_FLOOR. Only the final mux then follows the saturation. The ECO builds
 it this way. The compare reads bits 35:12 of the unsaturated sum, and the
 select sits at the D pins of threshold bits 19:0 only. Bits 31:20 keep
-revision A's nets, since they are zero whenever the floor wins (R11). With
-the floor alone the block's worst setup slack stays as in revision A, at
-+1.182 ns in the stage report (R12) and +1.208 ns in sign-off (R14), both
-at the slow corner. The loop figure of 5.7 ns in the timing budgets is the
+revision A's nets, since they are zero whenever the floor wins. With the
+floor alone the block's worst setup slack stays as in revision A, at
++1.252 ns in sign-off at the slow corner (R30), and the floor stage's own
+report gives +0.970 ns. The loop figure of 5.7 ns in the timing budgets is the
 plan's estimate, not a measured path. The merge rule's cost to the loop is
 given under Merge rule.
 
@@ -739,23 +739,23 @@ that carry them there (R09):
 
 The change touches only those two terms of each of the 16 entries, but it
 deepens the near and loss logic of the one-cycle loop by two to four
-cells, and the ECO removes 38 cells of revision A (R09). Its cells were
+cells, and the ECO removes 32 cells of revision A (R30). Its cells were
 placed around revision A's locked cells, some way from the entries that
-they serve. The loop loses 0.94 ns and becomes the block's worst path, at
-+0.238 ns in the stage report and +0.587 ns in the sign-off slack check
-(R12). Revision B's timing is judged by its own sign-off run. R13 and R14
-sign revision B off at +0.587 ns (slow corner, func mode), against
-+1.208 ns in revision A.
+they serve. The loop loses 0.82 ns and becomes the block's worst path, at
++0.154 ns in the stage report and +0.429 ns in the sign-off slack check
+(R30). Revision B's timing is judged by its own sign-off run, which signs
+it off at +0.429 ns (slow corner, func mode, R30), against +1.252 ns in
+revision A.
 
 ECO size and scan
 ~~~~~~~~~~~~~~~~~
 
 Each ECO may add or move at most 1% of the cells of the database that it
-starts from, with removed cells counted as well. R06 counts 45,208 cells
-of revision A after routing, without fill, so the floor's budget is 452
-cells. The merge rule starts from the floor stage's 45,378 cells, so its
-budget is 453 (R11, R12). The built counts below are those of R12, with
-the patch counts of R09 and R11 inside them.
+starts from, with removed cells counted as well. Revision A's routed
+netlist counts 45,600 cells without fill, so the floor's budget is 456
+cells. The merge rule starts from the floor stage's 45,776 cells, so its
+budget is 457. The built counts below are those of the delivered layouts
+(R30, the patch scripts' and ECO stages' reports).
 
 .. list-table::
    :header-rows: 1
@@ -772,24 +772,24 @@ the patch counts of R09 and R11 inside them.
      - 110 to 150
      - 125
      - 32
-     - 13
-     - 170
+     - 19
+     - 176
      - 0
-     - 452
+     - 456
    * - merge rule
      - about 100
-     - 237
+     - 258
      - 0
-     - 39
-     - 276
-     - 38
-     - 453
+     - 67
+     - 325
+     - 32
+     - 457
 
-Against revision A, revision B adds 446 cells and removes 38, and no old
-cell moves (R13, R14, the sign-off command's frozen check).
+Against revision A, revision B adds 501 cells and removes 32, and no old
+cell moves (R30, the sign-off command's frozen check).
 
 The merge rule adds no flop. The floor adds 32, 16 on each clock, which
-join existing scan chains without lockup latches (R11, R12). The plan
+join existing scan chains without lockup latches. The plan
 counted 24 and left out the eight bits of held data at the pclk end of the
 settings handshake.
 
@@ -799,7 +799,7 @@ settings handshake.
    * - flops
      - clock
      - chain
-     - chain length, A to B (R04, R12)
+     - chain length, A to B (R30)
    * - THR_FLOOR register (``u_apb.thr_floor``), 8, and held settings data
        bits 89:82 (``u_settings_xfer.hold_data``), 8
      - pclk
@@ -809,16 +809,17 @@ settings handshake.
        working floor (``u_ctrl.thr_floor``), 8
      - clk_core
      - 0 to 7, where the scan detour is shortest
-     - 780 or 781 to 782, and 783 in chain 7 (R12, R14), against 781 to
-       783 (chain 0) and 780 to 782 (chains 1 to 7) planned
+     - 780 or 781 to 782, and 783 in chain 5, against 781 to 783
+       (chain 0) and 780 to 782 (chains 1 to 7) planned
 
 The clk_core chains stay within one flop of each other, and a full load
 takes 783 shift cycles. The new flops hang on leaf buffers outside the
 lane clock gates. The flops that balance chains 0 to 7 take scan detours
-of up to 2,255 um, which shift mode meets with over 30 ns to spare (R12).
-The floorplan check takes the new lengths from each stage's chain record,
-and the scan shift simulation runs through every chain of each stage's
-netlist (R12). The [frozen] table of each ECO sign-off configuration lists
+of up to 2,099 um. Shift mode meets them: every path through the new
+cells has at least +7.657 ns of setup slack at the slow corner in the
+floor stage's report (R30). The floorplan check takes the new lengths
+from each stage's chain record, and the scan shift simulation runs
+through every chain of each stage's netlist. The [frozen] table of each ECO sign-off configuration lists
 the 32 new flops as exceptions to the unchanged clock tree.
 
 Crossing and resets
@@ -955,9 +956,9 @@ Pool size
 ~~~~~~~~~
 
 The pool is inserted for the merge rule, so it takes that change's 1%: at
-most 453 of the floor stage's 45,378 cells, tie cells included. B base is
+most 457 of the floor stage's 45,776 cells, tie cells included. B base is
 judged against the floor stage, not against revision A, because the
-floor's 170 cells and the pool together (about 450 more) would break a 1%
+floor's 176 cells and the pool together (about 450 more) would break a 1%
 goal on revision A. The floor's own cells stay judged by the sign-off of
 revision B without the merge rule.
 
@@ -971,38 +972,28 @@ rule's own cells.
 
    * - part
      - cells
-     - inputs
-     - ties
    * - merge rule's patch, same masters
-     - 237
-     - planned with the patch
-     - shared
+     - 258
    * - merge rule's repair buffers, same masters
-     - 39
-     -
-     - shared
+     - 67
    * - antenna diodes, one for each pair of path-list entries
      - 8
-     - none held
-     - none
    * - targeted part in all
-     - 284
-     - about 600
-     - 75
-   * - general part, 9 clusters of 8 cells
-     - 72
-     - 144
-     - 18
+     - 333
+   * - general part, 3 clusters of 8 cells
+     - 24
+   * - tie cells (sg13g2_tielo) of both parts
+     - 92
    * - pool
-     - 356
-     -
-     - 93 (449 cells in all)
+     - 449 of the budget of 457
 
-The figures are those of the built pool (R16). The targeted part's
+The figures are those of the delivered B base (R30, the spare stage's
+plan and report; the generated table in the integration notes, Stepping B
+with spare cells, gives the pool by region and type). The targeted part's
 masters come from the merge stage that ``make revb`` builds on the same
-floor stage. Its 237 patch cells are mostly two-input XNOR gates, NAND3,
-NOR2 and AOI/OAI gates of the distance and loss terms of the 16 entries,
-and its repair buffers are buf_1 to buf_8 of the list loop.
+floor stage. Its 258 patch cells are mostly two-input XNOR gates, NAND3,
+NOR2, NOR3 and AOI/OAI gates of the distance and loss terms of the 16
+entries, and its repair buffers are buf_1 to buf_16 of the list loop.
 
 General part
 ~~~~~~~~~~~~
@@ -1010,17 +1001,20 @@ General part
 A cluster holds one each of inv_1, nand2_1, nor2_1, a21oi_1, o21ai_1,
 mux2_1, buf_2 and dlygate4sd3_1 (16 inputs, two ties). Clusters go first to
 logic that exists once, at the middle of its cells, and then to the lane
-bands, at the middle of the west and east halves of each band. The budget
-leaves room for nine, placed in this order:
+bands, at the middle of the west and east halves of each band, in this
+order while the budget lasts:
 
 - east region: peak search, energy unit
 - registers: the control unit, the APB registers
 - west corridor: the capture unit
 - lane bands: north west, south west, north east, south east
 
-The profile, report, reader and code generator units get no cluster of
-their own. A fix there takes spares of the nearest cluster, up to about
-300 um away.
+The targeted part of the delivered B base leaves room for the first three
+only: the peak search, the energy unit and the control unit (R30). The
+APB registers, the capture unit, the lane bands and the profile, report,
+reader and code generator units get no cluster of their own. A fix there
+takes spares of the nearest of the three, which lie in the east region
+and the south-east registers.
 
 Sites and ties
 ~~~~~~~~~~~~~~
@@ -1033,8 +1027,8 @@ Sites and ties
   taken only where the spare's footprint, grown by the Metal1 spacing of
   0.18 um, holds no signal shape on Metal1 or Via1 (``flow/spare_sites.tcl``).
   No old wire crosses a spare. The router still lays some old nets anew
-  beside the new tie nets, and the step counts them (131 old nets in
-  R16, with the 93 tie nets).
+  beside the new tie nets, and the step counts them (120 old nets in the
+  delivered B base, with the 92 tie nets, R30).
 - A targeted spare goes to the free site nearest the place of its cell in
   the merge stage, which the ECO placed at the middle of the cell's own
   loads and drivers beside the entries. A cluster's cells go to the free
@@ -1056,7 +1050,7 @@ What a later fix can do with the pool:
 - a change of a few gates in logic that exists once, near a cluster
 - a hold fix of one delay cell on a path near a cluster
 - not a fix repeated in every lane (48 copies) or lane group (6 copies),
-  which the lane bands' four clusters cannot supply
+  or any fix in the lane bands, which hold no cluster
 - not a new register, a new port, or a drive larger than the pool's
   (buf_8 in the targeted part, buf_2 in the clusters)
 
@@ -1077,7 +1071,7 @@ of another drive only when none of the cell's own master is left. It then:
   rewire one that has it) and cuts the spare's inputs from their tie
 - joins the spares' pins and the old cells' rewired pins to the trial's
   nets
-- leaves the 38 cells that the patch removes in place. Their inputs
+- leaves the 32 cells that the patch removes in place. Their inputs
   leave their live nets, which would otherwise carry their load, and
   join the nearest tie net of the pool with a free load (the used
   spares free many), so no input floats. Their outputs drive no live
@@ -1090,7 +1084,7 @@ database that the pool was planned on, so it asks for exactly the pool's
 targeted cells. The step stops when a trial cell finds no free spare of
 its function, and an antenna that no pooled diode can mend stops it too.
 Hold and slew could only be mended by pooled cells, and the sign-off run
-of B metal shows none needed (R19).
+of B metal shows none needed (R30).
 
 B base and B metal look the same at the register port. Only the reports
 tell them apart, exactly as they tell revision B without the merge rule
@@ -1103,7 +1097,8 @@ The metal step keeps every base layer and TopMetal1 with TopVia1, where
 the grid's straps run. The router lays each net whose pins change anew as
 a whole, with every layer that it used before. The old nets that gain a
 load of the patch include long nets on Metal4 and Metal5, so Metal1 to
-Metal5 and Via1 to Via4 change, nine masks (R17). A router that adds a
+Metal5 and Via1 to Via4 change, nine masks (R30,
+``build/spare_metal/masks.txt``). A router that adds a
 branch to a routed net would leave most of those layers as they were.
 
 Compact derivative
@@ -1144,9 +1139,10 @@ is 4,541 sites by 364 rows. One more site or row would take the die past
      - margins of 10.08 um east and west and 11.34 um north and south,
        3,304 um2 under the goal
    * - utilization, planned
-     - 63.5%
-     - B base's 796,266 um2 of cells with its pool (R19) and 1,106,741 um2
-       of SRAM (12 x 79,719.90 + 150,102.40) over the core
+     - 63.8%
+     - B base's 806,635 um2 of cells with its pool (R30, sign-off) and
+       1,106,741 um2 of SRAM (12 x 79,719.90 + 150,102.40) over the core;
+       the delivered compact base has 63.60% (R31)
 
 The 46% target belongs to the mission's outline and holds for every
 revision in it. The derivative has its own target of about 63%, and the
@@ -1220,11 +1216,12 @@ Over the 1,310.24 um from the corridor's halo to the east region, band L
 has 366,500 um2 of rows for cells and band U 361,500 um2. One antenna's
 lanes, read registers and tap line take about 190,000 um2 after layout,
 so we estimate a band that holds them all at about 52% (L) and 53% (U)
-dense, against about 37% on revision A's 105 and 104 rows. Run R20
-measured 61.8% utilization at placement and 63.3% routed, bands of 50.9%
-(L) and 53.5% (U) and an east region of 42.3% on the routed layout, and
-no global-route overflow at placement, where the east region beside the
-path list was the tightest area (89%).
+dense, against about 37% on revision A's 105 and 104 rows. The delivered
+compact base has 63.60% utilization (sign-off), and bands of 50.5% (L)
+and 54.5% (U) and an east region of 43.7% on the routed layout (region
+report); its routing stage's global route ends with 2 tracks of overflow
+(R31, Stepping B and the compact derivative compared in the integration
+notes).
 
 East region
 ~~~~~~~~~~~
@@ -1368,18 +1365,19 @@ supply pins, are tightened.
 
 The block draws the same power from 72% of revision A's core area, so the
 current density rises 1.38 times on average and 1.43 times in the bands
-(53% against 37% dense). Revision A drops 26.0 mV (2.17%) at 38.0 mW
-(R19). Scaled with the current density, its grid would drop about 36 mV
-(3.0%) here and leave the chip nothing of the 3% for its own drop. The
+(53% against 37% dense). Revision A drops 27.0 mV (2.25%) at 37.6 mW
+(R30). Scaled with the current density, its grid would drop about 37 mV
+(3.1%) here and leave the chip nothing of the 3% for its own drop. The
 drop along a rail between two via stacks grows with the square of their
 distance and the current through each stack with the distance, so straps
-70 um apart per net bring the estimate back to 26 mV x 1.43 x 0.7 = 26 mV
-where the stacks bind, and 26 mV x 1.43 x 0.49 = 18 mV where the rails
-do. We aim at revision A's 2.2%, and both compact configurations hold the
-measured drop to it by a goal beside the 3% limit. The layout before the
-pool (R20) dropped 21.3 mV (1.78%) at 37.0 mW. As in revision A, the worst
-node lies in the east region near the path list, so the scaling above is
-an upper bound for the bands rather than a model of that node.
+70 um apart per net bring the estimate back to 27 mV x 1.43 x 0.7 = 27 mV
+where the stacks bind, and 27 mV x 1.43 x 0.49 = 19 mV where the rails
+do. We aim at 2.2%, and both compact configurations hold the
+measured drop to it by a goal beside the 3% limit. The delivered compact base
+drops 20.8 mV (1.73%) at 37.10 mW and compact metal 20.9 mV (1.74%) at
+37.11 mW (R31, sign-off). As in revision A, the worst node lies in the
+east region (VSS, in its south part), so the scaling above is an upper
+bound for the bands rather than a model of that node.
 
 ``flow/power_sources.py`` writes the feed points from the derivative's
 own DEF into ``signoff/srch_compact_power.toml``, where the chip's
@@ -1457,7 +1455,7 @@ around locked cells are gone. Revision A's floorplan, grid, placement,
 clock tree and routing scripts lay it out anew in ``build/revc``, and a
 general spare pool is placed on the routed layout. Outline, pins, pin
 order and power grid are revision A's, so stepping C takes stepping B's
-slot. The abstract's antenna figures differ on 111 pins (R23,
+slot. The abstract's antenna figures differ on 112 pins (R30,
 ``make views-C``), and the integration notes (Stepping C) ask the chip to
 run its antenna check again. No RTL change of its own was needed.
 
@@ -1467,10 +1465,11 @@ specification's limits with clk_core and the longest ``set_max_delay`` at
 IR-drop limit are unchanged. Stepping C has its own func and shift SDC,
 and revision A's files stay as they are. The bench and its cases are
 revision B's, and ``designs/srch_revc.json`` runs them with clk_core at
-8.138 ns. Run R23 built stepping C in the working build (36,765 cells
-and 6,615 flops in the synthesis log), and the sign-off command passed on
-it (SIGNOFF PASS, 30 checks), then passed its release run (31 checks).
-The clean-checkout ``make signoff`` of all configurations is R25.
+8.138 ns. The delivered layout is R30's (36,717 cells and 6,615 flops in
+the synthesis log), and the sign-off command passed on it (SIGNOFF PASS,
+30 checks). The clean-checkout ``make signoff`` of all nine
+configurations that rebuilt it byte for byte is R32, and its release run
+(31 checks) passed in R33.
 
 Clock and schedule
 ~~~~~~~~~~~~~~~~~~
@@ -1478,7 +1477,7 @@ Clock and schedule
 At 32 x chip rate a sample arrives every 16 cycles instead of 15. A slot
 is 81,920 cycles (5,120 samples) and a side fills in 98,304 cycles (6,144
 samples). Pass and window cycle counts do not change (268 and 115,271 in
-the workload, R23), so a ten-symbol window takes 0.938 ms against
+the workload, R30), so a ten-symbol window takes 0.938 ms against
 1.001 ms at 115.2 MHz.
 
 The reset minimum stays 80 ns (four pclk cycles). It spans 9.8 clk_core
@@ -1542,11 +1541,11 @@ The read register of each SRAM stays beside its output pins, and each
 SRAM and its read register stay on one clock branch.
 
 Synthesized whole with the merge rule in, the energy compares and the
-distance test are built together. At placement the loop had +0.332 ns
-with ideal clocks (R23), so the fallback, registering the energy compares
-and tie term (or the distance bounds) in the idle cycle before an insert,
-was not built. After routing and the pool the loop's worst path starts at
-the candidate's delay. At 8.138 ns, like with like:
+distance test are built together, and the loop meets its cycle on the
+routed layout. The fallback, registering the energy compares and tie term
+(or the distance bounds) in the idle cycle before an insert, is not
+built. After routing and the pool the loop's worst path starts at the
+candidate's delay. At 8.138 ns, like with like:
 
 - flow's own report: stepping C +0.846 ns (R30), revision B -0.388 ns
   (R30)
@@ -1561,45 +1560,50 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Revision A's grid is kept, so the abstract's supply pins and the chip's
-feed points do not change. We estimated that power rises with the clock,
-from revision B's 38.2 mW (R19) to about 40.7 mW (x 122.88 / 115.2), and
-that revision B's 2.17% drop (R19, the same grid as revision A's) rises
-with it to about 2.3% against the specification's 3% limit. The sign-off
-of R23 measures less:
+feed points do not change. Scaled with the clock from revision B's
+37.7 mW and 2.25% drop (R30, the same grid as revision A's), power would
+be about 40.2 mW (x 122.88 / 115.2) and the drop about 2.4% against the
+specification's 3% limit. The sign-off of R30 measures less power and
+more drop:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - estimate
-     - stepping C (R23)
-     - revision B (R19)
+     - scaled from revision B
+     - stepping C (R30)
+     - revision B (R30)
    * - power, workload at the typical corner
-     - about 40.7 mW
-     - 39.74 mW
-     - 38.2 mW
+     - about 40.2 mW
+     - 39.1 mW
+     - 37.7 mW
    * - worst static drop
-     - about 2.3%
-     - 2.11% (25.4 mV, VDD, at 2,583.81, 1,345.51 um)
-     - 2.17% (26.0 mV, VSS)
+     - about 2.4%
+     - 2.72% (32.6 mV, VSS, at 2,578.92, 1,175.96 um)
+     - 2.25% (27.0 mV, VSS, at 2,585.72, 1,288.77 um)
    * - drop on the other rail
      -
-     - 1.96% (23.6 mV, VSS)
-     -
+     - 2.57% (30.8 mV, VDD, at 2,585.73, 1,118.71 um)
+     - 2.05% (24.5 mV, VDD)
+
+Both worst nodes lie by the east edge, beside the path list and the
+report. Stepping C leaves the chip 0.28% of the 3% for its own drop to
+the TopMetal2 straps (integration notes, Stepping C).
 
 The feed points that ``make revc-feed-points`` writes from stepping C's
-DEF equal revision A's (214 VDD, 208 VSS, R23), and the sign-off's IR check
+DEF equal revision A's (214 VDD, 208 VSS, R30), and the sign-off's IR check
 uses them.
 
 Clock tree
 ~~~~~~~~~~
 
 clk_core keeps revision A's trunk and spines, built anew for the new
-netlist by the same script with clusters of six loads. Of the 1,215 leaf
-and tap nets of R23's netlist, 1,210 drive six loads or fewer, two below
-the kit's fanout limit of 8, and five drive seven or eight. The clock figures script on the layout with
-the pool (R23, ``build/revc/spare_base``, each corner with its own
-extraction) covers 6,263 flops and 13 SRAM clock pins. It leaves out the
+netlist by the same script with clusters of six loads. The 1,188 nets
+that drive clock pins of flops or SRAMs in the routed layout each drive
+six pins or fewer, two below the kit's fanout limit of 8 (R30, counted in
+its DEF, the pool's tie nets left out). The clock figures script on the
+layout with the pool (R30, ``build/revc/spare_base``, each corner with
+its own extraction) covers 6,263 flops and 13 SRAM clock pins. It leaves out the
 44 spare flops, whose every input is tied.
 
 .. list-table::
@@ -1609,20 +1613,19 @@ extraction) covers 6,263 flops and 13 SRAM clock pins. It leaves out the
      - insertion latest / earliest (ns)
      - skew (ns)
    * - slow
-     - 2.119 / 1.777
-     - 0.342
+     - 2.083 / 1.705
+     - 0.379
    * - typical
-     - 1.319 / 1.105
-     - 0.214
+     - 1.300 / 1.052
+     - 0.248
    * - fast
-     - 0.872 / 0.717
-     - 0.155
+     - 0.864 / 0.681
+     - 0.183
 
 Every region stays within the specification's 3.0 ns insertion and
-0.6 ns skew limits. Revision B has
-1.942 ns and 0.305 ns at the slow corner (R14). The sign-off's clocks
-check gives 1.948 ns of mean latency and 0.149 ns of skew at the slow
-corner (R23).
+0.6 ns skew limits. Revision B has 1.977 ns and 0.315 ns at the slow
+corner (R30). The sign-off's clocks check gives 1.892 ns of mean latency
+and 0.204 ns of skew at the slow corner (R30).
 
 Spare pool
 ~~~~~~~~~~
@@ -1641,9 +1644,9 @@ inv_1 and two sdfrbpq_1 scan flops. Clusters are placed as follows:
 
 Eight more antenna diodes stand along the path list. Every spare input is
 held by one of 88 sg13g2_tielo cells. The pool is 316 cells and 88 ties,
-404 of a budget of 458 (1% of the 45,874 cells of the routed layout before
-it), and its cells stand 22.4 um on average and at most 219.9 um from
-their planned places (R23).
+404 of a budget of 454 (1% of the cells of the routed layout before it),
+and its cells stand 21.5 um on average and at most 212.1 um from their
+planned places (R30).
 
 The 44 spare flops have CLK, RESET_B, D, SCD and SCE tied low, so they sit
 in reset on no clock and no scan chain. The integration notes (Spare pool
@@ -1716,9 +1719,7 @@ cells_resized 0. The goals allow that rename and nothing more (at most 1
 added and 1 removed, none moved or resized), and the base layers check
 holds every cell, master and place of stepping C. Beside them, the own
 cell check (``make cells-unchanged-revc-metal``) reports 1 renamed and 0
-added, removed, resized or moved. Under the earlier goal of 0 cells
-added, the runs of R26 and R27 ended SIGNOFF OPEN on that goal alone
-and the release run of R27 ended SIGNOFF FAIL (design review, SM-6).
+added, removed, resized or moved (design review, SM-6).
 
 Flag
 ~~~~
@@ -1779,8 +1780,8 @@ rpt_data[54] was a constant and becomes a registered output with the
 report's output delay. Its budget is stepping C's path report row (Stepping
 C, Budgets), 3.98 ns after uncertainty, counted from the mean clock
 arrival at the port registers. The flag's flop may sit on the latest
-leaf, 2.119 ns at the slow corner against the sign-off's mean latency of
-1.948 ns (R23), so 0.17 ns later. OCV of 5% on the launch path and on the
+leaf, 2.083 ns at the slow corner against the sign-off's mean latency of
+1.892 ns (R30), so 0.19 ns later. OCV of 5% on the launch path and on the
 reference path, less their common part, takes up to about 0.2 ns more.
 About 3.6 ns are left for clock to output, the pooled buffer, the port
 buffer and the wire to the east edge.
@@ -1877,9 +1878,7 @@ path-classes-revc-metal``):
      - +0.720 ns (profile SRAM read)
 
 The loop loses 5 ps: the set term's branches leave the merge set's driver
-and the distance test's at their own anchor pins. Stepping C metal of
-release 1.5 (R26) had lost 0.62 ns on the loop, where a nand4_1 drove a
-150 um branch to the report's cluster.
+and the distance test's at their own anchor pins.
 
 Worst slacks of the sign-off (R31), with extracted parasitics and 5% OCV:
 
