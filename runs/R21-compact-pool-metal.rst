@@ -58,7 +58,7 @@ as before (edits and netlist compared with the build of R19's layouts).
    cells added: 306, registers added: 0, cells removed: 33, pins rewired: 76
    budget: 306 of 452 (1% of 45278)
    signature check ... on 8192 vectors of each of seeds 2, 3, 4: 0 compare points differ
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   (equivalence proof of the patched netlist: EQUIVALENT, exit 0)
 
 The patch is 306 cells against 237 on the floor stage of revision A.
 

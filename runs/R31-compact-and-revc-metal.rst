@@ -43,8 +43,8 @@ of each entry's equal compare to equal and smaller (``--folded-compares``).
        proof EQUIVALENT
 
 The third attempt's proof gave no trace. A register-paired comparison of
-the patched netlist against revision B's synthesized netlist (eqcheck
-``--paired``, scan outputs taken off both) found compare points that
+the patched netlist against revision B's synthesized netlist (the
+equivalence tool's register-paired mode, scan outputs taken off both) found compare points that
 differ at entries 11 and 12, with a witness cut to 64 registers. The
 state came whole from a miter of the two netlists with every register
 cut into an input and an output, solved by Yosys's ``sat`` (a diagnosis
