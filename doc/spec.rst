@@ -949,8 +949,8 @@ rule on that base by metal and via masks alone.
      - ``signoff/srch_revb_metal.toml``
 
 Revision A, revision B without the merge rule and revision B stay as they
-are, and ``make revb-unchanged`` holds the floor stage and revision B to
-the bytes of release 1.0.
+are, and ``make released-unchanged`` holds their final DEF and netlist,
+with those of the other configurations, to ``runs/release-1.6.sha256``.
 
 Pool size
 ~~~~~~~~~

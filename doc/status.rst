@@ -77,20 +77,21 @@ Revision B adds the threshold floor (ECO 2, THR_FLOOR at 0x01C) and the
 merge rule (ECO 1, merge distance 24, smaller delay kept on equal energy).
 Revision B without the merge rule adds the floor alone. Their RTL and
 testbench changes are patches in ``eco/``. The ECO scripts compute each
-minimal patch on the routed netlist and apply it on the routed database
-(R09 to R12). Revision B without the merge rule is the floor stage's
-database as ``make revb`` builds it, the same one that the merge stage
-starts from, so revision B's final DEF and netlist are byte for byte those
-of release 1.0 at 8 threads (``make revb-unchanged``, R19).
+minimal patch on the routed netlist and apply it on the routed database.
+Revision B without the merge rule is the floor stage's database as ``make
+revb`` builds it, the same one that the merge stage starts from, and the
+final DEF and netlist of both are held to ``runs/release-1.6.sha256`` at
+8 threads (``make released-unchanged``).
 
 B base and B metal carry stepping B when its base masks must go out
 before the field trial decides the merge rule. B base is the floor stage
-with a pool of 449 spare cells (356 spares and 93 tie cells, within the
-merge rule's 1% of 453): the merge rule's own 276 cells with their masters
-at their places beside the path list, 8 antenna diodes, and nine clusters
-of eight common gates at the units that exist once and the lane bands
-(R16). B metal takes the merge rule on B base by rewiring 276 of those
-spares, with no cell added, removed, resized or moved (R17). Metal1 to
+with a pool of 449 cells (357 spares and 92 tie cells, within the merge
+rule's 1% of 457): the merge rule's own 325 cells with their masters at
+their places beside the path list, 8 antenna diodes, and three clusters
+of eight common gates, at the peak search, the energy unit and the
+control unit (R30). B metal takes the merge rule on B base by rewiring
+325 of those spares, with no cell added, removed, resized or moved
+(R30). Metal1 to
 Metal5 and Via1 to Via4 change, nine masks, because the router lays every
 net whose pins change anew as a whole. Every base layer and TopVia1 and
 TopMetal1 stay. The integration notes give the masks, the pool by region
@@ -100,7 +101,7 @@ The compact derivative carries B base's and B metal's function into a
 slot of 2,200 x 1,400 um of a cost-down chip. Its die is 2,199.84 x
 1,398.60 um (3,076,696 um2, against 4,240,471 um2), at 63.60% utilization
 against 45.93% (R31). It is the floor-only netlist laid out anew by its
-own floorplan, grid and placement scripts (``flow/compact/``, R20), with
+own floorplan, grid and placement scripts (``flow/compact/``), with
 the lane bands 50.5 and 54.5% dense against 30.8 and 33.4% in B base, and
 a TopMetal1 pitch of 70 um per net that holds the drop at 1.73% against
 2.25%. Its pool is the merge rule's targeted part, 302 spares, with seven
@@ -125,8 +126,7 @@ by metal and vias alone: one spare scan flop and five pooled gates of the
 path list's clusters are wired into the path list's nets, with no cell
 added, removed, resized or moved. Only the new connections are routed,
 with every other wire held, and five masks change (Metal1 to Metal3, Via1
-and Via2, R31), against eight when every changed net is routed again
-whole as in B metal (R26). Its RTL and bench changes are
+and Via2, R31). Its RTL and bench changes are
 ``eco/overflow_rtl.patch`` and ``eco/overflow_tb.patch``.
 
 Releases
@@ -199,16 +199,13 @@ release 1.0 commit c4bf7fe (R13), with two.
 Results
 -------
 
-The tables below give the figures of the layouts of release 1.5, built
-from the RTL before the reset crossing was mended. Those of the nine
-configurations laid out again are in the README and in the run records of
-R30 and R31. Figures of the five revisions in the mission's outline are
-from the clean-checkout run R19 (commit 43f3efc), and of the compact
-derivative from the clean-checkout run R22 (commit 9d8c22e). Revision A's are those
-of R08, R13 and R14 again. "Own" marks the project's scripts, the rest is
-the sign-off command's. The compact derivative's targets are those of
-stepping B, with the slot in place of the frozen outline and its own
-utilization target.
+The tables below give the figures of the delivered layouts: revision A,
+the four revisions B and stepping C as laid out and signed off in R30,
+and the compact derivative and stepping C metal in R31, all from the
+mended reset crossing and held to ``runs/release-1.6.sha256``. "Own" marks
+the project's scripts, the rest is the sign-off command's. The compact
+derivative's targets are those of stepping B, with the slot in place of
+the frozen outline and its own utilization target.
 
 .. list-table::
    :header-rows: 1
@@ -235,14 +232,14 @@ utilization target.
      - R01, 8344b59
    * - cells
      - 34,932 logic cells planned (measured at 24 lanes)
-     - 36,571 synthesized (sign-off count)
-     - 36,682
-     - 36,605
-     - 36,682
-     - 36,605
-     - 36,682
-     - 36,605
-     - R19 / R22 sign-off
+     - 36,560 synthesized (sign-off count)
+     - 36,520
+     - 36,474
+     - 36,520
+     - 36,474
+     - 36,520
+     - 36,474
+     - R30 / R31 sign-off
    * - pass length
      - 272 cycles at most
      - 268
@@ -252,7 +249,7 @@ utilization target.
      - 268
      - 268
      - 268
-     - R19 / R22 sign-off bench
+     - R30 / R31 sign-off bench
    * - ten-symbol window
      - 116,736 cycles at most at 24 lanes (87,552 at 32)
      - 115,271
@@ -262,107 +259,110 @@ utilization target.
      - 115,271
      - 115,271
      - 115,271
-     - R19 / R22 sign-off bench
+     - R30 / R31 sign-off bench
    * - setup, func, slow / typ / fast, with OCV
      - met
-     - +1.208 / +3.248 / +3.700 ns
-     - +1.208 / +3.248 / +3.700 ns
-     - +0.587 / +3.247 / +3.699 ns
-     - +1.208 / +3.248 / +3.700 ns
-     - +0.589 / +3.247 / +3.699 ns
-     - +1.346 / +2.956 / +3.516 ns
-     - +0.458 / +2.956 / +3.516 ns
-     - R19 / R22 sign-off
+     - +1.252 / +2.989 / +3.504 ns
+     - +1.252 / +2.988 / +3.504 ns
+     - +0.429 / +2.989 / +3.504 ns
+     - +1.236 / +2.988 / +3.504 ns
+     - +0.367 / +2.989 / +3.504 ns
+     - +1.385 / +3.048 / +3.578 ns
+     - +0.509 / +3.048 / +3.578 ns
+     - R30 / R31 sign-off
    * - hold, func, slow / typ / fast
      - met
-     - +0.251 / +0.154 / +0.083 ns
+     - +0.249 / +0.150 / +0.089 ns
      - the same
      - the same
      - the same
      - the same
-     - +0.274 / +0.166 / +0.092 ns
+     - +0.270 / +0.160 / +0.088 ns
      - the same
-     - R19 / R22 sign-off
+     - R30 / R31 sign-off
    * - setup, shift (40 ns), slow / typ / fast
      - met
-     - +6.464 / +7.329 / +7.819 ns
-     - +6.445 / +7.320 / +7.814 ns
-     - +6.445 / +7.320 / +7.814 ns
-     - +6.445 / +7.320 / +7.814 ns
-     - +6.445 / +7.320 / +7.814 ns
-     - +6.706 / +7.464 / +7.891 ns
+     - +7.520 / +7.976 / +8.236 ns
      - the same
-     - R19 / R22 sign-off
+     - the same
+     - the same
+     - the same
+     - +7.492 / +7.962 / +8.218 ns
+     - the same
+     - R30 / R31 sign-off
    * - hold, shift, slow / typ / fast
      - met
-     - +0.251 / +0.130 / +0.066 ns
-     - +0.251 / +0.131 / +0.067 ns
+     - +0.249 / +0.150 / +0.089 ns
      - the same
      - the same
      - the same
-     - +0.154 / +0.060 / +0.012 ns
      - the same
-     - R19 / R22 sign-off
+     - +0.251 / +0.128 / +0.068 ns
+     - the same
+     - R30 / R31 sign-off
    * - clk_core insertion, slow / typ / fast
      - 3.0 ns at most
-     - 1.941 / 1.205 / 0.799 ns
-     - 1.942 / 1.205 / 0.799 ns
+     - 1.977 / 1.225 / 0.798 ns
      - the same
      - the same
      - the same
-     - 2.006 / 1.242 / 0.815 ns
      - the same
-     - R19 / R22 own ``clock-figures``, ``eco-checks-*``
+     - 2.009 / 1.245 / 0.812 ns
+     - the same
+     - R30 / R31 own ``clock-figures``, ``eco-checks-*``
    * - clk_core skew, slow / typ / fast
      - 0.6 ns at most
-     - 0.305 / 0.185 / 0.134 ns
+     - 0.315 / 0.186 / 0.113 ns
      - the same
      - the same
      - the same
      - the same
-     - 0.329 / 0.196 / 0.125 ns
+     - 0.383 / 0.228 / 0.138 ns
      - the same
-     - R19 / R22 own, as above
+     - R30 / R31 own, as above
    * - static IR drop, worst rail
      - 3% per rail
-     - 2.17% (26.0 mV) at 38.0 mW
-     - 2.17% (26.0 mV) at 38.2 mW
+     - 2.25% (27.0 mV) at 37.6 mW
+     - 2.25% (27.0 mV) at 37.7 mW
      - the same
      - the same
      - the same
-     - 1.77% (21.3 mV) at 37.0 mW, goal 2.2%
-     - 1.78% (21.3 mV) at 37.0 mW, goal 2.2%
-     - R19 / R22 sign-off
+     - 1.73% (20.8 mV) at 37.1 mW, goal 2.2%
+     - 1.74% (20.9 mV) at 37.1 mW, goal 2.2%
+     - R30 / R31 sign-off
    * - utilization
      - 46% at RTL freeze
-     - 45.68% (788,504 um2)
-     - 45.76% (791,944 um2)
-     - 45.82% (794,433 um2)
-     - 45.87% (796,266 um2)
-     - 45.87% (796,266 um2)
-     - 63.39% (794,493 um2), the derivative's own target of about 63%
-     - 63.39% (794,493 um2)
-     - R19 / R22 sign-off
+     - 45.93% (798,877 um2)
+     - 46.01% (802,344 um2)
+     - 46.08% (805,321 um2)
+     - 46.12% (806,635 um2)
+     - 46.12% (806,635 um2)
+     - 63.60% (800,807 um2), the derivative's own target of about 63%
+     - 63.60% (800,807 um2)
+     - R30 / R31 sign-off
    * - cells added / removed / moved
      - 1% of the start per change
      - \-
-     - 170 / 0 / 0 against A (budget 452)
-     - 446 / 38 / 0 against A (floor 170 of 452, merge rule 276 of 453)
-     - 449 / 0 / 0 against the floor stage (budget 453; the sign-off count of 441 leaves out the 8 diodes)
+     - 176 / 0 / 0 against A (budget 456)
+     - 501 / 32 / 0 against A (floor 176 of 456, merge rule 325 and 32
+       removed of 457)
+     - 449 / 0 / 0 against the floor stage (budget 457; the sign-off count
+       of 441 leaves out the 8 diodes)
      - 0 / 0 / 0 against B base
-     - 450 / 0 / 0 against the compact layout (budget 452; the sign-off count of 442 leaves out the 8 diodes)
+     - 454 / 0 / 0 against the compact layout (budget 460; the sign-off
+       count of 446 leaves out the 8 diodes)
      - 0 / 0 / 0 against compact base
-     - R19 / R22 sign-off, own ``eco-checks-*``
+     - R30 / R31 sign-off, own ``eco-checks-*``
    * - spare pool, used by the merge rule
      - \-
      - \-
      - \-
      - \-
-     - 356 spares and 93 ties
-     - 276 used, 80 left
-     - 356 spares (targeted part only) and 94 ties
-     - 348 used, 8 left
-     - R19 / R22 own ``spare-base``, ``spare-metal``
+     - 357 spares and 92 ties
+     - 325 used, 32 left
+     - 358 spares and 96 ties
+     - 294 used, 64 left
+     - R30 / R31 own ``spare-base``, ``spare-metal``
    * - masks changed against the start
      - metal and vias only for B metal
      - \-
@@ -372,7 +372,7 @@ utilization target.
      - 9 (Metal1 to Metal5, Via1 to Via4)
      - all layers (laid out anew)
      - 9 (Metal1 to Metal5, Via1 to Via4)
-     - R19 / R22 own ``mask_diff.py``, sign-off frozen (base layers, TopMetal1, TopVia1)
+     - R30 / R31 own ``mask_diff.py``, sign-off frozen (base layers, TopMetal1, TopVia1)
    * - outline, pins, pin order, clock tree
      - as revision A
      - frozen
@@ -382,7 +382,7 @@ utilization target.
      - unchanged, base layers kept
      - own outline and grid; revision A's pin edges and order, none north
      - unchanged against compact base, base layers kept
-     - R19 / R22 sign-off (frozen)
+     - R30 / R31 sign-off (frozen)
    * - die
      - fixed at RTL freeze, 4,240,000 to 4,241,000 um2
      - 4,240,471 um2
@@ -392,17 +392,17 @@ utilization target.
      - the same
      - 2,199.84 x 1,398.60 um, 3,076,696 um2, in the slot of 2,200 x 1,400 um (3,080,000 um2 at most)
      - the same
-     - R19 / R22 sign-off
+     - R30 / R31 sign-off
    * - DRC
      - clean
-     - clean; density rules run once on A only (R15)
+     - clean; density rules run on A in R34 (below)
      - clean
      - clean
      - clean
      - clean
      - clean (density not run)
      - clean (density not run)
-     - R19 / R22 sign-off
+     - R30 / R31 sign-off
    * - LVS
      - clean
      - clean
@@ -412,27 +412,27 @@ utilization target.
      - clean
      - clean
      - clean
-     - R19 / R22 sign-off
+     - R30 / R31 sign-off
    * - scan chains
      - 8 on clk_core, 1 on pclk
      - 780 or 781 flops, 332 on pclk
-     - 782 or 783, 348 on pclk
+     - 782, and 783 in chain 5; 348 on pclk
      - as B without the merge rule
      - the same
      - the same
-     - 782 or 783, 348 on pclk
+     - 782, and 783 in chain 0; 348 on pclk
      - the same
-     - R19 / R22 own ``scan-shift-final``, ``eco-checks-*``
+     - R30 / R31 own ``scan-shift-final``, ``eco-checks-*``
    * - mutants caught, all / control
      - 85% / 70%
      - 86.7% / 80.0%
-     - 90.0% / 85.0%, and 9 of 9 planted floor faults
+     - 90.0% / 85.0%, and every planted floor fault
      - 86.7% / 85.0%
      - 90.0% / 85.0%
      - 86.7% / 85.0%
      - 90.0% / 85.0%
      - 86.7% / 85.0%
-     - R19 / R22 sign-off, own ``floor-faults``
+     - R30 / R31 sign-off, own ``floor-faults``
    * - coverage, lines / branches
      - 90%
      - 100% / 99.1%
@@ -442,7 +442,7 @@ utilization target.
      - 100% / 99.1%
      - 100% / 99.1%
      - 100% / 99.1%
-     - R19 / R22 sign-off
+     - R30 / R31 sign-off
    * - routed netlist equal to the RTL
      - proved
      - own proof of the routed netlist; sign-off RTL match (see below)
@@ -452,18 +452,16 @@ utilization target.
      - the same
      - own proof, as for B base
      - own proof, as for B metal
-     - R19 / R22 own ``eq-routed``, ``eco-eq-floor``, ``eco-eq``, ``eco-eq-spare``, ``eco-eq-metal``
+     - R30 / R31 own ``eq-routed``, ``eco-eq-floor``, ``eco-eq``, ``eco-eq-spare``, ``eco-eq-metal``, ``eq-compact``, ``eq-compact-metal``
 
 Stepping C figures
 ^^^^^^^^^^^^^^^^^^
 
-Stepping C's other figures. The timing rows after routing and the pool
-are from R30, on the layout laid out from the mended RTL, which is the
-one delivered. The other rows are still those of R23's layout, before the
-mend, and were not renewed. Placement and routing figures before the
-pool are the flow's own reports, the list loop is the project's own path
-report at the slow corner on its own extraction (``make
-path-classes-revc``), and the rest is the sign-off command's.
+Stepping C's other figures, all of the delivered layout (R30). Placement
+and routing figures before the pool are the flow's own reports, the list
+loop is the project's own path report at the slow corner on its own
+extraction (``make path-classes-revc``), and the rest is the sign-off
+command's.
 
 .. list-table::
    :header-rows: 1
@@ -471,31 +469,32 @@ path-classes-revc``), and the rest is the sign-off command's.
    * - item
      - stepping C
    * - cells
-     - 36,752 synthesized (sign-off count), 6,615 registers
+     - 36,704 synthesized (sign-off count), 6,615 registers
    * - pass length
      - 268 cycles
    * - placement, ideal clocks
-     - utilization 44.93%, list loop +0.332 ns, SRAM read +0.684 ns
+     - utilization 44.84%, list loop +0.717 ns, SRAM read +0.458 ns
    * - routed before the pool, slow / typ / fast
-     - setup +0.735 / +2.622 / +3.071 ns, hold +0.237 / +0.149 / +0.083 ns,
-       45,874 cells
-   * - setup, func, slow / typ / fast, with OCV (R30)
+     - setup +0.736 / +2.564 / +3.024 ns, hold +0.225 / +0.148 / +0.096 ns,
+       45,473 cells
+   * - setup, func, slow / typ / fast, with OCV
      - +0.729 / +2.647 / +3.109 ns, the worst path at the slow corner
        being the profile SRAM read (u_sram_profile to
        u_profile.old_word[1])
-   * - hold, func, slow / typ / fast (R30)
+   * - hold, func, slow / typ / fast
      - +0.258 / +0.158 / +0.080 ns
-   * - setup, shift (40 ns), slow / typ / fast (R30)
+   * - setup, shift (40 ns), slow / typ / fast
      - +6.977 / +7.431 / +7.693 ns
-   * - hold and removal, shift, slow / typ / fast (R30)
+   * - hold and removal, shift, slow / typ / fast
      - hold +0.258 / +0.158 / +0.080 ns, removal +0.223 / +0.102 /
        +0.035 ns, the worst removal at the fast corner on the core reset
        input to its synchronizer
-   * - list loop, own report (R30)
-     - +0.846 ns (u_peak.cand_delay[2] to u_pathlist.energy_q[14][9]),
-       against revision B's +0.429 ns at 8.68 ns in the sign-off
+   * - list loop, own report
+     - +0.846 ns (u_peak.cand_delay[2] to u_pathlist.energy_q[14][9])
+   * - clk_core insertion and skew, own, slow / typ / fast
+     - 2.083 / 1.300 / 0.864 ns, skew 0.379 / 0.248 / 0.183 ns
    * - spare pool
-     - 316 spares and 88 ties, 404 of a 1% budget of 458, in 22 clusters
+     - 316 spares and 88 ties, 404 of a 1% budget of 454, in 22 clusters
        (two inv_1, nand2, nor2, a21oi, o21ai, mux2, xor2, buf_2, buf_4,
        dlygate4sd3, antennanp and two sdfrbpq_1 each), three of them at the
        path list, and 8 diodes by the path list's energy registers. That
@@ -503,23 +502,26 @@ path-classes-revc``), and the rest is the sign-off command's.
    * - masks changed by the pool
      - 7 (Metal1 to Metal4, Via1 to Via3)
    * - static IR drop
-     - VDD 2.11% (25.4 mV), VSS 1.96% (23.6 mV), at 39.7 mW
+     - VSS 2.72% (32.6 mV), VDD 2.57% (30.8 mV), at 39.1 mW
    * - feed points
      - those of revision A (214 VDD, 208 VSS), written from stepping C's DEF
+   * - scan chains
+     - 783 flops in chain 0, 782 in chains 1 to 7, 348 on pclk
    * - mutants caught, all / control
      - 86.7% / 85.0%
    * - coverage, lines / branches
      - 100% / 99.1%
    * - LEF abstract
      - revision A's size, pins, shapes and obstructions, with antenna
-       figures that differ on 111 pins
+       figures that differ on 112 pins
    * - slow Liberty model
-     - 626 of 962 tables differ by more than 10 ps from revision B's
+     - 662 of 962 tables differ by more than 10 ps from revision B's;
+       clk_core minimum period 7.418 ns
 
 The pool by unit and type is in the pool table of stepping C (``make
 revc-spare-table-doc``), and its views against revision A's and revision
 B's in the views comparison of stepping C (``make compare-views-C-doc``),
-both written from R23's build.
+both written from R30's build.
 
 Revision B and B metal were also timed at 8.138 ns on their routed
 layouts by the sign-off command's timing checks with stepping C's limits
@@ -553,7 +555,7 @@ SRAM pins, from a start state matched to the RTL's. It does not prove them
 one to one.
 
 In stepping C the RTL check rests 48 of 22,101 compare points on random
-cycles (R23). Its own proof, ``eq-revc``, takes the routed netlist against
+cycles (R30, sign-off RTL check). Its own proof, ``eq-revc``, takes the routed netlist against
 revision B's RTL.
 
 Metal density
@@ -574,58 +576,59 @@ Pictures
 --------
 
 .. image:: images/srch_revb_routed.png
-   :alt: revision B, run R12
+   :alt: revision B, routed, run R30
 
-Revision B's routed layout (R12), drawn by ``flow/picture.tcl`` (``make
-revb-picture``). The ECO cells sit in the east region and among the
+Revision B's routed layout (R30), drawn by ``flow/picture.tcl`` (``make
+revb-picture``) as revision A's: the macro rows, the corridor, the two
+lane bands and the east region, where the ECO cells sit among the
 path-list logic.
 
 .. image:: images/srch_revb_metal_spares.png
-   :alt: B metal with its spares, run R19
+   :alt: B metal with its spares, run R30
 
-B metal (R19, ``make spare-picture``, ``flow/spare_picture.tcl``): used
+B metal (R30, ``make spare-picture``, ``flow/spare_picture.tcl``): used
 spares green, unused ones yellow, over the cells and SRAMs. The targeted
-part stands beside the path list at the east edge, the nine clusters in
-the other units and the lane bands. `A larger view of the east region
-<images/srch_revb_metal_spares_east.png>`_ shows the used spares among the
-path-list logic.
+part stands beside the path list at the east edge, and the three general
+clusters at the peak search, the energy unit and the control unit. `A
+larger view of the east region <images/srch_revb_metal_spares_east.png>`_
+shows the used spares among the path-list logic.
 
 .. image:: images/srch_compact_routed.png
-   :alt: compact base, routed, run R21
+   :alt: compact base, routed, run R31
 
-Compact base routed (R21, ``make compact-picture``), drawn as revision A's:
+Compact base routed (R31, ``make compact-picture``), drawn as revision A's:
 the same macro rows with the corridor, bands and east region narrowed, the
 lanes spilling from the bands into the east region, and the pool as the
-dense spot beside the path list in the south of the east region.
+dense spot beside the path list in the east region.
 `Compact metal with its spares <images/srch_compact_metal_spares.png>`_
-(``make compact-spare-picture``) marks the 348 used spares green and the 8
-unused diodes yellow, and `its close-up
-<images/srch_compact_metal_spares_east.png>`_ shows them among the
-path-list logic.
+(``make compact-spare-picture``, R31) marks the 294 used spares green and
+the 64 unused ones yellow (the seven general clusters and the diodes), and
+`its close-up <images/srch_compact_metal_spares_east.png>`_ shows the used
+spares among the path-list logic.
 
 Stepping C
 ^^^^^^^^^^
 
 .. image:: images/srch_revc_routed.png
-   :alt: stepping C, routed, run R23
+   :alt: stepping C, routed, run R30
 
-Stepping C routed (R23, working build, ``make revc-picture``), drawn as
-revision A's. The macro rows, corridor and bands are revision A's.
+Stepping C routed (R30, ``make revc-picture``), drawn as revision A's. The
+macro rows, corridor and bands are revision A's.
 
 .. image:: images/srch_revc_spares.png
-   :alt: stepping C with its spares, run R23
+   :alt: stepping C with its spares, run R30
 
-Stepping C's pool (R23, ``make revc-spare-picture``). No spare is used,
+Stepping C's pool (R30, ``make revc-spare-picture``). No spare is used,
 so all 316 are yellow: clusters in both lane bands and at the units, and
 the path list's three clusters and diodes in the east region.
 
 Stepping C metal
 ^^^^^^^^^^^^^^^^
 
-`The changed area <images/srch_revc_metal_change.png>`_ (R26, ``make
-revc-metal-picture``) shows the seven new nets, the nine nets that gained
-a branch and the nine cells that came into use, from the path list's
-cluster in the west to the port buffer at the east edge.
+`The changed area <images/srch_revc_metal_change.png>`_ (R31, ``make
+revc-metal-picture``) shows the six new nets, the nine nets that gained a
+branch and the eight cells that the picture marks as come into use, from
+the path list's clusters to the port buffer at the east edge.
 
 Building
 --------
@@ -668,11 +671,11 @@ steps, each even when an earlier one failed:
 - B metal: ``eco-checks-metal`` (against B base, no cell may change),
   ``eco-eq-metal``, ``four-state-revb-metal``, ``spare-picture``,
   ``spare-table-doc`` and ``views-B-metal``.
-- ``revb-unchanged`` (revision B's final DEF and netlist, and the floor
-  stage's, against release 1.0's hashes in ``runs/release-1.0.sha256``, at
-  ``THREADS=8`` only), ``released-unchanged`` (the final DEF and netlist of
-  all seven configurations of release 1.3 against
-  ``runs/release-1.3.sha256``, also at ``THREADS=8``), ``compare-views``
+- ``released-unchanged`` (the final DEF and netlist of all nine
+  configurations against ``runs/release-1.6.sha256``, at ``THREADS=8``
+  only; ``revb-unchanged`` and ``released-unchanged-1.5`` hold a build of
+  commit 3b3ac3c to the hashes of releases 1.0 and 1.3 to 1.5, and ``make
+  signoff`` does not run them), ``compare-views``
   (the five revisions' abstracts and slow models, report in
   ``build/views/compare``), ``views-fault`` and ``compare-views-fault``.
 - the compact derivative: ``check-floorplan-compact`` and

@@ -182,9 +182,7 @@ views of each configuration to `build/views/`.
 Revisions A and B:
 
 - The merge rule cuts the list loop's slack to +0.429 ns in revision B
-  and +0.367 ns in B metal, against +1.252 ns in revision A (R30). In
-  release 1.5 a revision A NOR4 at fanout 7 took 0.86 ns of that path
-  (R17).
+  and +0.367 ns in B metal, against +1.252 ns in revision A (R30).
 - Timed at stepping C's 8.138 ns, revision B misses by -0.113 ns and
   B metal by -0.175 ns in the list loop (R30, `make revb-at-8138`), so
   they do not run at 122.88 MHz; stepping B is rated at 115.2 MHz, and
@@ -213,17 +211,18 @@ Revisions A and B:
 - The nine sign-offs without `--release` (R30 to R32) ran the enable
   bench's first run only; with its three runs, only the function checks
   (design, coverage, mutants) of the nine were run, and passed (R33).
-- The floor's clk_core flops have scan detours of up to 2.3 mm (R12).
+- The floor's scan flops have detours of up to 2.1 mm (R30).
 - Leaf clock nets are joined at 8 loads and B base's pool holds no
   flip-flop, so a change that needs a register needs new base masks.
 - After the merge rule no logic spare is left beside the path list.
 - The metal step changes nine masks, because the router reroutes each
   changed net whole (holding untouched wiring was not tried). The router
-  also moved 131 old nets when the pool's tie nets were routed.
+  also moved 120 old nets when the pool's tie nets were routed (R30).
 - Density rules fail on minimum density, because the block has no fill
   (R15).
-- The 49 compare points that the sign-off RTL match leaves to random
-  cycles are proved through the outputs only.
+- The compare points that the sign-off RTL match leaves to random cycles
+  (48 in revision A, 49 in the revisions B and stepping C, R30) are
+  proved through the outputs only.
 - The sign-off mutant draw has no floor-logic mutant (planted faults stand
   in).
 
@@ -253,7 +252,7 @@ Stepping C:
   early sign-off check on that placement.
 - Its worst shift hold is small: +0.035 ns, the core reset input to its synchronizer, at the fast corner (R30).
 - Its LEF abstract has revision A's size, pins and obstructions, but the
-  antenna figures differ from revision A's on 111 pins (R23).
+  antenna figures differ from revision A's on 112 pins (R30).
 - The capture activity behind its power figure (39.1 mW, R30) is about 7%
   high, because the locked workload sends a sample every 15 cycles where
   122.88 MHz gives one every 16. The figure is an upper bound on capture.
