@@ -374,6 +374,18 @@ from the placement. A dash means the stage was not reached.
      - as R30 and R31
      - as R30 and R31
 
+   * - R34
+     - a1404ab (working build)
+     - 24
+     - documents from the delivered layouts: report steps run again on R30's and R31's build (views comparisons, pool and stepping C tables, revision B's picture, list loop at 8.68 ns) and the density rules on revision A (SIGNOFF FAIL, 13 minimum-density rules)
+     - as R30 and R31 (list loop +0.969 ns A, +0.154 ns B)
+     - as R30 and R31
+     - as R30 and R31
+     - as R30 and R31
+     - 0 without density; 113 density markers on revision A
+     - as R30 and R31
+     - as R30 and R31
+
 Records
 -------
 
@@ -469,6 +481,10 @@ Records
   from the specification's testbench, revision A's mutant draw at a
   release, the enable bench's missed-count and held-clock runs with their
   planted faults, and ``make release`` on the nine layouts.
+- ``R34-documents-delivered-layouts.rst``: the documents' figures taken
+  from the delivered layouts, the report steps run again on them, the
+  list loop at 8.68 ns, the clock leaves of stepping C and the density
+  rules on revision A.
 - ``release-1.6.sha256``: the final DEF and netlist of the nine
   configurations laid out from the mended RTL (R30 and R31), written by
   ``make released-hashes`` on the working build; R32 rebuilt all nine
