@@ -55,10 +55,11 @@ Metal density and fill
 
 - The sign-off command's DRC check runs the kit's deck without its
   density rules and says so ("density was not checked"), so the DRC
-  figures of every revision (clean) cover the other rules only. Revision
-  A was checked once against the density rules, in a run of its own
-  (R15, below). The revisions B have not been checked against them, and
-  the project runs no density deck of its own.
+  figures of every revision (clean) cover the other rules only.
+  Revision A's delivered layout was checked against the density rules in
+  a run of its own (R34, below). The revisions B, the compact derivative
+  and stepping C have not been checked against them, and the project runs
+  no density deck of its own.
 - The block carries filler cells in its rows but no metal or active
   fill: its GDS has no shape on a filler datatype (Metal1.filler is 8/22,
   and so on). Its density on Activ, GatPoly, Metal1 to Metal5 and
@@ -78,20 +79,23 @@ Metal density and fill
 Density rules on revision A
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-We ran the kit's density rules once on revision A's GDS (run R15), with
-``signoff run signoff/srch_density.toml --only drc -j 4``. That
+We ran the kit's density rules on revision A's delivered GDS (run R34),
+with ``signoff run signoff/srch_density.toml --only drc -j 8``. That
 configuration is revision A's own with ``[decks] density = true``. The
-deck takes the block's outline (2,596.80 x 1,632.96 um, 4.24 mm2) as the
-chip area and counts the SRAMs' own shapes. Its windows are 800 x 800 um
-at a step of 400 um, 24 of them over the block. The rules are written for
-a whole chip, so the block is judged here as if it were one.
+deck takes the block's outline (2,596.80 x 1,632.96 um, 4.24 mm2, from its
+prBoundary) as the chip area and counts the SRAMs' own shapes. Its
+windows are 800 x 800 um at a step of 400 um, with backup windows along
+the north and east edges, 24 of them over the block. The rules are
+written for a whole chip, so the block is judged here as if it were one.
 
 The deck's log gives every global density, and its markers give the
 figure of each failing window. For the window rules that passed, the
 figure (the highest or lowest window) was computed from the same GDS with
-KLayout's Python over the deck's 24 windows, and is marked "computed".
-The Slt rules judge only metal plates wider than 35 x 35 um, and the same
-computation found none on any metal layer.
+KLayout's Python over the same 24 windows, and is marked "computed"; that
+computation gives the deck's global densities, and its figures of the
+105 failing windows to within 0.005 points. The Slt rules judge only
+metal plates wider than 35 x 35 um, and the same computation found none
+on any metal layer.
 
 .. list-table::
    :header-rows: 1
@@ -106,68 +110,68 @@ computation found none on any metal layer.
      - Activ
      - global density, minimum
      - 35%
-     - 31.45%
+     - 31.51%
      - fail
    * - AFil.g1
      - Activ
      - global density, maximum
      - 55%
-     - 31.45%
+     - 31.51%
      - pass
    * - AFil.g2
      - Activ
      - density in any window, minimum
      - 25%
-     - 29.38%, lowest window (computed)
+     - 28.81%, lowest window (computed)
      - pass
    * - AFil.g3
      - Activ
      - density in any window, maximum
      - 65%
-     - 34.01%, highest window (computed)
+     - 34.20%, highest window (computed)
      - pass
    * - GFil.g
      - GatPoly
      - global density, minimum
      - 15%
-     - 25.87%
+     - 25.83%
      - pass
    * - M1.j
      - Metal1
      - global density, minimum
      - 35%
-     - 23.66%
+     - 23.75%
      - fail
    * - M2.j, M3.j, M4.j, M5.j
      - Metal2 to Metal5
      - global density, minimum
      - 35%
-     - 13.07%, 14.72%, 14.79%, 8.19%
+     - 13.14%, 14.82%, 14.94%, 8.11%
      - fail
    * - M1.k to M5.k
      - Metal1 to Metal5
      - global density, maximum
      - 60%
-     - 23.66% at most (Metal1)
+     - 23.75% at most (Metal1)
      - pass
    * - M1Fil.h
      - Metal1
      - density in any window, minimum
      - 25%
-     - 14.33%, lowest window; 9 of 24 windows below
+     - 13.138%, lowest window; 9 of 24 windows below
      - fail
    * - M2Fil.h, M3Fil.h, M4Fil.h, M5Fil.h
      - Metal2 to Metal5
      - density in any window, minimum
      - 25%
-     - 2.15%, 2.20%, 1.85%, 4.83%, lowest windows; all 24 windows below
+     - 1.265%, 1.386%, 0.906%, 4.583%, lowest windows; all 24 windows below
        on each layer
      - fail
    * - M1Fil.k, M2Fil.k, M3Fil.k, M4Fil.k, M5Fil.k
      - Metal1 to Metal5
      - density in any window, maximum
      - 75%
-     - 29.55%, 20.16%, 23.41%, 23.93%, 11.16%, highest windows (computed)
+     - 29.39%, 20.33%, 23.48%, 24.07%, 11.08%, highest windows (computed)
      - pass
    * - TM1.c
      - TopMetal1
@@ -207,7 +211,7 @@ computation found none on any metal layer.
      - pass
 
 Thirteen of the deck's 37 rules fail, with 113 markers, and the run ended
-``SIGNOFF FAIL``. None of these failures is waived. The kit's other rules,
+``SIGNOFF FAIL``. None of these failures is waived.The kit's other rules,
 run in the same check, gave no marker.
 
 Every failing rule is a minimum, and each fails because the block draws no
@@ -218,8 +222,8 @@ fill or owns no TopMetal2:
 - AFil.g and M1.j to M5.j fail on the global density, and M1Fil.h to
   M5Fil.h on every window of Metal2 to Metal5 and on 9 windows of Metal1,
   because the block has no active or metal fill. The lowest windows lie
-  in the south-east, which holds no SRAM. The windows over the SRAMs in
-  the west are the densest.
+  in the south-east corner, which holds no SRAM. The Metal1 to Metal5
+  windows over the SRAMs in the west are the densest.
 - TM1.c fails because the block's TopMetal1 is its supply straps alone.
   The abstract obstructs TopMetal1 over the whole outline, so fill on that
   layer must come from a fill step on the merged GDS, or the chip must
@@ -227,7 +231,7 @@ fill or owns no TopMetal2:
 
 No maximum-density rule fails on the block's own layers, so none of the
 failures is one that the chip's fill could not cure. The highest windows
-are 34.01% on Activ against 65% and 29.55% on Metal1 against 75%, which
+are 34.20% on Activ against 65% and 29.39% on Metal1 against 75%, which
 leaves room for fill. These figures hold for the block alone. The chip's
 density run on the merged GDS, with its fill and on its own window grid,
 is the one that counts.

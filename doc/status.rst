@@ -541,29 +541,29 @@ Equivalence and RTL match
 
 The sign-off command's RTL check compares each revision's synthesized
 netlist with its RTL, and the equivalence check its final netlist with the
-synthesized one. The RTL check rests 49 of its compare points (22,005 in
-revision A, 22,101 in the revisions B: u_report.paths_found[1],
-u_energy.square[87], u_energy.square[88] and 46 more) on 20,000 random
-cycles only, so by itself it is not a full proof. For each revision the
+synthesized one. The RTL check rests 48 of 22,005 compare points in
+revision A and 49 of 22,101 in the revisions B (u_report.paths_found[1],
+u_energy.square[87], u_energy.square[88] and 45 or 46 more; R30) on
+20,000 random cycles only, so by itself it is not a full proof. For each revision the
 project's own proof (``eq-routed`` for revision A, ``eco-eq-floor``,
 ``eco-eq``, ``eco-eq-spare`` and ``eco-eq-metal`` for the four revisions
 B) takes the final routed netlist against the RTL and ends EQUIVALENT,
 with a checked certificate, for all 100 outputs and every pin of the 13
 SRAMs, with scan_en held at 0. It leaves registers unpaired, so it covers
-those 49 registers through everything that they reach at the outputs and
+those registers through everything that they reach at the outputs and
 SRAM pins, from a start state matched to the RTL's. It does not prove them
 one to one.
 
-In stepping C the RTL check rests 48 of 22,101 compare points on random
-cycles (R30, sign-off RTL check). Its own proof, ``eq-revc``, takes the routed netlist against
-revision B's RTL.
+In stepping C the RTL check rests 49 of 22,101 compare points on random
+cycles (R30, sign-off RTL check). Its own proof, ``eq-revc``, takes the
+routed netlist against revision B's RTL.
 
 Metal density
 ^^^^^^^^^^^^^
 
 The sign-off DRC check runs without the kit's density rules ("density was
 not checked"), and the block has filler cells but no metal or active fill.
-We ran the density rules once on revision A's GDS (R15,
+We ran the density rules on revision A's delivered GDS (R34,
 ``signoff/srch_density.toml``, not part of ``make signoff``): 13 of the 37
 rules fail, every one a minimum density (Activ, Metal1 to Metal5,
 TopMetal1 and TopMetal2, globally or in windows), because the block has no
@@ -737,7 +737,7 @@ congestion per region, ``REGIONS_OF=folder``),
 ``revc-layout``, ``revc-final``, ``ci-revc``, ``revc-spare-table-doc``,
 ``compare-views-C-doc`` and ``revc-table-doc``. The density rules run on
 their own: ``signoff run signoff/srch_density.toml --only drc --out
-build/signoff/density`` (R15). Every stage writes under ``build/`` and
+build/signoff/density`` (R34). Every stage writes under ``build/`` and
 reruns only when the content of its inputs changes. ``make`` in a clean
 clone gave the same final DEF byte for byte at four and at eight threads
 (R06).

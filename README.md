@@ -218,8 +218,9 @@ Revisions A and B:
 - The metal step changes nine masks, because the router reroutes each
   changed net whole (holding untouched wiring was not tried). The router
   also moved 120 old nets when the pool's tie nets were routed (R30).
-- Density rules fail on minimum density, because the block has no fill
-  (R15).
+- Density rules fail on minimum density on revision A, because the block
+  has no fill (13 of 37 rules, all minimums, R34); the other
+  configurations were not run against them.
 - The compare points that the sign-off RTL match leaves to random cycles
   (48 in revision A, 49 in the revisions B and stepping C, R30) are
   proved through the outputs only.
