@@ -211,7 +211,7 @@ on any metal layer.
      - pass
 
 Thirteen of the deck's 37 rules fail, with 113 markers, and the run ended
-``SIGNOFF FAIL``. None of these failures is waived.The kit's other rules,
+``SIGNOFF FAIL``. None of these failures is waived. The kit's other rules,
 run in the same check, gave no marker.
 
 Every failing rule is a minimum, and each fails because the block draws no

@@ -76,8 +76,8 @@ hashes; R30 rebuilt its revision A byte for byte before the mend.
 ## Targets and results
 
 Figures are from run R30 (working build, commit 12f061d); those of the
-compact derivative and stepping C metal (R31) are in the run record of
-R31. Insertion and
+compact derivative and stepping C metal (R31) are in Configurations and
+results and in the run record of R31. Insertion and
 skew come from the project's own clock figures (`clock-figures`,
 `eco-checks-merge`, `eco-checks-revc`), the rest from the sign-off
 command. Slacks include 5% OCV and the specification's uncertainty. The
