@@ -488,7 +488,7 @@ compared):
   psel, penable, pwrite, pwdata, by up to 524 ps, on psel and penable
   setup), the clock-to-output of prdata[5] (12 to 14 ps later), pclk's
   minimum period (5.703 ns in revision A, 5.757 ns in the four revisions
-  B) and clk_core's minimum pulse width (11 ps), the same in all four
+  B) and clk_core's minimum pulse width (11 to 12 ps), the same in all four
   revisions B to within 1 ps. The merge rule changes clk_core's minimum
   period: 7.711 ns in revision A, 7.710 ns in revision B without the
   merge rule, 8.526 ns in revision B and 8.591 ns in B metal, against the
